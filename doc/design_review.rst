@@ -1,0 +1,137 @@
+Morbihan-AZC design review
+==========================
+
+The plan was reviewed against the customer's requirements before the RTL was written, and a second time
+by reading the plan alone. Each finding below gives its failing case, its severity, the fix or the reason
+for none, and the test or run that covers it. Bench runs are named by their ``+test`` argument, model
+tests by their function in ``tests/test_model.py`` or ``tests/test_solver.py``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - R1
+     - ``out_ready`` low for 50 cycles in mid-line overflows a buffer that was checked only at line
+       start.
+     - serious
+     - Per-sample credits: a command is issued only while buffer occupancy plus commands in flight is
+       below 16. The partitions accept gaps between commands.
+     - bench ``stalls``
+   * - R2
+     - A partition leaves reset while ``inC_ready`` is still clamped, takes a held sample, then takes it
+       again when the clamp opens.
+     - serious
+     - Each partition's ``in_valid`` is ANDed with the clamp enable, so a partition sees a transfer only
+       when the port does.
+     - bench ``power``
+   * - R3
+     - A power-down request at the end of a take is acknowledged with tiles unread, and the sequencer keeps
+       its line state.
+     - serious
+     - The acknowledge waits until the full tiles are output and the buffer is empty. The sequencer,
+       solver line state and credits are reset with the partitions.
+     - bench ``power``
+   * - R4
+     - An APB table read during a clk-domain reset waits for a handshake that never completes.
+     - serious
+     - A clk-ready flag cleared by the clk-domain reset is synchronized into pclk, and table accesses get
+       PSLVERR while it is low.
+     - bench ``resets``, ``resets_min``
+   * - R5
+     - A scan pattern pulses the partition reset and the reset synchronizers during shift.
+     - serious
+     - In test mode the reset wrappers pass the reset ports straight through.
+     - scan shift simulation (planned with scan stitching)
+   * - R6
+     - With zero taps outside the tile, 12 outputs of every line miss taps.
+     - serious
+     - The reader keeps pulses 125 to 127 of each bin, and the output window starts two pulse intervals
+       back.
+     - bench ``tiles``, model ``test_history_matches_continuous_record``
+   * - R7
+     - An uneven stagger puts three phases in one slot and five in the other, but systems had four
+       phases each.
+     - minor
+     - Each system takes the phases of its slot, with four right-hand sides per phase.
+     - bench ``uneven``, model ``test_uneven_stagger_slots``
+   * - R8
+     - The partition estimate of 10,000 cells left out that the kit has no full adder.
+     - serious
+     - Estimates raised to 16,500 cells in the partition and 17,500 in the top. The floorplan is sized from
+       the first synthesis count.
+     - first synthesis cell count, recorded in ``runs/``
+   * - R9
+     - Port budgets read against the clock source would cap insertion at 3.2 ns.
+     - not a fault
+     - Port budgets count from the mean clock arrival at the registers.
+     - sign-off timing checks and the insertion and skew script
+   * - R10
+     - Vertical Metal5 straps run parallel to the SRAMs' Metal4 supply pins and miss them.
+     - minor
+     - Metal5 is horizontal over the SRAMs, the partition supply pins are vertical TopMetal1 straps, and
+       the top carries VDD_SW and VSS on TopMetal2.
+     - sign-off grid and IR checks at both levels
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - C1
+     - Solving each tap alone gives each tap the whole signal. With channels at 0 to 3 output steps and an
+       interval of 3 steps, two taps both see the output position and the output is doubled.
+     - serious
+     - The sixteen weights of each phase are normalized to unit response to a constant input, using
+       u = A\ :sup:`-1` 1 once per system and four extra multiply-accumulates per phase. The budget was
+       redone (864 cycles a line).
+     - model ``test_c1_unit_response``, solver unit bench, bench ``uneven``
+   * - C2
+     - The history of the last range block is used for the first tile of the next block.
+     - serious
+     - BLOCK_TILES gives the tiles of a range block. The first tile of each block is sent with
+       ``seq_fresh``, so its negative taps read as zero, and the block index advances the echo delay for
+       the gap mask.
+     - bench ``tiles``, model ``test_c2_block_start_has_no_history``
+   * - C3
+     - With P = 3 a tile does not hold a whole number of stagger periods, so the grid drifts from tile to
+       tile and an output needs a fourth history pulse.
+     - serious
+     - P is limited to 1, 2, 4 and 8, so every tile holds whole periods and the same 512 grid points.
+       Other values of PERIOD are refused with PSLVERR.
+     - model ``test_c3_grid_is_continuous``, bench ``registers``
+   * - C4
+     - The power-down condition drops the last outputs of a line, or never becomes true when one channel
+       is a sample short of a full tile.
+     - serious
+     - On request the inputs are blocked, full tiles are finished and partial ones discarded, and the
+       clamps close only with no line active, no command in flight and the buffer empty.
+     - bench ``power``, ``power_partial``
+   * - C5
+     - A clk-domain reset while the array is off starts the power controller unclamped.
+     - serious
+     - The controller resets to ISOLATED with its request synchronizer preset to 1, and leaves only on a
+       synchronized low request.
+     - bench ``resets``
+   * - C6
+     - The effect of ``presetn`` alone on a running engine is not defined, and a table access could meet
+       the engine on the table SRAM.
+     - serious
+     - ``presetn`` alone leaves the engine running from its snapshot. Table access is gated by the
+       synchronized running state, which reads as running until it has passed the synchronizer after the
+       reset.
+     - bench ``resets``

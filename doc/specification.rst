@@ -1,0 +1,328 @@
+Morbihan-AZC specification
+==========================
+
+Morbihan-AZC is the azimuth combiner of a four-channel staggered-PRI SAR payload processor. It takes
+range-compressed samples from four receive channels whose pulses are sent at a staggered, periodic
+sequence of intervals, and rebuilds from them one azimuth stream on a uniform grid at four times the
+mean pulse rate. It is built in IHP SG13G2 for a 115 MHz clock as two levels:
+
+* ``azc_part``, one partition a channel, hardened once and placed four times (``u_part0`` to ``u_part3``,
+  channel c in ``u_partc``). The partitions form the switched domain on VDD_SW.
+* ``azc_top``, always on (VDD), with the weight solver, the table SRAM, the isolation clamps, the
+  four-way sum, the output buffer, the power controller and the APB register file.
+
+VSS is shared. The block holds 17 SRAMs: two tile banks and two weight tables in each partition, and the
+table SRAM in the top. What you see at the ports and registers is given in the interface description
+(*Morbihan-AZC interface*), and the review findings with their tests in *Morbihan-AZC design review*.
+
+Grid and units
+--------------
+
+Every position is measured along azimuth in units of 1/16 of an output step. An output step is a quarter
+of the mean pulse interval, so a mean pulse interval is 64 units and a tile of 128 pulses spans exactly
+512 output steps.
+
+The stagger period P is the number of pulses after which the interval sequence repeats. P is 1, 2, 4 or
+8, so that a tile of 128 pulses holds a whole number of stagger periods. Every tile then starts at the
+same point of the sequence and contains the same 512 grid points (see review case C3). The intervals
+I\ :sub:`0` to I\ :sub:`P-1` are read from the table SRAM. Each lies between 16 and 128 units, and they
+must add up to exactly 64 P. Pulse g of a period is sent at T\ :sub:`g` = I\ :sub:`0` + ... +
+I\ :sub:`g-1`, and the times continue periodically, so that T\ :sub:`g+P` = T\ :sub:`g` + 64 P.
+
+Channel c receives pulse p at position x(p, c) = T\ :sub:`p` + D\ :sub:`c`, where D\ :sub:`c` is the
+channel position from the table SRAM (signed, magnitude below 256 units).
+
+Output n of a range line (n = 0 to 511) lies at Y\ :sub:`n` = 16 n - (I\ :sub:`P-2` + I\ :sub:`P-1`),
+where indices are taken modulo P. This puts output 0 at pulse -2 of the tile, so that the outputs fill
+exactly the pulse slots -2 to 125. The slot s(n) of an output is the pulse p with
+T\ :sub:`p` <= Y\ :sub:`n` < T\ :sub:`p+1`, and the output uses the four taps p = s-1, s, s+1 and s+2. Taps
+-3 to -1 come from the previous tile of the same range block (the history), and all taps lie within
+-3 to 127.
+
+The phase of output n is f = n mod 4P (0 to 31). Outputs with the same phase have the same weights,
+because the grid and the pulse sequence both repeat after 4P outputs. The slot of output n is
+s(n) = s(f) + P (n div 4P). The first tap pulse sent to the partitions is j = s(n) - 1.
+
+Data flow
+---------
+
+Samples arrive in each channel pulse by pulse, the eight range bins of pulse 0 first, then pulse 1, and
+so on to pulse 127. One tile is 8 range bins by 128 pulses (1,024 samples). The tiles of one range block
+arrive in azimuth order, and the range blocks of a take follow one another. BLOCK_TILES gives the number
+of tiles in a range block. A take begins when the engine starts and after every power-up.
+
+A range line is one range bin of one tile. The block produces 512 outputs a line, and the eight lines of
+a tile in bin order 0 to 7. Lines are processed in order: tile 0 bins 0 to 7, tile 1 bins 0 to 7, and so
+on.
+
+Partition
+~~~~~~~~~
+
+The corner-turn writer stores sample (r, p) of a tile at word {r, p[6:1]} of the current tile bank, in
+bits [31:0] for an even p and bits [63:32] for an odd p, using the bit mask. One read then returns two
+consecutive pulses of one range bin. The writer fills T0, then T1, then T0 again. A bank is full when its
+1,024th sample is written, and stays full until the sequencer releases it. ``in_ready`` is low while the
+bank that the writer would fill next is still full, and while the partition is in reset.
+
+The reader serves the sample commands that arrive on ``seq_``. For a command with range bin r and first
+tap pulse j it supplies the four taps j to j+3 of bin r. Taps 0 to 127 come from the tile bank that the
+command names. Taps -3 to -1 come from the history, which holds pulses 125 to 127 of each range bin of
+the previous tile. They read as zero when the command is marked fresh (the first tile of a range block).
+The history of bin r is replaced by pulses 125 to 127 of the current tile while line r is read. This is
+safe because outputs are issued in order, so no later output of the line needs a negative tap.
+
+The L lanes are complex multiply-accumulate units. Lane i takes the commands i, i+L, i+2L and so on, one
+tap a cycle, and completes an output every four cycles. Each lane reads its weights from the weight
+table that the command names, two taps a word. With L = 2 the two lanes read the table on alternate
+cycles, so one port serves both. L = 3 would need 1.5 reads a cycle, so elaboration stops for any L
+other than 1 and 2.
+
+The partial sum of an output is the complex sum over the four taps of sample times weight:
+
+* I = sum(dI wI - dQ wQ), Q = sum(dI wQ + dQ wI), computed exactly (34 bits).
+* The sum is then rounded to 24 bits as (sum + 512) >>> 10 (arithmetic shift), and saturated to the
+  signed 24-bit range.
+
+The result is registered at the east edge as ``psum_data`` = {I[23:0], Q[23:0]} with ``psum_valid``.
+Partial sums leave in command order, a fixed number of cycles after the command. Once the command
+marked last of a tile has read its taps, the partition clears the tile's full flag on ``tile_full``.
+
+Top
+~~~
+
+The sequencer drives the four partitions in lock step with the same commands. A tile starts only when
+all four partitions report its bank full. A line starts only when the solver has written its weight
+table and the previous line has issued its last command. Lines follow one another without a gap. Each
+command is issued only while the output buffer occupancy plus the commands in flight is below 16, and
+at most one command every 4/L cycles. ``out_ready`` reaches only the output buffer.
+
+The four clamped partial sums are registered, added in two levels, saturated to the signed 24-bit range
+and written to a 16-entry output buffer, which drives ``out_valid`` and ``out_data`` = {I[23:0], Q[23:0]}.
+
+The stages from a tile read to the output port are listed below. The latency counts from the cycle in
+which the read of a tile word is issued to the cycle in which the first output that uses that word is
+on ``out_data`` with ``out_valid`` high, with ``out_ready`` high and the buffer empty. The limit is 15
+cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - stage
+   * - 0
+     - tile SRAM read issued (partition reader)
+   * - 1
+     - read data registered at the macro pins
+   * - 2
+     - tap window register
+   * - 3 to 6
+     - lane: one tap a cycle into the multiplier pipeline
+   * - 7
+     - last product registered
+   * - 8
+     - accumulate and round
+   * - 9
+     - ``psum_data`` register at the east edge
+   * - 10
+     - clamped partial sums registered in the top
+   * - 11
+     - first adder level
+   * - 12
+     - second adder level, saturation, buffer write
+   * - 13
+     - ``out_data`` register
+
+Weight solver
+-------------
+
+Before each range line the solver computes the weights of all 4P phases for the four channels and
+writes them into the idle weight table of every partition. It finishes within 870 cycles at L = 2
+against a line time of 1,024 cycles.
+
+System g (g = 0 to P-1) holds the phases whose slot s satisfies s mod P = g. Its taps are the pulses
+g-1 to g+2 of the period, and a tap is masked when its pulse is blind (see the gap mask). With m the
+number of unmasked taps, the system matrix is the 4x4 Hermitian matrix over the channels
+
+    A[c][c'] = m K(D\ :sub:`c` - D\ :sub:`c'`) + lambda (c = c'),
+
+where K is the kernel and lambda the diagonal loading (register LOADING). The loading keeps every pivot
+positive, so no pivot search is needed.
+
+For phase f of system g, the right-hand side of tap k (k = 0 to 3) is
+r\ :sub:`k`\ [c] = K(Y\ :sub:`f` - x(s(f)-1+k, c)) for an unmasked tap and zero for a masked one. Solving
+each tap alone would give each tap the whole signal, and where the samples of two taps overlap the
+output would count them twice (review case C1). The taps are therefore coupled by normalizing the
+sixteen weights of each phase to unit response to a constant input:
+
+    w\ :sub:`k` = A\ :sup:`-1` r\ :sub:`k` / G,    G = sum over k and c of (A\ :sup:`-1` r\ :sub:`k`)[c] = u\ :sup:`H` s,
+
+with u = A\ :sup:`-1` 1 and s = r\ :sub:`0` + r\ :sub:`1` + r\ :sub:`2` + r\ :sub:`3`. u is solved once
+for each system, so G costs four complex multiply-accumulates a phase. When every tap is masked, or G is
+zero, all weights of the phase are zero. Weight w\ :sub:`k`\ [c] is written to partition c at phase f and
+tap k.
+
+The datapath is a factor unit and a substitution engine of three complex multiply-accumulate units. The
+factor unit performs the LDL\ :sup:`H` elimination of A with a pipelined reciprocal (normalize, seed
+table, one Newton step, latency at most 8 cycles) and computes 1/G for each phase. The factor of system
+g+1 runs while system g streams its columns through the substitution engine, with two sets of factor
+registers. For each tap column the engine solves L y = r, scales z = y d\ :sup:`-1` / G, and solves
+L\ :sup:`H` w = z, which is 16 complex multiply-accumulates. The budget per line is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - work
+     - complex multiplies
+   * - factor, 8 systems (about 20 each)
+     - 160
+   * - u, 8 systems (16 each)
+     - 128
+   * - G and the scale factors, 32 phases (8 each)
+     - 256
+   * - tap columns, 128 (16 each)
+     - 2,048
+   * - total
+     - 2,592, or 864 cycles on three units
+
+The status register SOLVER_CYCLES holds the most cycles that one line has taken since the engine started.
+
+Fixed-point formats
+~~~~~~~~~~~~~~~~~~~
+
+The bit-accurate definition of every solver step, including rounding, saturation and the reciprocal, is
+the reference model (``model/solver.py``). The formats are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - format
+   * - input samples, I and Q
+     - signed 16-bit integer
+   * - kernel table entries, I and Q
+     - signed 16-bit, 14 fraction bits
+   * - solver values (A, L, d, u, y, z, w before output), I and Q
+     - signed 18-bit, 13 fraction bits, saturated
+   * - reciprocal mantissa
+     - unsigned 17-bit, 16 fraction bits
+   * - weights in the tables, I and Q
+     - signed 16-bit, 14 fraction bits, rounded and saturated from the solver format
+   * - LOADING
+     - unsigned 18-bit, 13 fraction bits
+   * - partial sums and output, I and Q
+     - signed 24-bit, 4 fraction bits relative to the input samples
+
+Kernel
+~~~~~~
+
+The kernel K(delta) is a fixed table in logic, indexed by the position difference delta in quarter
+output steps (round(delta / 4), 4 units each). It holds 128 complex entries for 0 <= delta < 512 units.
+K(-delta) is the conjugate of K(delta), and K(delta) is zero from 512 units on. The entries are a
+Kaiser-windowed sinc with its first zeros at one mean pulse interval, rotated by a Doppler centroid of
+1/8 of the mean pulse rate, and K(0) = 1. The model generates the table and the RTL package that holds
+it.
+
+Gap mask
+~~~~~~~~
+
+A pulse slot is blind when a transmission overlaps its echo. With the echo delay tau of the line and the
+transmit pulse length tp, both in units, pulse g (0 to P-1) is blind when, for some k in 0 to P-1, the
+value e = (T\ :sub:`g` + tau - T\ :sub:`k`) mod 64P satisfies e < tp or e > 64P - tp. Because 64P is a
+power of two, the modulo keeps the low bits. The echo delay of bin r of a tile in range block b is
+
+    tau = (DELAY0 + b BLOCK_STEP + r BIN_STEP) mod 2^16.
+
+The block index b starts at 0 with each take and advances every BLOCK_TILES tiles.
+
+Range blocks and history
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first tile of every range block has no history: its commands are marked fresh, so taps -3 to -1
+read as zero (review case C2). Later tiles of the block use pulses 125 to 127 of the previous tile.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - drives
+   * - ``clk``
+     - 8.695 ns (115 MHz)
+     - partitions, sequencer, solver, sum, output buffer, power controller
+   * - ``pclk``
+     - 20 ns (50 MHz), asynchronous to clk
+     - APB register file
+   * - both, scan shift
+     - 40 ns
+     - every scan chain
+
+``rst_n`` resets the clk domain and ``presetn`` the pclk domain. Each is asserted asynchronously and
+released through a two-stage synchronizer of its own clock. With ``test_mode`` high the reset wrappers
+pass the ports straight through, so that scan shift never pulses an asynchronous reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - what it clears
+   * - ``rst_n``
+     - 8 clk cycles and 3 pclk cycles
+     - sequencer, solver, sum, buffer, power controller (which enters the isolated state), and through it
+       the partitions. The clk-ready flag seen by the pclk domain falls within 3 pclk cycles, so a table
+       access in progress is answered and later ones get PSLVERR.
+   * - ``presetn``
+     - 4 pclk cycles
+     - register file, APB handshakes, upset counter. A running engine continues from its snapshot.
+
+The reset lengths are set by the slowest path that each must clear: ``rst_n`` must reach the pclk side
+through a two-stage synchronizer (3 pclk cycles, 60 ns, about 7 clk cycles), and ``presetn`` must clear
+a table handshake whose acknowledge is in a clk-domain synchronizer (4 pclk cycles covers the clk
+side's two stages with margin).
+
+Power sequence
+--------------
+
+The power controller runs on clk and has the states ON, DRAIN, ISOLATED and WAKE. It resets to ISOLATED,
+with the clamps closed, the partitions held in reset and its request synchronizer set to 1 (review case
+C5). ``pwr_iso_ack`` is high in ISOLATED.
+
+1. In ON, a synchronized high ``pwr_iso_req`` moves it to DRAIN. The channel inputs are blocked at once
+   (``inC_ready`` low, no ``in_valid`` into the partitions).
+2. In DRAIN the engine finishes every tile that is full in all four partitions and then discards the
+   rest, including a tile that is full in only some channels. The controller waits until no line is
+   active, no command is in flight and the output buffer is empty (review case C4).
+3. It then closes the clamps, holds the partitions in reset, resets the sequencer, the solver's line
+   state and the credits, and enters ISOLATED. ``pwr_iso_ack`` rises through a pclk synchronizer, after
+   which the supply may be switched off.
+4. When the request falls, WAKE holds the partition reset for 16 more cycles, then opens the clamps and
+   returns to ON, and the acknowledge falls. A running engine starts a new take: the first line waits for
+   a newly solved table and a full tile.
+
+When the controller leaves reset with the request high it stays in ISOLATED without draining. If
+``out_ready`` stays low in DRAIN, the acknowledge waits for the buffer to empty.
+
+Configuration and upsets
+------------------------
+
+The configuration registers are triplicated. Each cycle the three copies are voted bit by bit and all
+copies reload the vote, so a single upset is corrected in one cycle. Every cycle with a disagreement
+sets the sticky UPSET flag and increments the upset counter. START copies the voted configuration into
+a triplicated snapshot in the clk domain over a request and acknowledge crossing, and the snapshot is
+voted and scrubbed in the same way. Synthesis keeps every copy (``keep`` attributes).
+
+Floorplan and clocking
+----------------------
+
+The partition is 1,610 um wide. Its north row holds T0 and T1 (784.48 x 191.34 um each) with their pins
+facing south, and the south row holds W0 and W1 (784.48 x 64.36 um) mirrored to face north. The height
+follows from the first synthesis count at 52% utilization (standard-cell area over core area less macro
+area). The ``in_`` pins are on the west edge and all others on the east edge.
+
+The top stacks the four partitions on the west, ``u_part0`` at the south, with 25 um channels, and
+holds its own logic in a column of about 460 um on the east. The clk pin is at the southwest corner.
+The derivation of the sizes and margins, and the clock and power grid structure, is given with the
+floorplan scripts in the flow.

@@ -1,0 +1,58 @@
+# Partition azc_part
+include = "signoff/azc_part.limits.toml"
+design = "designs/azc_part.json"
+
+[files]
+synth = "build/azc_part/1_synth.v"
+odb = "build/azc_part/final.odb"
+gds = "build/azc_part/final.gds"
+
+# Tile banks and weight tables
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/azc_part_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/azc_part_shift.sdc"]
+
+# Port budgets, derived from the top's: the top's port budget or register
+# placement plus the top's cells and wire up to the partition pin
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 20.0
+
+[[timing.port]]
+name = ["in_*"]
+modes = ["func"]
+input_ns = [0.0, 4.4]
+output_ns = [0.0, 4.4]
+
+[[timing.port]]
+name = ["seq_*", "wt_*", "rst_n"]
+modes = ["func"]
+input_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = ["psum_*", "tile_*"]
+modes = ["func"]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = ["scan_*", "test_mode"]
+modes = ["func"]
+input_ns = [0.0, 5.5]
+output_ns = [0.0, 5.5]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]

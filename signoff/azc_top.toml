@@ -1,0 +1,37 @@
+# Top level azc_top
+include = "signoff/azc_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/azc_top/1_synth.v"
+odb = "build/azc_top/final.odb"
+gds = "build/azc_top/final.gds"
+
+# Table SRAM, and the partition's tile banks and weight tables
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+# Hardened partition, placed four times
+[[macro]]
+name = "azc_part"
+lef = "build/azc_part/azc_part.lef"
+gds = "build/azc_part/final.gds"
+lib = { slow = "build/azc_part/azc_part_slow.lib", fast = "build/azc_part/azc_part_fast.lib", typical = "build/azc_part/azc_part_typ.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/azc_top_func.sdc"]
+
+[[mode]]
+name = "func_off"
+sdc = ["flow/constraints/azc_top_func_off.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/azc_top_shift.sdc"]
