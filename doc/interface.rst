@@ -228,7 +228,9 @@ STATUS fields:
   cleared by START.
 * GEOM_ERROR is set when START finds a table whose first P intervals do not add up to 64 P or lie outside
   16 to 128 units; the engine then does not run. START clears it.
-* BUSY is 1 while a START, STOP or table handshake is in progress.
+* BUSY is 1 while a START or STOP handshake is in progress, and while a TABLE access waits for the clk
+  domain. A TABLE access that arrives while the previous one is still returning its handshake to idle
+  waits with ``apb_pready`` low, so back-to-back table writes need no polling.
 
 Table SRAM
 ~~~~~~~~~~
@@ -257,7 +259,8 @@ Errors
 * a PERIOD write of a value other than 1, 2, 4 or 8, or a BLOCK_TILES write of 0 (the register keeps its
   value);
 * a write to a configuration register while BUSY is 1;
-* a TABLE access while RUNNING is 1, CLK_READY is 0 or BUSY is 1.
+* a CTRL write with START while CLK_READY is 0;
+* a TABLE access while RUNNING is 1 or CLK_READY is 0.
 
 A TABLE access that is accepted holds ``apb_pready`` low until the clk domain has done it, about 6 pclk
 cycles. If ``rst_n`` is asserted meanwhile, the access completes with PSLVERR within 3 pclk cycles of the
@@ -279,7 +282,9 @@ Where requests meet
    * - configuration write during a START handshake
      - PSLVERR, the register keeps its value
    * - START while running
-     - ignored
+     - ignored, no error
+   * - START and STOP in one write, or CTRL written while BUSY
+     - the bits are collected and sent once the handshake is free; STOP wins over START
    * - STOP
      - the engine finishes the tile in progress and stops; RUNNING falls after the last output of that tile
        is issued

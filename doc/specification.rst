@@ -72,14 +72,21 @@ The history of bin r is replaced by pulses 125 to 127 of the current tile while 
 safe because outputs are issued in order, so no later output of the line needs a negative tap.
 
 The L lanes are complex multiply-accumulate units. Lane i takes the commands i, i+L, i+2L and so on, one
-tap a cycle, and completes an output every four cycles. Each lane reads its weights from the weight
+tap a cycle, and completes an output every four cycles, so the partition gives one output every 4/L
+cycles and a range line of 512 outputs lasts 2,048/L cycles. Each lane reads its weights from the weight
 table that the command names, two taps a word. With L = 2 the two lanes read the table on alternate
 cycles, so one port serves both. L = 3 would need 1.5 reads a cycle, so elaboration stops for any L
 other than 1 and 2.
 
+L is set to 1. At the first synthesis the partition had 23,150 cells with L = 2 and 14,903 with
+L = 1 (21,875 and 14,009 without the buffers that placement removes), against an estimate of 15,000.
+A line then lasts 2,048 cycles, which meets the throughput bound of 2,048 cycles for L lines. The RTL
+keeps L = 2 as a parameter value that elaborates and passes its unit test.
+
 The partial sum of an output is the complex sum over the four taps of sample times weight:
 
-* I = sum(dI wI - dQ wQ), Q = sum(dI wQ + dQ wI), computed exactly (34 bits).
+* I = sum(dI wI - dQ wQ), Q = sum(dI wQ + dQ wI), computed exactly (35 bits, since Q reaches +2^33
+  when every sample and weight is -32768).
 * The sum is then rounded to 24 bits as (sum + 512) >>> 10 (arithmetic shift), and saturated to the
   signed 24-bit range.
 
@@ -110,40 +117,48 @@ cycles.
    * - cycle
      - stage
    * - 0
-     - tile SRAM read issued (partition reader)
+     - tile SRAM read and first weight read issued (partition reader)
    * - 1
-     - read data registered at the macro pins
+     - tile word registered at the macro pins, second weight read issued
    * - 2
-     - tap window register
-   * - 3 to 6
-     - lane: one tap a cycle into the multiplier pipeline
-   * - 7
-     - last product registered
+     - tap selected from the window or the history, lane operands and pre-adds registered
+   * - 3
+     - half products of tap 0
+   * - 4
+     - halves combined into the complex product
+   * - 5
+     - tap 0 and the rounding constant accumulated
+   * - 6, 7
+     - taps 1 and 2 accumulated
    * - 8
-     - accumulate and round
+     - tap 3 accumulated, shifted, saturated, partial-sum register loaded
    * - 9
-     - ``psum_data`` register at the east edge
+     - ``psum_data`` at the east edge
    * - 10
      - clamped partial sums registered in the top
    * - 11
      - first adder level
    * - 12
-     - second adder level, saturation, buffer write
+     - second adder level and saturation, written to the buffer or to the output register
    * - 13
-     - ``out_data`` register
+     - ``out_data`` valid at the port
+
+A tile word is read by the command that first needs it, never ahead, so the latency is 13 cycles for
+every word. The lanes use a three-multiply complex product, I = wI (dI + dQ) - dQ (wI + wQ) and
+Q = wI (dI + dQ) + dI (wQ - wI), with each 16 x 17 product split in two halves over two cycles.
 
 Weight solver
 -------------
 
 Before each range line the solver computes the weights of all 4P phases for the four channels and
-writes them into the idle weight table of every partition. It finishes within 870 cycles at L = 2
-against a line time of 1,024 cycles.
+writes them into the idle weight table of every partition. It must finish within the line time of
+2,048/L cycles, which is 2,048 cycles at L = 1.
 
 System g (g = 0 to P-1) holds the phases whose slot s satisfies s mod P = g. Its taps are the pulses
 g-1 to g+2 of the period, and a tap is masked when its pulse is blind (see the gap mask). With m the
 number of unmasked taps, the system matrix is the 4x4 Hermitian matrix over the channels
 
-    A[c][c'] = m K(D\ :sub:`c` - D\ :sub:`c'`) + lambda (c = c'),
+    A[c][c'] = m K(D\ :sub:`c'` - D\ :sub:`c`) + lambda (c = c'),
 
 where K is the kernel and lambda the diagonal loading (register LOADING). The loading keeps every pivot
 positive, so no pivot search is needed.

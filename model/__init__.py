@@ -1,0 +1,1 @@
+# Morbihan-AZC reference model
