@@ -1,6 +1,8 @@
 // APB register file
 
-module azc_regfile (
+module azc_regfile #(
+  parameter int LANES = 1
+) (
   input  logic        pclk,
   input  logic        prst_n,
 
@@ -61,6 +63,8 @@ module azc_regfile (
   localparam logic [3:0] PULSE_LEN     = 4'h9;
   localparam logic [3:0] BLOCK_TILES   = 4'hA;
   localparam logic [3:0] INJECT        = 4'hB;
+  localparam logic [3:0] ID            = 4'hC;
+  localparam logic [7:0] REVISION      = 8'h01;
 
   logic        running_sync;
   logic        snap_upset_sync;
@@ -150,7 +154,7 @@ module azc_regfile (
   // phase whose setup found the file still in reset is decoded late, instead of waiting forever.
   assign setup      = apb_psel && (!apb_penable || (!apb_pready && !table_busy));
   assign index      = apb_paddr[5:2];
-  assign in_regs    = (apb_paddr[11:6] == 6'd0) && (index <= INJECT);
+  assign in_regs    = (apb_paddr[11:6] == 6'd0) && (index <= ID);
   assign in_table   = (apb_paddr[11:10] == 2'b10);
   assign config_reg = (index >= PERIOD) && (index <= BLOCK_TILES);
 
@@ -170,7 +174,7 @@ module azc_regfile (
     end else if (!in_regs) begin
       error = 1'b1;
     end else if (apb_pwrite) begin
-      if (index == STATUS || index == SOLVER_CYCLES) begin
+      if (index == STATUS || index == SOLVER_CYCLES || index == ID) begin
         error = 1'b1;
       end else if (index == CTRL) begin
         error = apb_pwdata[0] && !clk_ready_sync;
@@ -201,6 +205,7 @@ module azc_regfile (
       BLOCK_STEP:    read_value = {16'd0, cfg_block_step};
       PULSE_LEN:     read_value = {16'd0, cfg_pulse_len};
       BLOCK_TILES:   read_value = {24'd0, cfg_block_tiles};
+      ID:            read_value = {16'd0, REVISION, 4'd0, 4'(LANES)};
       default:       read_value = '0;
     endcase
   end

@@ -447,7 +447,9 @@ module azc_top (
   logic [15:0]  cfg_pulse_len;
   logic [7:0]   cfg_block_tiles;
 
-  azc_regfile u_regfile (
+  azc_regfile #(
+    .LANES(LANES)
+  ) u_regfile (
     .pclk           (pclk),
     .prst_n         (pclk_rst_n),
     .apb_psel       (apb_psel),

@@ -35,3 +35,9 @@ sdc = ["flow/constraints/azc_top_func_off.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["flow/constraints/azc_top_shift.sdc"]
+
+# Workload for power: the sustained run, while the engine is busy
+[power]
+workload = "test=workload"
+from_ns = "busy_start_ns"
+to_ns = "busy_end_ns"
