@@ -14,7 +14,7 @@ ROOT = Path(__file__).resolve().parents[1]
 if str(ROOT) not in sys.path:
     sys.path.insert(0, str(ROOT))
 
-from model import azc  # noqa: E402
+from model import azc, kernel  # noqa: E402
 
 REGISTERS = (
     ("period", 0x010),
@@ -218,6 +218,16 @@ def overflow():
     raise SystemExit("overflow: no candidate configuration saturates the output in both directions")
 
 
+def wide():
+    config = azc.Config(period=8, intervals=(16, 20, 35, 124, 126, 85, 56, 50), positions=(-249, -166, -29, 255),
+                        delay0=0, bin_step=0, block_step=0, pulse_len=0, block_tiles=1)
+    indices = {kernel.kernel_index(d - e) for d in config.positions for e in config.positions}
+    return Case("wide", config, [take_data(config, 1101, constant_lengths(TILE))],
+                f"{config_text(config)}, no gaps, one take of 1 tile. Intervals from 16 to 126 units and channels "
+                f"up to {max(config.positions) - min(config.positions)} units apart reach kernel entries up to "
+                f"{max(indices)}.")
+
+
 def overflow_data(config, seed):
     rng = random.Random(seed)
     weights = azc.solve(config, azc.line_delay(config, 0, 0))
@@ -275,7 +285,7 @@ def history_effect(config, samples):
     return len(edges), max(edges)
 
 
-CASES = (workload, stalls, power, power_partial, resets, tiles, uneven, p1, p4, overflow)
+CASES = (workload, stalls, power, power_partial, resets, tiles, uneven, p1, p4, overflow, wide)
 
 
 # Files

@@ -1,185 +1,230 @@
 // Complex multiply-accumulate unit
 
-module azc_cmac #(
-  parameter int ACCUMULATORS = 1,
-  parameter int TAG_BITS = 8
-) (
-  input  logic                clk,
-  input  logic                rst_n,
+// result = round(init * 2^13 + sum of +-coef * data, shift), with three real multipliers:
+// k1 = c_i (x_i + x_q), k2 = x_i (c_q - c_i), k3 = x_q (c_i + c_q), I = k1 - k3, Q = k1 + k2.
+// A conjugate coefficient swaps the two coefficient sums, so that I = k1 + k3 and Q = k1 - k2.
+// An operation issued in cycle t gives its result in cycle t + 3.
+module azc_cmac (
+  input  logic               clk,
 
-  input  logic                issue,
-  input  logic signed [17:0]  coef_i,
-  input  logic signed [17:0]  coef_q,
-  input  logic                coef_conj,
-  input  logic signed [17:0]  data_i,
-  input  logic signed [17:0]  data_q,
-  input  logic                negate,
-  input  logic                first,
-  input  logic signed [17:0]  init_i,
-  input  logic signed [17:0]  init_q,
-  input  logic                init_negate,
-  input  logic [1:0]          accumulator,
-  input  logic [1:0]          shift,
-  input  logic                narrow,
-  input  logic [TAG_BITS-1:0] tag,
+  input  logic               issue,
+  input  logic signed [17:0] coef_i,
+  input  logic signed [17:0] coef_q,
+  input  logic               coef_conj,
+  input  logic signed [17:0] data_i,
+  input  logic signed [17:0] data_q,
+  input  logic signed [17:0] init_i,
+  input  logic signed [17:0] init_q,
+  input  logic               init_negate,
+  input  logic               negate,
+  input  logic               first,
+  input  logic               second,
+  input  logic               round,
+  input  logic [1:0]         shift,
 
-  output logic                result_valid,
-  output logic signed [17:0]  result_i,
-  output logic signed [17:0]  result_q,
-  output logic [TAG_BITS-1:0] result_tag
+  output logic signed [17:0] result_i,
+  output logic signed [17:0] result_q,
+  output logic signed [39:0] sum_i,
+  output logic signed [39:0] sum_q
 );
 
-  // Operand stage: Gauss pre-adds k1 = c_i (x_i + x_q), k2 = x_i (c_q - c_i), k3 = x_q (c_i + c_q), with c_q negated for the conjugate
-  logic signed [19:0] coef_q_term;
-  logic               coef_q_carry;
+  // Shift codes
+  localparam logic [1:0] SHIFT_14 = 2'd0;
+  localparam logic [1:0] SHIFT_13 = 2'd1;
+  localparam logic [1:0] WEIGHT   = 2'd2;
+  localparam logic [1:0] SHIFT_10 = 2'd3;
+
+  // Operand stage
   logic signed [17:0] stage1_coef_i;
+  logic signed [17:0] stage1_coef_q;
+  logic               stage1_conj;
   logic signed [17:0] stage1_data_i;
   logic signed [17:0] stage1_data_q;
-  logic signed [18:0] stage1_data_sum;
-  logic signed [19:0] stage1_coef_diff;
-  logic signed [19:0] stage1_coef_sum;
-  logic               stage1_valid;
-  logic               stage1_negate;
-  logic               stage1_first;
   logic signed [17:0] stage1_init_i;
   logic signed [17:0] stage1_init_q;
   logic               stage1_init_negate;
-  logic [1:0]         stage1_accumulator;
+  logic               stage1_negate;
+  logic               stage1_first;
+  logic               stage1_second;
+  logic               stage1_second_load;
+  logic               stage1_round;
   logic [1:0]         stage1_shift;
-  logic               stage1_narrow;
-  logic [TAG_BITS-1:0] stage1_tag;
-
-  assign coef_q_term  = coef_conj ? ~20'(coef_q) : 20'(coef_q);
-  assign coef_q_carry = coef_conj;
 
   always_ff @(posedge clk) begin
-    stage1_coef_i    <= coef_i;
-    stage1_data_i    <= data_i;
-    stage1_data_q    <= data_q;
-    stage1_data_sum  <= 19'(data_i) + 19'(data_q);
-    stage1_coef_diff <= coef_q_term + ~20'(coef_i) + 20'(coef_q_carry) + 20'd1;
-    stage1_coef_sum  <= 20'(coef_i) + coef_q_term + 20'(coef_q_carry);
-    stage1_negate    <= negate;
-    stage1_first     <= first;
-    stage1_init_i    <= init_i;
-    stage1_init_q    <= init_q;
+    stage1_coef_i      <= coef_i;
+    stage1_coef_q      <= coef_q;
+    stage1_conj        <= coef_conj;
+    stage1_data_i      <= data_i;
+    stage1_data_q      <= data_q;
+    stage1_init_i      <= init_i;
+    stage1_init_q      <= init_q;
     stage1_init_negate <= init_negate;
-    stage1_accumulator <= accumulator;
-    stage1_shift     <= shift;
-    stage1_narrow    <= narrow;
-    stage1_tag       <= tag;
+    stage1_negate      <= negate;
+    stage1_first       <= first;
+    stage1_second      <= second;
+    stage1_second_load <= issue && second;
+    stage1_round       <= round;
+    stage1_shift       <= shift;
   end
 
-  // Multiplier stage; the initial term carries half an LSB of the final shift, so the result is only shifted
-  logic signed [36:0] stage2_k1;
+  // Coefficient sums, formed inside the multipliers: c_q - c_i = c_q + ~c_i + 1, or c_i + c_q when conjugate
+  logic signed [19:0] coef_minus;
+  logic signed [19:0] coef_plus;
+
+  assign coef_minus = stage1_conj ? 20'(stage1_coef_i) : ~20'(stage1_coef_i);
+  assign coef_plus  = stage1_conj ? ~20'(stage1_coef_i) : 20'(stage1_coef_i);
+
+  // Multiplier stage
+  logic signed [37:0] product1;
+  logic signed [37:0] product2;
+  logic signed [37:0] product3;
+
+  azc_solver_multiplier #(
+    .A_BITS (18),
+    .B_BITS (20)
+  ) u_multiplier1 (
+    .a       (stage1_coef_i),
+    .b       (20'(stage1_data_i)),
+    .addend  (20'(stage1_data_q)),
+    .carry   (1'b0),
+    .product (product1)
+  );
+
+  azc_solver_multiplier #(
+    .A_BITS (18),
+    .B_BITS (20)
+  ) u_multiplier2 (
+    .a       (stage1_data_i),
+    .b       (20'(stage1_coef_q)),
+    .addend  (coef_minus),
+    .carry   (!stage1_conj),
+    .product (product2)
+  );
+
+  azc_solver_multiplier #(
+    .A_BITS (18),
+    .B_BITS (20)
+  ) u_multiplier3 (
+    .a       (stage1_data_q),
+    .b       (20'(stage1_coef_q)),
+    .addend  (coef_plus),
+    .carry   (stage1_conj),
+    .product (product3)
+  );
+
+  // Initial term init * 2^13, negated as ~init * 2^13 + 2^13, plus half an LSB of the output shift when rounding
+  logic signed [39:0] bias;
+  logic signed [39:0] init_term_i;
+  logic signed [39:0] init_term_q;
+
+  always_comb begin
+    bias = '0;
+    if (stage1_round) begin
+      case (stage1_shift)
+        SHIFT_14: bias = 40'sd8192;
+        SHIFT_13: bias = 40'sd4096;
+        WEIGHT:   bias = 40'sd2048;
+        default:  bias = 40'sd512;
+      endcase
+    end
+    if (stage1_init_negate) begin
+      bias = bias + 40'sd8192;
+    end
+    init_term_i = {{9{stage1_init_i[17] ^ stage1_init_negate}}, stage1_init_i ^ {18{stage1_init_negate}}, 13'd0} + bias;
+    init_term_q = {{9{stage1_init_q[17] ^ stage1_init_negate}}, stage1_init_q ^ {18{stage1_init_negate}}, 13'd0} + bias;
+  end
+
+  logic signed [37:0] stage2_k1;
   logic signed [37:0] stage2_k2;
   logic signed [37:0] stage2_k3;
-  logic               stage2_valid;
-  logic               stage2_negate;
-  logic               stage2_first;
   logic signed [39:0] stage2_init_i;
   logic signed [39:0] stage2_init_q;
-  logic [1:0]         stage2_accumulator;
+  logic               stage2_negate;
+  logic               stage2_conj;
+  logic               stage2_first;
+  logic               stage2_second;
+  logic               stage2_second_load;
   logic [1:0]         stage2_shift;
-  logic               stage2_narrow;
-  logic [TAG_BITS-1:0] stage2_tag;
-  logic signed [39:0] bias;
-
-  assign bias = 40'({stage1_shift == 2'd2, stage1_shift == 2'd1, stage1_shift == 2'd0, 11'd0});
 
   always_ff @(posedge clk) begin
-    stage2_k1      <= stage1_coef_i * stage1_data_sum;
-    stage2_k2      <= stage1_data_i * stage1_coef_diff;
-    stage2_k3      <= stage1_data_q * stage1_coef_sum;
-    stage2_negate  <= stage1_negate;
-    stage2_first   <= stage1_first;
-    stage2_init_i  <= (stage1_init_negate ? -(40'(stage1_init_i) <<< 13) : (40'(stage1_init_i) <<< 13)) + bias;
-    stage2_init_q  <= (stage1_init_negate ? -(40'(stage1_init_q) <<< 13) : (40'(stage1_init_q) <<< 13)) + bias;
-    stage2_accumulator <= stage1_accumulator;
-    stage2_shift   <= stage1_shift;
-    stage2_narrow  <= stage1_narrow;
-    stage2_tag     <= stage1_tag;
+    stage2_k1          <= product1;
+    stage2_k2          <= product2;
+    stage2_k3          <= product3;
+    stage2_init_i      <= init_term_i;
+    stage2_init_q      <= init_term_q;
+    stage2_negate      <= stage1_negate;
+    stage2_conj        <= stage1_conj;
+    stage2_first       <= stage1_first;
+    stage2_second      <= stage1_second;
+    stage2_second_load <= stage1_second_load;
+    stage2_shift       <= stage1_shift;
   end
 
-  // Accumulate stage
-  localparam int INDEX_BITS = ACCUMULATORS > 1 ? $clog2(ACCUMULATORS) : 1;
-
-  logic [INDEX_BITS-1:0] write_index;
-  logic [INDEX_BITS-1:0] read_index;
-  logic signed [39:0] accumulators_i [ACCUMULATORS];
-  logic signed [39:0] accumulators_q [ACCUMULATORS];
+  // Accumulate stage; the second accumulator holds a sum while other operations pass
+  logic signed [39:0] second_i;
+  logic signed [39:0] second_q;
   logic signed [39:0] base_i;
   logic signed [39:0] base_q;
-  logic [1:0]         stage3_accumulator;
-  logic [1:0]         stage3_shift;
-  logic               stage3_narrow;
-  logic [TAG_BITS-1:0] stage3_tag;
-  logic               stage3_valid;
+  logic [39:0]        invert;
+  logic signed [39:0] next_i;
+  logic signed [39:0] next_q;
 
-  assign write_index = ACCUMULATORS > 1 ? stage2_accumulator[INDEX_BITS-1:0] : '0;
-  assign read_index  = ACCUMULATORS > 1 ? stage3_accumulator[INDEX_BITS-1:0] : '0;
-  assign base_i      = stage2_first ? stage2_init_i : accumulators_i[write_index];
-  assign base_q      = stage2_first ? stage2_init_q : accumulators_q[write_index];
-
-  // Negated products use -x = ~x + 1, so each sum is a single carry-save addition
-  logic [39:0] invert;
-  logic signed [39:0] sum_i;
-  logic signed [39:0] sum_q;
-
-  assign invert = {40{stage2_negate}};
-  assign sum_i  = base_i + (40'(stage2_k1) ^ invert) + (40'(stage2_k3) ^ ~invert) + 40'd1;
-  assign sum_q  = base_q + (40'(stage2_k1) ^ invert) + (40'(stage2_k2) ^ invert) + {38'd0, stage2_negate, 1'b0};
-
-  always_ff @(posedge clk) begin
-    if (stage2_valid) begin
-      accumulators_i[write_index] <= sum_i;
-      accumulators_q[write_index] <= sum_q;
-    end
-    stage3_accumulator <= stage2_accumulator;
-    stage3_shift       <= stage2_shift;
-    stage3_narrow      <= stage2_narrow;
-    stage3_tag         <= stage2_tag;
-  end
-
-  // Valid pipeline
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      stage1_valid <= 1'b0;
-      stage2_valid <= 1'b0;
-      stage3_valid <= 1'b0;
+  always_comb begin
+    if (stage2_first) begin
+      base_i = stage2_init_i;
+      base_q = stage2_init_q;
+    end else if (stage2_second) begin
+      base_i = second_i;
+      base_q = second_q;
     end else begin
-      stage1_valid <= issue;
-      stage2_valid <= stage1_valid;
-      stage3_valid <= stage2_valid;
+      base_i = sum_i;
+      base_q = sum_q;
     end
   end
+
+  // Negated products use -x = ~x + 1, so each sum stays one multi-operand addition
+  logic minus_i;
+  logic minus_q;
+
+  assign invert  = {40{stage2_negate}};
+  assign minus_i = stage2_negate ^ !stage2_conj;
+  assign minus_q = stage2_negate ^ stage2_conj;
+  assign next_i  = base_i + (40'(stage2_k1) ^ invert) + (40'(stage2_k3) ^ {40{minus_i}}) +
+                   40'(stage2_negate) + 40'(minus_i);
+  assign next_q  = base_q + (40'(stage2_k1) ^ invert) + (40'(stage2_k2) ^ {40{minus_q}}) +
+                   40'(stage2_negate) + 40'(minus_q);
 
   // Shift and saturate
-  function automatic logic signed [17:0] shift_saturate(input logic signed [39:0] value,
-                                                       input logic [1:0] shift_code,
-                                                       input logic to_weight);
-    logic signed [27:0] shifted;
+  function automatic logic signed [17:0] output_value(input logic signed [39:0] value, input logic [1:0] code);
+    logic signed [29:0] shifted;
     logic signed [17:0] high;
     logic signed [17:0] low;
-    case (shift_code)
-      2'd0:    shifted = 28'(value >>> 12);
-      2'd1:    shifted = 28'(value >>> 13);
-      default: shifted = 28'(value >>> 14);
+    case (code)
+      SHIFT_14: shifted = 30'(value >>> 14);
+      SHIFT_13: shifted = 30'(value >>> 13);
+      WEIGHT:   shifted = 30'(value >>> 12);
+      default:  shifted = 30'(value >>> 10);
     endcase
-    high = to_weight ? 18'sd32767 : 18'sd131071;
-    low  = to_weight ? -18'sd32768 : -18'sd131072;
-    if (shifted > 28'(high)) begin
+    high = code == WEIGHT ? 18'sd32767 : 18'sd131071;
+    low  = code == WEIGHT ? -18'sd32768 : -18'sd131072;
+    if (shifted > 30'(high)) begin
       return high;
-    end else if (shifted < 28'(low)) begin
+    end else if (shifted < 30'(low)) begin
       return low;
     end else begin
       return shifted[17:0];
     end
   endfunction
 
-  assign result_valid = stage3_valid;
-  assign result_tag   = stage3_tag;
-  assign result_i     = shift_saturate(accumulators_i[read_index], stage3_shift, stage3_narrow);
-  assign result_q     = shift_saturate(accumulators_q[read_index], stage3_shift, stage3_narrow);
+  always_ff @(posedge clk) begin
+    sum_i    <= next_i;
+    sum_q    <= next_q;
+    result_i <= output_value(next_i, stage2_shift);
+    result_q <= output_value(next_q, stage2_shift);
+    if (stage2_second_load) begin
+      second_i <= next_i;
+      second_q <= next_q;
+    end
+  end
 
 endmodule

@@ -1,32 +1,33 @@
 // Kernel lookup port
 
+// K(base - position) for a lookup issued in cycle t is in kernel_i and kernel_q in cycle t + 2.
 module azc_solver_tap (
   input  logic               clk,
 
-  input  logic signed [16:0] base,
-  input  logic signed [15:0] position,
+  input  logic signed [9:0]  base,
+  input  logic signed [9:0]  position,
   input  logic               masked,
 
   output logic signed [15:0] kernel_i,
   output logic signed [15:0] kernel_q
 );
 
-  // Quantize the position difference
-  logic signed [17:0] delta;
-  logic [17:0]        magnitude;
-  logic [17:0]        rounded;
+  // Quantize the position difference to quarter output steps
+  logic signed [10:0] delta;
+  logic [10:0]        magnitude;
+  logic [9:0]         rounded;
   logic [6:0]         index;
   logic               negative;
   logic               zero;
 
-  assign delta     = 18'(base) - 18'(position);
-  assign magnitude = delta[17] ? 18'(-delta) : 18'(delta);
-  assign rounded   = (magnitude + 18'd2) >> 2;
+  assign delta     = 11'(base) - 11'(position);
+  assign magnitude = delta[10] ? 11'(-delta) : 11'(delta);
+  assign rounded   = 10'((magnitude + 11'd2) >> 2);
 
   always_ff @(posedge clk) begin
     index    <= rounded[6:0];
-    negative <= delta[17];
-    zero     <= masked | (rounded > 18'd127);
+    negative <= delta[10];
+    zero     <= masked | (rounded > 10'd127);
   end
 
   // Table lookup
@@ -39,7 +40,9 @@ module azc_solver_tap (
     .kernel_q (table_q)
   );
 
-  assign kernel_i = zero ? 16'sd0 : table_i;
-  assign kernel_q = zero ? 16'sd0 : (negative ? -table_q : table_q);
+  always_ff @(posedge clk) begin
+    kernel_i <= zero ? 16'sd0 : table_i;
+    kernel_q <= zero ? 16'sd0 : (negative ? -table_q : table_q);
+  end
 
 endmodule

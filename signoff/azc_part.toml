@@ -60,3 +60,9 @@ name = ["*"]
 modes = ["shift"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
+
+# Coverage points that no input reaches
+[[coverage.exclude]]
+module = "azc_part_psum"
+text = ["assign round_i = "]
+reason = "The I sum of four taps lies within 2^33 - 2^17 + 512 of zero for any 16-bit samples and weights, so it never needs saturation. Only Q reaches 2^33."

@@ -41,3 +41,14 @@ sdc = ["flow/constraints/azc_top_shift.sdc"]
 workload = "test=workload"
 from_ns = "busy_start_ns"
 to_ns = "busy_end_ns"
+
+# Coverage points that no input reaches
+[[coverage.exclude]]
+module = "azc_part_psum"
+text = ["assign round_i = "]
+reason = "The I sum of four taps lies within 2^33 - 2^17 + 512 of zero for any 16-bit samples and weights, so it never needs saturation. Only Q reaches 2^33."
+
+[[coverage.exclude]]
+module = "azc_snapshot"
+text = ["end else if (|upset) begin"]
+reason = "The snapshot copies have no injection input and are always written together, so they disagree only after a physical upset."

@@ -33,6 +33,7 @@ module azc_tb;
   localparam int CHANNELS = 4;
   localparam int LINE_OUTPUTS = 512;
   localparam int TILE_OUTPUTS = 8 * LINE_OUTPUTS;
+  localparam int TILE_SAMPLES = 1024;
   localparam int MAX_TAKES = 4;
   localparam int MAX_SAMPLES = 16384;
   localparam int MAX_OUTPUTS = 65536;
@@ -557,7 +558,9 @@ module azc_tb;
   task automatic start_engine();
     logic [31:0] status;
     write_reg(REG_CTRL, 32'h1);
-    wait_status(32'h1 << STATUS_BUSY, 0, 100, "the START handshake");
+
+    // Allow a line time, since START waits for the solver to finish a line that a STOP discarded
+    wait_status(32'h1 << STATUS_BUSY, 0, 1000, "the START handshake");
     wait_status((32'h1 << STATUS_RUNNING) | (32'h1 << STATUS_GEOM_ERROR), 32'h1 << STATUS_RUNNING, 20,
                 "RUNNING after START");
     $display("engine started at clk cycle %0d", cycle);
@@ -742,6 +745,13 @@ module azc_tb;
       if (k == 0) begin
         start_engine();
         power_up();
+
+        // Stop and start again while the first table is still being solved
+        if (test_name == "tiles") begin
+          $display("STOP and START while the first table is solved");
+          stop_engine();
+          start_engine();
+        end
       end else begin
         stop_engine();
         start_engine();
@@ -764,10 +774,85 @@ module azc_tb;
     end
     $display("%0d edge outputs (n = 0 to 3 and 504 to 511) checked", edge_outputs);
     check_quiet(1500);
+
+    // Follow the nearly coincident channels with widely spaced ones, in a new take after STOP
+    if (test_name == "overflow") begin
+      load_case("wide");
+      stop_engine();
+      apply_setup();
+      start_engine();
+      run_take(0);
+
+      // Make every pulse blind with a pulse length above half the stagger period, whose low bits alone would
+      // give short gaps, and load the diagonal to its largest value. Every weight and output is then zero.
+      $display("every pulse blind, LOADING at its largest");
+      stop_engine();
+      write_reg(REG_PULSE_LEN, 32'h0804);
+      write_reg(REG_LOADING, 32'h3ffff);
+      for (int i = 0; i < output_count[0]; i++) expected[0][i] = '0;
+      start_engine();
+      run_take(0);
+      check_quiet(1500);
+    end
   endtask
 
   // ---------------------------------------------------------------------------------------------------------------
   // Power tests: power, power_partial
+
+  // Raise the request in mid-line and withdraw it while the drain still has lines to finish
+  task automatic withdraw_request(input int pclk_cycles);
+    $display("power-down request for %0d pclk cycles at output %0d, then withdrawn", pclk_cycles, sink_index);
+    @(negedge pclk);
+    pwr_iso_req = 1'b1;
+    repeat (pclk_cycles) begin
+      @(negedge pclk);
+      if (pwr_iso_ack) fail("pwr_iso_ack rose while a full tile was still being output");
+    end
+    pwr_iso_req = 1'b0;
+    repeat (10) begin
+      @(negedge pclk);
+      if (pwr_iso_ack) fail("pwr_iso_ack rose after the request was withdrawn");
+    end
+  endtask
+
+  // Lower the request of an isolated array and raise it again before the wake-up ends
+  task automatic request_during_wake();
+    $display("power-down request raised again during the wake-up");
+    @(negedge pclk);
+    pwr_iso_req = 1'b0;
+    repeat (3) @(negedge pclk);
+    pwr_iso_req = 1'b1;
+    repeat (100) begin
+      @(negedge pclk);
+      if (!pwr_iso_ack) fail("pwr_iso_ack fell although the request returned before the wake-up ended");
+      if (out_valid) fail("out_valid high while the array stays isolated");
+    end
+  endtask
+
+  // Fill one tile with the engine stopped, then START and request the power-down at once. The drain must
+  // wait for the first table and then output the whole tile.
+  task automatic drain_waiting_tile();
+    logic [31:0] status;
+    $display("power-down requested with a full tile waiting for its first table");
+    stop_engine();
+    power_up();
+    source_pause_percent = 0;
+    sink_mode = SINK_READY;
+    begin_take(0);
+    foreach (source_limit[c]) source_limit[c] = TILE_SAMPLES;
+    sink_count = TILE_OUTPUTS;
+    wait_sources();
+    start_engine();
+    @(negedge pclk);
+    pwr_iso_req = 1'b1;
+    if (sink_index != 0) fail("an output came before the power-down request, so the waiting tile is not tested");
+    wait_drain();
+    $display("pwr_iso_ack high at clk cycle %0d with %0d outputs", cycle, sink_index);
+    if (sink_index != sink_count)
+      fail($sformatf("pwr_iso_ack rose with %0d of the waiting tile's %0d outputs out", sink_index, sink_count));
+    read_status(status);
+    if (!status[STATUS_RUNNING]) fail("the engine stopped during the power-down");
+  endtask
 
   task automatic test_power();
     logic [31:0] status;
@@ -777,6 +862,12 @@ module azc_tb;
     power_up();
     begin_take(0);
     for (int k = 0; k < take_count; k++) begin
+      // A withdrawn request loses nothing
+      if (k == 0) begin
+        wait_outputs(1200);
+        withdraw_request(40);
+      end
+
       // request power-down once every channel has delivered its take
       wait_sources();
       @(negedge pclk);
@@ -818,6 +909,7 @@ module azc_tb;
         sink_take = k + 1;
         sink_index = 0;
         sink_count = output_count[k + 1];
+        request_during_wake();
         $display("take %0d begins at power-up", k + 1);
         power_up();
         wait_outputs(LINE_OUTPUTS);
@@ -825,6 +917,7 @@ module azc_tb;
       end
     end
     check_quiet(300);
+    if (test_name == "power_partial") drain_waiting_tile();
     power_up();
     check_quiet(1200);
   endtask
@@ -978,8 +1071,7 @@ module azc_tb;
     pulse_clk_reset(clk_reset_min_ns);
   endtask
 
-  // Access a TABLE word while a reset lands at a given offset from the start of the access
-  task automatic reset_during_access(input int kind, input real offset_ns, input int point);
+  typedef struct {
     int word;
     bit write;
     logic [31:0] value;
@@ -988,15 +1080,43 @@ module azc_tb;
     logic [31:0] data;
     apb_result_t result;
     int waits;
-    realtime reset_time;
     realtime done_time;
+  } table_access_t;
 
-    word = $urandom_range(255, 12);
-    write = point % 2 == 0;
-    value = $urandom;
-    if (!table_known[word]) table_write(word, ~value);
-    old_value = table_shadow[word];
-    old_known = table_known[word];
+  // Pick a word that no other access of the group uses, and give it a known value
+  task automatic prepare_access(inout table_access_t accesses [2], input int index, input bit write);
+    int word;
+    do word = $urandom_range(255, 12);
+    while (index > 0 && word == accesses[0].word);
+    accesses[index].word = word;
+    accesses[index].write = write;
+    accesses[index].value = $urandom;
+    if (!table_known[word]) table_write(word, ~accesses[index].value);
+    accesses[index].old_value = table_shadow[word];
+    accesses[index].old_known = table_known[word];
+  endtask
+
+  function automatic string reset_name(input int kind);
+    return kind == 0 ? "rst_n" : kind == 1 ? "presetn" : "both";
+  endfunction
+
+  task automatic pulse_resets(input int kind);
+    if (kind == 0) pulse_clk_reset(clk_reset_min_ns);
+    else if (kind == 1) pulse_apb_reset(apb_reset_min_ns);
+    else begin
+      fork
+        pulse_clk_reset(clk_reset_min_ns);
+        pulse_apb_reset(apb_reset_min_ns);
+      join
+    end
+  endtask
+
+  // Access one TABLE word, or two back to back, while a reset lands at a given offset from the start
+  task automatic reset_during_access(input int kind, input real offset_ns, input int point, input int count = 1);
+    table_access_t accesses [2];
+    realtime reset_time;
+
+    for (int i = 0; i < count; i++) prepare_access(accesses, i, (point + i) % 2 == 0);
 
     // The access starts one pclk cycle after the offset is counted
     @(negedge pclk);
@@ -1004,58 +1124,100 @@ module azc_tb;
       begin
         @(negedge pclk);
         apb_idle_time = $realtime;
-        apb_transfer(write, REG_TABLE + 12'(4 * word), value, data, result, waits, 40);
-        done_time = $realtime;
+        for (int i = 0; i < count; i++) begin
+          apb_transfer(accesses[i].write, REG_TABLE + 12'(4 * accesses[i].word), accesses[i].value,
+                       accesses[i].data, accesses[i].result, accesses[i].waits, 40);
+          accesses[i].done_time = $realtime;
+        end
       end
       begin
         #(offset_ns);
         reset_time = $realtime;
-        if (kind == 0) pulse_clk_reset(clk_reset_min_ns);
-        else if (kind == 1) pulse_apb_reset(apb_reset_min_ns);
-        else begin
-          fork
-            pulse_clk_reset(clk_reset_min_ns);
-            pulse_apb_reset(apb_reset_min_ns);
-          join
-        end
+        pulse_resets(kind);
       end
     join
     if (kind != 0) settle_apb_reset();
 
-    // judge the outcome
-    if (kind == 0 && result == APB_ABORTED) fail("access aborted without presetn");
-    if (kind == 0 && result == APB_ERROR && waits > 0 && done_time - reset_time > 8.0 * PCLK_PERIOD_NS)
-      fail($sformatf("TABLE access answered %0.1f ns after rst_n, more than 3 pclk cycles after its synchronizer",
-                     done_time - reset_time));
-    if (result == APB_OKAY && write) begin
-      table_shadow[word] = value;
-      table_known[word] = 1'b1;
+    // judge each outcome
+    for (int i = 0; i < count; i++) begin
+      int word;
+      word = accesses[i].word;
+      if (kind == 0 && accesses[i].result == APB_ABORTED) fail("access aborted without presetn");
+      if (kind == 0 && accesses[i].result == APB_ERROR && accesses[i].waits > 0 &&
+          accesses[i].done_time - reset_time > 8.0 * PCLK_PERIOD_NS)
+        fail($sformatf("TABLE access answered %0.1f ns after rst_n, more than 3 pclk cycles after its synchronizer",
+                       accesses[i].done_time - reset_time));
+      if (accesses[i].result == APB_OKAY && accesses[i].write) begin
+        table_shadow[word] = accesses[i].value;
+        table_known[word] = 1'b1;
+      end
+      if (accesses[i].result == APB_OKAY && !accesses[i].write && accesses[i].old_known &&
+          accesses[i].data !== accesses[i].old_value)
+        fail($sformatf("TABLE word %0d reads %08h, expected %08h", word, accesses[i].data, accesses[i].old_value));
+      if (accesses[i].result == APB_ERROR && !accesses[i].write && accesses[i].waits > 0 && accesses[i].data !== 0)
+        fail($sformatf("TABLE read answered with PSLVERR returns %08h, not zero", accesses[i].data));
+      if (accesses[i].write && (accesses[i].result == APB_ABORTED ||
+                                (accesses[i].result == APB_ERROR && accesses[i].waits > 0)))
+        table_known[word] = 1'b0;
+      $display("  %s at %0.1f ns into a TABLE %s%s: %s after %0d wait cycles", reset_name(kind),
+               offset_ns - PCLK_PERIOD_NS, accesses[i].write ? "write" : "read", i > 0 ? " behind another" : "",
+               result_text(accesses[i].result), accesses[i].waits);
     end
-    if (result == APB_OKAY && !write && old_known && data !== old_value)
-      fail($sformatf("TABLE word %0d reads %08h, expected %08h", word, data, old_value));
-    if (result == APB_ERROR && !write && waits > 0 && data !== 0)
-      fail($sformatf("TABLE read answered with PSLVERR returns %08h, not zero", data));
-    if (write && (result == APB_ABORTED || (result == APB_ERROR && waits > 0))) table_known[word] = 1'b0;
-    $display("  %s at %0.1f ns into a TABLE %s: %s after %0d wait cycles", kind == 0 ? "rst_n" :
-             kind == 1 ? "presetn" : "both", offset_ns - PCLK_PERIOD_NS, write ? "write" : "read",
-             result_text(result), waits);
 
     // An uncertain write leaves the old or the new value
-    if (write && !table_known[word]) begin
-      wait_status((32'h1 << STATUS_CLK_READY) | (32'h1 << STATUS_RUNNING) | (32'h1 << STATUS_BUSY),
-                  32'h1 << STATUS_CLK_READY, 60, "an idle clk domain after reset");
-      read_reg(REG_TABLE + 12'(4 * word), data);
-      if (data !== value && !(old_known && data === old_value))
-        fail($sformatf("TABLE word %0d reads %08h after an interrupted write of %08h over %08h", word, data,
-                       value, old_value));
-      table_shadow[word] = data;
-      table_known[word] = 1'b1;
+    for (int i = 0; i < count; i++) begin
+      int word;
+      logic [31:0] data;
+      word = accesses[i].word;
+      if (accesses[i].write && !table_known[word]) begin
+        wait_status((32'h1 << STATUS_CLK_READY) | (32'h1 << STATUS_RUNNING) | (32'h1 << STATUS_BUSY),
+                    32'h1 << STATUS_CLK_READY, 60, "an idle clk domain after reset");
+        read_reg(REG_TABLE + 12'(4 * word), data);
+        if (data !== accesses[i].value && !(accesses[i].old_known && data === accesses[i].old_value))
+          fail($sformatf("TABLE word %0d reads %08h after an interrupted write of %08h over %08h", word, data,
+                         accesses[i].value, accesses[i].old_value));
+        table_shadow[word] = data;
+        table_known[word] = 1'b1;
+      end
     end
+  endtask
+
+  // Send START while a reset lands at a given offset from the start of the CTRL write. A clk-domain reset
+  // leaves the engine stopped, and presetn alone leaves it either started or stopped.
+  task automatic reset_during_start(input int kind, input real offset_ns);
+    logic [31:0] unused;
+    logic [31:0] status;
+    apb_result_t result;
+    int waits;
+
+    @(negedge pclk);
+    fork
+      begin
+        @(negedge pclk);
+        apb_idle_time = $realtime;
+        apb_transfer(1'b1, REG_CTRL, 32'h1, unused, result, waits, 20);
+      end
+      begin
+        #(offset_ns);
+        pulse_resets(kind);
+      end
+    join
+    if (kind != 0) settle_apb_reset();
+    if (kind == 0 && result == APB_ABORTED) fail("START write aborted without presetn");
+    if (kind == 0 && waits != 0) fail($sformatf("START write took %0d wait cycles", waits));
+    wait_status((32'h1 << STATUS_CLK_READY) | (32'h1 << STATUS_BUSY), 32'h1 << STATUS_CLK_READY, 60,
+                "an idle handshake after reset");
+    read_status(status);
+    $display("  %s at %0.1f ns into a START: %s, RUNNING %0d", reset_name(kind), offset_ns - PCLK_PERIOD_NS,
+             result_text(result), status[STATUS_RUNNING]);
+    if (kind != 1 && status[STATUS_RUNNING]) fail($sformatf("the engine runs after a START cut by %s",
+                                                             reset_name(kind)));
+    if (status[STATUS_RUNNING]) stop_engine();
   endtask
 
   task automatic test_resets_min();
     logic [31:0] data;
-    int points [3];
+    int points [7];
     real steps [3];
 
     load_case(case_name);
@@ -1102,13 +1264,17 @@ module azc_tb;
     recover($urandom_range(64, 16));
 
     // Sweep the reset over every clk cycle (rst_n) and pclk cycle (presetn, both) of one TABLE access
-    points = '{20, 10, 10};
+    points = '{20, 10, 10, 16, 40, 20, 20};
     steps = '{clk_period_ns + 0.37, PCLK_PERIOD_NS + 1.1, PCLK_PERIOD_NS + 1.1};
     void'($value$plusargs("sweep_clk=%d", points[0]));
     void'($value$plusargs("sweep_apb=%d", points[1]));
     void'($value$plusargs("sweep_both=%d", points[2]));
+    void'($value$plusargs("sweep_pair=%d", points[3]));
+    void'($value$plusargs("sweep_start_clk=%d", points[4]));
+    void'($value$plusargs("sweep_start_apb=%d", points[5]));
+    void'($value$plusargs("sweep_start_both=%d", points[6]));
     for (int kind = 0; kind < 3; kind++) begin
-      $display("sweep of %s over %0d points", kind == 0 ? "rst_n" : kind == 1 ? "presetn" : "both", points[kind]);
+      $display("sweep of %s over %0d points", reset_name(kind), points[kind]);
       for (int point = 0; point < points[kind]; point++) begin
         abort_with_clk_reset();
         wait_status((32'h1 << STATUS_CLK_READY) | (32'h1 << STATUS_RUNNING) | (32'h1 << STATUS_BUSY),
@@ -1117,6 +1283,28 @@ module azc_tb;
         recover(16);
       end
     end
+
+    // Sweep rst_n over two back-to-back TABLE accesses, from the third pclk cycle of the first
+    $display("sweep of rst_n over back-to-back TABLE accesses, %0d points", points[3]);
+    for (int point = 0; point < points[3]; point++) begin
+      abort_with_clk_reset();
+      wait_status((32'h1 << STATUS_CLK_READY) | (32'h1 << STATUS_RUNNING) | (32'h1 << STATUS_BUSY),
+                  32'h1 << STATUS_CLK_READY, 60, "an idle clk domain after reset");
+      reset_during_access(0, 3.0 * PCLK_PERIOD_NS + real'(point) * steps[0], point, 2);
+    end
+    recover(16);
+
+    // Sweep each reset over the START handshake
+    for (int kind = 0; kind < 3; kind++) begin
+      $display("sweep of %s over a START, %0d points", reset_name(kind), points[4 + kind]);
+      for (int point = 0; point < points[4 + kind]; point++) begin
+        abort_with_clk_reset();
+        wait_status((32'h1 << STATUS_CLK_READY) | (32'h1 << STATUS_RUNNING) | (32'h1 << STATUS_BUSY),
+                    32'h1 << STATUS_CLK_READY, 60, "an idle clk domain after reset");
+        reset_during_start(kind, real'(point) * steps[kind]);
+      end
+    end
+    recover(16);
     $display("%0d outputs checked after the last reset", sink_index);
   endtask
 

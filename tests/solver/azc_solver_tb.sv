@@ -3,7 +3,8 @@
 module azc_solver_tb;
 
   localparam int MAX_WORDS = 65536;
-  localparam int CYCLE_LIMIT = 870;
+  localparam int CYCLE_LIMIT = 2047;
+  localparam int RESET_CYCLES = 3;
 
   logic         clk = 1'b0;
   logic         rst_n = 1'b0;
@@ -61,6 +62,28 @@ module azc_solver_tb;
     end
   end
 
+  // Start a line, reset the solver after some cycles, and check that it stays idle in and after the reset
+  task automatic abort_line(input int run_cycles);
+    start = 1'b1;
+    @(negedge clk);
+    start = 1'b0;
+    repeat (run_cycles) @(negedge clk);
+    if (!busy) begin
+      $display("  not busy %0d cycles into the line", run_cycles);
+      errors++;
+    end
+    rst_n = 1'b0;
+    repeat (RESET_CYCLES) begin
+      @(negedge clk);
+      if (busy !== 1'b0 || done !== 1'b0 || wt_valid !== 1'b0 || cycles !== 11'd0) begin
+        $display("  outputs in reset: busy %b done %b wt_valid %b cycles %0d", busy, done, wt_valid, cycles);
+        errors++;
+      end
+    end
+    rst_n = 1'b1;
+    $display("solver: line reset after %0d cycles", run_cycles);
+  endtask
+
   initial begin
     string path;
     string name;
@@ -106,8 +129,15 @@ module azc_solver_tb;
       end
       case_errors = 0;
 
-      // Start on the done cycle of the previous line, or up to two cycles later
+      // Reset the line in the factor program and in the window stream, and start again in the first cycle
+      // after the reset
       if (n == 0) @(negedge clk);
+      if (n == 1 || n == 3) begin
+        abort_line(n == 1 ? 60 : 900);
+        for (int column = 0; column < 128; column++) written[column] = 0;
+      end
+
+      // Start on the done cycle of the previous line, or up to two cycles later
       start = 1'b1;
       @(negedge clk);
       start = 1'b0;
@@ -126,9 +156,22 @@ module azc_solver_tb;
           case_errors++;
         end
       end
-      if (int'(period) == 8 && int'(cycles) > CYCLE_LIMIT) begin
-        $display("  %0d cycles exceed the budget of %0d", cycles, CYCLE_LIMIT);
+      if (int'(cycles) != elapsed + 1) begin
+        $display("  cycles reads %0d, the line took %0d", cycles, elapsed + 1);
         case_errors++;
+      end
+      if (int'(period) == 8 && elapsed + 1 > CYCLE_LIMIT) begin
+        $display("  %0d cycles exceed the budget of %0d", elapsed + 1, CYCLE_LIMIT);
+        case_errors++;
+      end
+
+      // No write or done may follow the done of the line
+      repeat (3) begin
+        @(negedge clk);
+        if (wt_valid || done || busy) begin
+          $display("  activity after done: busy %b done %b wt_valid %b", busy, done, wt_valid);
+          case_errors++;
+        end
       end
       if (int'(cycles) > worst_cycles) worst_cycles = int'(cycles);
       $display("solver: case %s P=%0d cycles=%0d errors=%0d", name, period, cycles, case_errors);

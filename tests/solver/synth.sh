@@ -8,7 +8,7 @@ mkdir -p "$out"
 cd "$out"
 echo "solver: synthesis with yosys"
 yosys -q -l yosys.log -p "
-  read_slang $root/rtl/azc_solver.sv $root/rtl/azc_solver_tap.sv $root/rtl/azc_solver_inverse.sv \
+  read_slang $root/rtl/azc_solver.sv $(echo $root/rtl/azc_solver_*.sv) \
     $root/rtl/azc_cmac.sv $root/rtl/azc_recip.sv $root/rtl/azc_kernel.sv --top azc_solver
   synth -top azc_solver -booth -flatten
   dfflibmap -liberty $lib

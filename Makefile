@@ -1,0 +1,63 @@
+# Morbihan-AZC
+
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT  ?= /opt/pdk
+export THREADS   ?= 4
+export PYTHON_EXE ?= python3
+
+LEVEL_MAKE = $(MAKE) --no-print-directory -f flow/level.mk PROJECT_DIR=$(CURDIR)
+PART       = $(LEVEL_MAKE) LEVEL=azc_part
+TOP        = $(LEVEL_MAKE) LEVEL=azc_top
+
+.PHONY: all synth-part floorplan-part scan-part pdn-part place-part abstract-part \
+  synth-top floorplan-top scan-top pdn-top place-top \
+  check-floorplan check-floorplan-fault signoff-early-part signoff-early-top
+
+all: place-part place-top
+
+# Partition
+synth-part:
+	@$(PART) synth
+floorplan-part:
+	@$(PART) floorplan
+scan-part:
+	@$(PART) scan
+pdn-part:
+	@$(PART) pdn
+place-part:
+	@$(PART) place
+abstract-part: place-part
+	@$(PART) abstract
+
+# Top level, which reads the partition's abstract and timing views
+synth-top:
+	@$(TOP) synth
+floorplan-top: abstract-part
+	@$(TOP) floorplan
+scan-top: abstract-part
+	@$(TOP) scan
+pdn-top: abstract-part
+	@$(TOP) pdn
+place-top: abstract-part
+	@$(TOP) place
+
+# Floorplan and scan targets of the placed partition
+check-floorplan: place-part
+	openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl
+
+# Flip one tile bank and expect the check to fail on it
+check-floorplan-fault: place-part
+	@mkdir -p build/check_fault
+	openroad -exit -no_init -threads 1 scripts/flip_macro.tcl
+	@if CHECK_DB=build/check_fault/flipped.odb openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl \
+	    > build/check_fault/check.log 2>&1; then \
+	  cat build/check_fault/check.log; echo "check-floorplan-fault: the check passed a flipped macro"; exit 1; \
+	else \
+	  grep "^FAIL" build/check_fault/check.log; echo "check-floorplan-fault: the check failed as expected"; \
+	fi
+
+# Early sign-off of the placed levels
+signoff-early-part: place-part
+	signoff run signoff/azc_part.toml --early build/azc_part/6_repair.odb --out build/signoff_early_part
+signoff-early-top: place-top
+	signoff run signoff/azc_top.toml --early build/azc_top/6_repair.odb --out build/signoff_early_top

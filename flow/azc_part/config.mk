@@ -1,0 +1,54 @@
+# Partition azc_part
+
+export DESIGN_NAME     = azc_part
+export DESIGN_NICKNAME = azc_part
+export PLATFORM        = ihp-sg13g2
+
+# Sources and constraints
+export VERILOG_FILES = $(sort $(wildcard $(PROJECT_DIR)/rtl/azc_part*.sv)) \
+                       $(PROJECT_DIR)/rtl/azc_sram_512x64.sv $(PROJECT_DIR)/rtl/azc_sram_64x64.sv
+export SDC_FILE      = $(PROJECT_DIR)/flow/constraints/azc_part_func.sdc
+
+# SRAM views
+SRAM_DIR    = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_CELLS  = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+export ADDITIONAL_LEFS      = $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/lef/$(cell).lef)
+export ADDITIONAL_SLOW_LIBS = $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/lib/$(cell)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/lib/$(cell)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS  = $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/lib/$(cell)_typ_1p20V_25C.lib)
+export ADDITIONAL_LIBS      = $(ADDITIONAL_SLOW_LIBS)
+export CORNERS              = slow fast
+
+# Synthesis
+# Map at the slow corner, where the period is judged.
+export LIB_FILES              = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+export SYNTH_HDL_FRONTEND     = slang
+export SYNTH_HIERARCHICAL     = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export ABC_AREA               = 1
+export ABC_CLOCK_PERIOD_IN_PS = 8695
+
+# Floorplan
+export DIE_WIDTH           = 1610
+export CORE_MARGIN         = 4.8
+export TARGET_UTILIZATION  = 52
+export UTILIZATION_TOLERANCE = 1
+export MACRO_HALO          = 10
+export REMOVE_ABC_BUFFERS  = 1
+export PIN_LAYER_HOR       = Metal3
+export PIN_LAYER_VER       = Metal2
+export MIN_ROUTING_LAYER   = Metal2
+export MAX_ROUTING_LAYER   = TopMetal1
+
+# Scan
+export SCAN_CHAINS = 2
+
+# Power grid
+export PDN_TCL        = $(PROJECT_DIR)/flow/scripts/pdn_azc_part.tcl
+export SUPPLY_PIN_LAYER = TopMetal1
+
+# Placement
+export PLACE_DENSITY      = 0.62
+export SETUP_SLACK_MARGIN = 0.0
+export HOLD_SLACK_MARGIN  = 0.03
+export REPAIR_SETUP_ARGS  = -repair_tns 100

@@ -1,0 +1,133 @@
+# Stages of one level
+
+PROJECT_DIR ?= $(abspath .)
+FLOW_HOME   ?= /opt/orfs/flow
+THREADS     ?= 4
+
+export PROJECT_DIR
+export PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+include $(PROJECT_DIR)/flow/$(LEVEL)/config.mk
+
+export TECH_LEF       = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+export SC_LEF         = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
+export TYP_LIB_FILES  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_TYP_LIBS)
+export SCRIPTS        = $(PROJECT_DIR)/flow/scripts
+export OUT            = $(PROJECT_DIR)/build/$(LEVEL)
+export REPORTS        = $(OUT)/reports
+WORK                  = $(PROJECT_DIR)/build/flow/$(LEVEL)
+LOGS                  = $(OUT)/logs
+HASH                  = $(PROJECT_DIR)/flow/stage_hash.sh
+OPENROAD              = openroad -exit -no_init -threads $(THREADS)
+SDC_FILES             = $(wildcard $(PROJECT_DIR)/flow/constraints/$(DESIGN_NAME)_*)
+LIBERTY               = $(SLOW_LIB_FILES) $(FAST_LIB_FILES)
+COMMON                = $(SCRIPTS)/load.tcl
+
+# Run one openroad stage: script, input, output
+define openroad_stage
+	@mkdir -p $(LOGS) $(REPORTS)
+	@echo "== $(LEVEL) $(notdir $(basename $(3)))"
+	INPUT=$(2) OUTPUT=$(3).tmp $(OPENROAD) $(SCRIPTS)/$(1) > $(LOGS)/$(notdir $(basename $(3))).log 2>&1 \
+	  || { tail -20 $(LOGS)/$(notdir $(basename $(3))).log; exit 1; }
+	@mv $(3).tmp $(3)
+	@grep -h "^report:" $(LOGS)/$(notdir $(basename $(3))).log || true
+endef
+
+.PHONY: synth floorplan scan pdn place abstract FORCE
+FORCE:
+
+synth: $(OUT)/1_synth.v $(OUT)/cells.txt
+floorplan: $(OUT)/2_floorplan.odb
+scan: $(OUT)/3_scan.odb
+pdn: $(OUT)/4_pdn.odb
+place: $(OUT)/cells.txt $(OUT)/6_repair.odb $(REPORTS)/place.done
+abstract: $(OUT)/$(DESIGN_NAME).lef $(foreach corner,slow typ fast,$(OUT)/$(DESIGN_NAME)_$(corner).lib)
+
+# Synthesis
+SYNTH_SETTINGS = $(foreach var,DESIGN_NAME SYNTH_CANONICALIZE_TCL SYNTH_HDL_FRONTEND SYNTH_HIERARCHICAL SYNTH_MINIMUM_KEEP_SIZE \
+  SYNTH_BLACKBOXES ABC_AREA ABC_CLOCK_PERIOD_IN_PS,$(var)=$($(var)))
+$(OUT)/hash/synth.sha: FORCE
+	@$(HASH) $@ "$(SYNTH_SETTINGS)" $(VERILOG_FILES) $(SDC_FILE) $(LIB_FILES) $(SYNTH_CANONICALIZE_TCL)
+
+$(OUT)/1_synth.v: $(OUT)/hash/synth.sha
+	@mkdir -p $(LOGS) $(REPORTS)
+	@echo "== $(LEVEL) synthesis"
+	rm -rf $(WORK)
+	env -u MAKEFLAGS -u MAKELEVEL $(MAKE) -C $(FLOW_HOME) -f Makefile DESIGN_CONFIG=$(PROJECT_DIR)/flow/$(LEVEL)/config.mk \
+	  WORK_HOME=$(WORK) FLOW_VARIANT=base PROJECT_DIR=$(PROJECT_DIR) NUM_CORES=$(THREADS) \
+	  do-yosys-canonicalize do-yosys > $(LOGS)/1_synth.log 2>&1 || { tail -30 $(LOGS)/1_synth.log; exit 1; }
+	cp $(WORK)/reports/ihp-sg13g2/$(DESIGN_NICKNAME)/base/synth_stat.txt $(REPORTS)/synth_stat.txt
+	cp $(WORK)/results/ihp-sg13g2/$(DESIGN_NICKNAME)/base/1_2_yosys.v $@
+
+# Cell count per unit at the first synthesis
+$(OUT)/hash/cells.sha: $(OUT)/1_synth.v FORCE
+	@$(HASH) $@ "" $(OUT)/1_synth.v $(SCRIPTS)/cells.tcl $(wildcard $(PROJECT_DIR)/build/azc_part/1_synth.v)
+
+$(OUT)/cells.txt: $(OUT)/hash/cells.sha
+	$(call openroad_stage,cells.tcl,$(OUT)/1_synth.v,$@)
+
+# Floorplan
+FLOORPLAN_SETTINGS = $(foreach var,DIE_WIDTH CORE_MARGIN TARGET_UTILIZATION MACRO_HALO \
+  REMOVE_ABC_BUFFERS PIN_LAYER_HOR PIN_LAYER_VER MIN_ROUTING_LAYER MAX_ROUTING_LAYER PARTITION_CHANNEL \
+  WEST_MARGIN SOUTH_MARGIN NORTH_MARGIN COLUMN_WIDTH REGISTER_FILE_HEIGHT COLUMN_UTILIZATION TAP_BAND \
+  OUTPUT_REGION_HEIGHT OUTPUT_REGION_OFFSET,$(var)=$($(var)))
+$(OUT)/hash/floorplan.sha: $(OUT)/1_synth.v $(filter $(PROJECT_DIR)/build/%,$(ADDITIONAL_LEFS) $(LIBERTY)) FORCE
+	@$(HASH) $@ "$(FLOORPLAN_SETTINGS)" $(OUT)/1_synth.v $(SCRIPTS)/floorplan_$(LEVEL).tcl $(COMMON) \
+	  $(ADDITIONAL_LEFS)
+
+$(OUT)/2_floorplan.odb: $(OUT)/hash/floorplan.sha
+	$(call openroad_stage,floorplan_$(LEVEL).tcl,$(OUT)/1_synth.v,$@)
+
+# Scan flop swap
+$(OUT)/hash/scan.sha: $(OUT)/2_floorplan.odb FORCE
+	@$(HASH) $@ "SCAN_CHAINS=$(SCAN_CHAINS)" $(OUT)/2_floorplan.odb $(SCRIPTS)/scan.tcl $(COMMON)
+
+$(OUT)/3_scan.odb: $(OUT)/hash/scan.sha
+	$(call openroad_stage,scan.tcl,$(OUT)/2_floorplan.odb,$@)
+
+# Power grid
+$(OUT)/hash/pdn.sha: $(OUT)/3_scan.odb FORCE
+	@$(HASH) $@ "" $(OUT)/3_scan.odb $(PDN_TCL) $(COMMON)
+
+$(OUT)/4_pdn.odb: $(OUT)/hash/pdn.sha
+	$(call openroad_stage,$(notdir $(PDN_TCL)),$(OUT)/3_scan.odb,$@)
+
+# Global placement, design repair and legalization
+$(OUT)/hash/place.sha: $(OUT)/4_pdn.odb FORCE
+	@$(HASH) $@ "PLACE_DENSITY=$(PLACE_DENSITY)" $(OUT)/4_pdn.odb $(SCRIPTS)/place.tcl $(COMMON) $(SDC_FILES) $(LIBERTY)
+
+$(OUT)/5_place.odb: $(OUT)/hash/place.sha
+	$(call openroad_stage,place.tcl,$(OUT)/4_pdn.odb,$@)
+
+# Timing repair at the slow and fast corners
+$(OUT)/hash/repair.sha: $(OUT)/5_place.odb FORCE
+	@$(HASH) $@ "SETUP_SLACK_MARGIN=$(SETUP_SLACK_MARGIN) HOLD_SLACK_MARGIN=$(HOLD_SLACK_MARGIN) REPAIR_SETUP_ARGS=$(REPAIR_SETUP_ARGS)" \
+	  $(OUT)/5_place.odb $(SCRIPTS)/repair.tcl $(COMMON) $(SDC_FILES) $(LIBERTY)
+
+$(OUT)/6_repair.odb: $(OUT)/hash/repair.sha
+	$(call openroad_stage,repair.tcl,$(OUT)/5_place.odb,$@)
+
+# Reports and picture of the placed level
+$(OUT)/hash/reports.sha: $(OUT)/6_repair.odb FORCE
+	@$(HASH) $@ "" $(OUT)/6_repair.odb $(SCRIPTS)/reports.tcl $(SCRIPTS)/picture.py $(COMMON) $(SDC_FILES) $(LIBERTY)
+
+$(REPORTS)/place.done: $(OUT)/hash/reports.sha
+	$(call openroad_stage,reports.tcl,$(OUT)/6_repair.odb,$(REPORTS)/timing.txt)
+	$(PYTHON_EXE) $(SCRIPTS)/picture.py $(REPORTS)/placement.boxes $(REPORTS)/placement.png
+	@touch $@
+
+# Abstract and timing views of the placed level, one corner a session
+$(OUT)/hash/abstract.sha: $(OUT)/6_repair.odb FORCE
+	@$(HASH) $@ "" $(OUT)/6_repair.odb $(SCRIPTS)/abstract.tcl $(SCRIPTS)/timing_model.tcl $(COMMON) $(SDC_FILE) \
+	  $(LIBERTY) $(TYP_LIB_FILES)
+
+$(OUT)/$(DESIGN_NAME).lef: $(OUT)/hash/abstract.sha
+	$(call openroad_stage,abstract.tcl,$(OUT)/6_repair.odb,$@)
+
+$(OUT)/$(DESIGN_NAME)_%.lib: $(OUT)/hash/abstract.sha
+	@mkdir -p $(LOGS)
+	@echo "== $(LEVEL) timing model, $* corner"
+	VIEW_CORNER=$* INPUT=$(OUT)/6_repair.odb OUTPUT=$@.tmp $(OPENROAD) $(SCRIPTS)/timing_model.tcl \
+	  > $(LOGS)/timing_model_$*.log 2>&1 || { tail -20 $(LOGS)/timing_model_$*.log; exit 1; }
+	@mv $@.tmp $@

@@ -1,0 +1,164 @@
+# Top power grid
+
+source $::env(SCRIPTS)/load.tcl
+load_stage
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set column_x [expr {round([[odb::dbDoubleProperty_find $block column_x] getValue] * $dbu)}]
+proc um {value} {
+  return [expr {round($value * $::dbu)}]
+}
+
+# Supplies
+# The partitions' VDD pins are on the switched supply VDD_SW. Every other cell and
+# the table SRAM are on VDD, and VSS is shared.
+add_global_connection -net VDD_SW -inst_pattern {^u_part[0-9]$} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {^u_part[0-9]$} -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD -inst_pattern {^(?!u_part[0-9]$).*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {^(?!u_part[0-9]$).*} -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDD_SW
+
+# Find the partitions, u_part0 first, and their supply pin straps
+set partitions [instances_of $::env(PARTITION)]
+set stack_bottom [[[lindex $partitions 0] getBBox] yMin]
+set stack_top [[[lindex $partitions end] getBBox] yMax]
+
+# Return the x extents of a partition's supply pin straps on a net; the partitions are placed R0
+proc supply_straps {inst net_name} {
+  set straps {}
+  lassign [$inst getLocation] x y
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne $net_name} {
+      continue
+    }
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] eq "TopMetal1"} {
+          lappend straps [list [expr {$x + [$box xMin]}] [expr {$x + [$box xMax]}]]
+        }
+      }
+    }
+  }
+  return [lsort -unique $straps]
+}
+
+# Add a strap of the top's own to a supply net
+proc add_strap {net_name layer_name x0 y0 x1 y1} {
+  set net [[ord::get_db_block] findNet $net_name]
+  set swires [$net getSWires]
+  set swire [expr {[llength $swires] ? [lindex $swires 0] : [odb::dbSWire_create $net ROUTED]}]
+  odb::dbSBox_create $swire [[ord::get_db_tech] findLayer $layer_name] $x0 $y0 $x1 $y1 STRIPE
+}
+
+# Tap straps on TopMetal2 along the north and south edges: VDD_SW and VSS across the
+# stack, VDD across the column
+set tap_width [um 8.0]
+set south_outer [list [um 4.0] [expr {[um 4.0] + $tap_width}]]
+set south_inner [list [um 16.0] [expr {[um 16.0] + $tap_width}]]
+set north_outer [list [expr {[$die yMax] - [um 4.0] - $tap_width}] [expr {[$die yMax] - [um 4.0]}]]
+set north_inner [list [expr {[$die yMax] - [um 16.0] - $tap_width}] [expr {[$die yMax] - [um 16.0]}]]
+set south_vss $south_outer
+set south_switched $south_inner
+set north_vss $north_inner
+set north_switched $north_outer
+set stack_left [expr {[$die xMin] + [um 20.0]}]
+set column_right [expr {[$die xMax] - [um 20.0]}]
+set taps {}
+foreach {net span x0 x1} [list VSS $south_vss $stack_left $column_x VDD_SW $south_switched $stack_left $column_x \
+  VSS $north_vss $stack_left $column_x VDD_SW $north_switched $stack_left $column_x \
+  VDD $south_outer [expr {$column_x + [um 20.0]}] $column_right VDD $north_outer [expr {$column_x + [um 20.0]}] $column_right] {
+  lassign $span y0 y1
+  add_strap $net TopMetal2 $x0 $y0 $x1 $y1
+  foreach fraction {0.1667 0.5 0.8333} {
+    lappend taps [list $net [expr {round($x0 + $fraction * ($x1 - $x0))}] [expr {($y0 + $y1) / 2}]]
+  }
+}
+
+# Carry each partition supply strap on TopMetal1 across the channels above it, and
+# from the ends of the stack to the tap straps of its net
+foreach net {VDD_SW VSS} {
+  set south_y [lindex [expr {$net eq "VSS" ? $south_vss : $south_switched}] 0]
+  set north_y [lindex [expr {$net eq "VSS" ? $north_vss : $north_switched}] 1]
+  foreach part $partitions upper [concat [lrange $partitions 1 end] {{}}] {
+    set box [$part getBBox]
+    foreach strap [supply_straps $part $net] {
+      lassign $strap x0 x1
+      if {$upper ne ""} {
+        add_strap $net TopMetal1 $x0 [$box yMax] $x1 [[$upper getBBox] yMin]
+      } else {
+        add_strap $net TopMetal1 $x0 [$box yMax] $x1 $north_y
+      }
+      if {$part eq [lindex $partitions 0]} {
+        add_strap $net TopMetal1 $x0 $south_y $x1 [$box yMin]
+      }
+    }
+  }
+}
+
+# Keep the always-on TopMetal1 straps off the stack and its channels
+set stack_blockage [odb::dbObstruction_create $block [$tech findLayer TopMetal1] \
+  $stack_left [expr {$stack_bottom - [um 5.0]}] $column_x [expr {$stack_top + [um 5.0]}]]
+
+# Always-on grid: cell rows, horizontal Metal5, vertical TopMetal1 and horizontal TopMetal2
+# straps. The rails reach Metal5 through narrow Metal4 straps under the TopMetal1 straps.
+define_pdn_grid -name core -voltage_domains CORE
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid core -layer Metal4 -width 1.0 -spacing 7.0 -pitch 75.6 -offset 6.0 -nets {VDD VSS}
+add_pdn_stripe -grid core -layer Metal5 -width 2.0 -spacing 2.0 -pitch 50.4 -offset 10.0 -nets {VDD VSS}
+add_pdn_stripe -grid core -layer TopMetal1 -width 5.0 -spacing 3.0 -pitch 75.6 -offset 4.0 -nets {VDD VSS} \
+  -extend_to_boundary
+add_pdn_stripe -grid core -layer TopMetal2 -width 5.0 -spacing 5.0 -pitch 60.0 -offset 30.0 -nets {VDD VSS}
+add_pdn_connect -grid core -layers {Metal1 Metal4}
+add_pdn_connect -grid core -layers {Metal4 Metal5}
+add_pdn_connect -grid core -layers {Metal5 TopMetal1}
+add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
+
+# Table SRAM, whose supply pins run upright on Metal4
+define_pdn_grid -name sram -macro -cells {RM_IHPSG13_1P_256x32_c2_bm_bist} -voltage_domains CORE -grid_over_boundary
+add_pdn_stripe -grid sram -layer Metal5 -width 2.0 -spacing 5.5 -pitch 15.0 -offset 2.0
+add_pdn_connect -grid sram -layers {Metal4 Metal5}
+add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
+
+# Switched grid over the stack: TopMetal2 straps onto the partitions' TopMetal1 supply pins
+define_pdn_grid -name array -macro -cells $::env(PARTITION) -voltage_domains CORE -grid_over_boundary
+add_pdn_stripe -grid array -layer TopMetal2 -width 10.0 -spacing 5.0 -pitch 37.8 -offset 5.0 -nets {VDD_SW VSS}
+add_pdn_connect -grid array -layers {TopMetal1 TopMetal2}
+
+# Vias between the straps added above
+define_pdn_grid -name bridges -existing
+add_pdn_connect -grid bridges -layers {TopMetal1 TopMetal2}
+
+pdngen
+odb::dbObstruction_destroy $stack_blockage
+
+# Make the taps supply pins and record them for the drop analysis
+set half [um 4.0]
+set file [open $::env(OUT)/power_taps.txt w]
+puts $file "# net layer x_um y_um: three TopMetal2 taps a rail on the north and three on the south edge"
+foreach tap $taps {
+  lassign $tap net x y
+  set bterm [$block findBTerm $net]
+  if {$bterm eq "NULL"} {
+    set bterm [odb::dbBTerm_create [$block findNet $net] $net]
+    $bterm setIoType INOUT
+    $bterm setSigType [expr {$net eq "VSS" ? "GROUND" : "POWER"}]
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin [$tech findLayer TopMetal2] [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]
+  $bpin setPlacementStatus FIRM
+  puts $file [format "%-7s TopMetal2 %9.2f %9.2f" $net [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+close $file
+
+foreach net {VDD VSS VDD_SW} {
+  check_power_grid -net $net
+}
+stage_result "grid on VDD, VDD_SW and VSS, [llength $taps] taps"
+save_stage

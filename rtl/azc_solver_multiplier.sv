@@ -1,0 +1,162 @@
+// Booth multiplier
+
+// product = a * (b + addend + carry). Radix-8 Booth rows are summed by a Dadda tree into two rows and one
+// carry-propagate adder; the addition of b is kept in this module so that it is timed with the multiply.
+module azc_solver_multiplier #(
+  parameter int A_BITS = 18,
+  parameter int B_BITS = 20,
+  parameter bit ADD    = 1'b1
+) (
+  input  logic signed [A_BITS-1:0]        a,
+  input  logic signed [B_BITS-1:0]        b,
+  input  logic signed [B_BITS-1:0]        addend,
+  input  logic                            carry,
+  output logic signed [A_BITS+B_BITS-1:0] product
+);
+
+  localparam int P_BITS = A_BITS + B_BITS;
+  localparam int ROWS   = (B_BITS + 2) / 3;
+  localparam int WIDTH  = A_BITS + 2;
+  localparam int HEIGHT = ROWS + 2;
+
+  // Sign-extension constant: each row carries an inverted sign bit, and this term removes the offset
+  function automatic logic [P_BITS-1:0] sign_constant();
+    logic [P_BITS-1:0] value;
+    value = '0;
+    for (int row = 0; row < ROWS; row++) begin
+      value = value - (P_BITS'(1) << (WIDTH - 1 + 3 * row));
+    end
+    return value;
+  endfunction
+
+  localparam logic [P_BITS-1:0] SIGN_CONSTANT = sign_constant();
+
+  // Multiples of a, and the recoded factor
+  logic signed [WIDTH-1:0]  single;
+  logic signed [WIDTH-1:0]  triple;
+  logic signed [B_BITS-1:0] factor;
+  logic [3*ROWS:0]          digits;
+
+  assign single = WIDTH'(a);
+  assign triple = single + (single <<< 1);
+  assign factor = ADD ? b + addend + B_BITS'(carry) : b;
+  assign digits = {{(3 * ROWS - B_BITS){factor[B_BITS-1]}}, factor, 1'b0};
+
+  // Booth rows
+  logic [WIDTH-1:0] rows [ROWS];
+  logic [ROWS-1:0]  negative;
+
+  always_comb begin
+    for (int row = 0; row < ROWS; row++) begin
+      logic [3:0]       digit;
+      logic [WIDTH-1:0] magnitude;
+      digit = digits[3*row +: 4];
+      case (digit)
+        4'b0001, 4'b0010, 4'b1101, 4'b1110: magnitude = single;
+        4'b0011, 4'b0100, 4'b1011, 4'b1100: magnitude = single << 1;
+        4'b0101, 4'b0110, 4'b1001, 4'b1010: magnitude = triple;
+        4'b0111, 4'b1000:                   magnitude = single << 2;
+        default:                            magnitude = '0;
+      endcase
+      negative[row] = digit[3];
+      rows[row] = magnitude ^ {WIDTH{digit[3]}};
+      rows[row][WIDTH-1] = ~rows[row][WIDTH-1];
+    end
+  end
+
+  // Dadda reduction of the bit columns to two rows
+  logic [P_BITS-1:0] sum_row;
+  logic [P_BITS-1:0] carry_row;
+
+  always_comb begin
+    logic heap [P_BITS][HEIGHT];
+    logic next [P_BITS][HEIGHT];
+    int   height [P_BITS];
+    int   next_height [P_BITS];
+    int   target;
+    int   level;
+
+    // Place the row bits, the negation bits and the constant
+    for (int column = 0; column < P_BITS; column++) begin
+      height[column] = 0;
+      for (int k = 0; k < HEIGHT; k++) begin
+        heap[column][k] = 1'b0;
+      end
+    end
+    for (int row = 0; row < ROWS; row++) begin
+      for (int bit_index = 0; bit_index < WIDTH; bit_index++) begin
+        if (3 * row + bit_index < P_BITS) begin
+          heap[3*row+bit_index][height[3*row+bit_index]] = rows[row][bit_index];
+          height[3*row+bit_index]++;
+        end
+      end
+      heap[3*row][height[3*row]] = negative[row];
+      height[3*row]++;
+    end
+    for (int column = 0; column < P_BITS; column++) begin
+      if (SIGN_CONSTANT[column]) begin
+        heap[column][height[column]] = 1'b1;
+        height[column]++;
+      end
+    end
+
+    // Reduce to the Dadda heights 6, 4, 3 and 2
+    for (level = 0; level < 4; level++) begin
+      target = level == 0 ? 6 : level == 1 ? 4 : level == 2 ? 3 : 2;
+      for (int column = 0; column < P_BITS; column++) begin
+        next_height[column] = 0;
+        for (int k = 0; k < HEIGHT; k++) begin
+          next[column][k] = 1'b0;
+        end
+      end
+      for (int column = 0; column < P_BITS; column++) begin
+        int remaining;
+        int k;
+        remaining = height[column] + next_height[column];
+        k = 0;
+        while (remaining > target) begin
+          if (remaining - target >= 2 && height[column] - k >= 3) begin
+            next[column][next_height[column]] = heap[column][k] ^ heap[column][k+1] ^ heap[column][k+2];
+            next_height[column]++;
+            if (column + 1 < P_BITS) begin
+              next[column+1][next_height[column+1]] = (heap[column][k] & heap[column][k+1]) |
+                                                      (heap[column][k+2] & (heap[column][k] | heap[column][k+1]));
+              next_height[column+1]++;
+            end
+            k += 3;
+            remaining -= 2;
+          end else begin
+            next[column][next_height[column]] = heap[column][k] ^ heap[column][k+1];
+            next_height[column]++;
+            if (column + 1 < P_BITS) begin
+              next[column+1][next_height[column+1]] = heap[column][k] & heap[column][k+1];
+              next_height[column+1]++;
+            end
+            k += 2;
+            remaining -= 1;
+          end
+        end
+        while (k < height[column]) begin
+          next[column][next_height[column]] = heap[column][k];
+          next_height[column]++;
+          k++;
+        end
+      end
+      for (int column = 0; column < P_BITS; column++) begin
+        height[column] = next_height[column];
+        for (int k = 0; k < HEIGHT; k++) begin
+          heap[column][k] = next[column][k];
+        end
+      end
+    end
+
+    for (int column = 0; column < P_BITS; column++) begin
+      sum_row[column] = height[column] > 0 ? heap[column][0] : 1'b0;
+      carry_row[column] = height[column] > 1 ? heap[column][1] : 1'b0;
+    end
+  end
+
+  // Final addition
+  assign product = sum_row + carry_row;
+
+endmodule
