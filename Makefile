@@ -61,3 +61,26 @@ signoff-early-part: place-part
 	signoff run signoff/azc_part.toml --early build/azc_part/6_repair.odb --out build/signoff_early_part
 signoff-early-top: place-top
 	signoff run signoff/azc_top.toml --early build/azc_top/6_repair.odb --out build/signoff_early_top
+
+# Continuous integration, the README's test command
+.PHONY: ci ci-model ci-units ci-signoff ci-flow
+ci: ci-model ci-units ci-signoff ci-flow
+	@echo "ci: every step passed"
+
+ci-model:
+	python3 -m pytest -q tests/test_model.py tests/test_solver.py
+	python3 model/gen_cases.py --check
+
+ci-units:
+	sh tests/solver/run.sh
+	sh tests/part/run.sh
+	sh tests/latency/run.sh
+
+ci-signoff:
+	signoff run signoff/azc_part.toml --only lock,design,bench,mutants --out build/ci/part
+	signoff run signoff/azc_top.toml --only lock,design,bench,mutants --out build/ci/top
+
+ci-flow: place-part synth-top
+	$(MAKE) --no-print-directory check-floorplan check-floorplan-fault
+	signoff run signoff/azc_part.toml --early build/azc_part/6_repair.odb --out build/ci/part_early
+	signoff run signoff/azc_top.toml --early build/azc_top/1_synth.v --out build/ci/top_early
