@@ -176,28 +176,32 @@ for each system, so G costs four complex multiply-accumulates a phase. When ever
 zero, all weights of the phase are zero. Weight w\ :sub:`k`\ [c] is written to partition c at phase f and
 tap k.
 
-The datapath is a factor unit and a substitution engine of three complex multiply-accumulate units. The
-factor unit performs the LDL\ :sup:`H` elimination of A with a pipelined reciprocal (normalize, seed
-table, one Newton step, latency at most 8 cycles) and computes 1/G for each phase. The factor of system
-g+1 runs while system g streams its columns through the substitution engine, with two sets of factor
-registers. For each tap column the engine solves L y = r, scales z = y d\ :sup:`-1` / G, and solves
-L\ :sup:`H` w = z, which is 16 complex multiply-accumulates. The budget per line is:
+A depends on the system only through m, so the solver first factors the four matrices m = 1 to 4
+(LDL\ :sup:`H` with a pipelined reciprocal of each pivot: normalize, 64-entry seed table, one Newton step)
+and solves u for each. It then streams the phases. For each phase it forms s, G = u\ :sup:`H` s and
+1/G, and for each tap column it solves L y = r, scales z = y d\ :sup:`-1` / G and solves
+L\ :sup:`H` w = z. The datapath is one complex multiply-accumulate unit in three-multiply form, one
+serial multiplier for the scale factors and the gain, one reciprocal and one kernel lookup port, driven
+by a single cycle counter that acts as the microprogram. The gain of a phase is computed two phases
+ahead, so the columns stream without waiting for a reciprocal.
 
 .. list-table::
    :header-rows: 1
 
    * - work
-     - complex multiplies
-   * - factor, 8 systems (about 20 each)
-     - 160
-   * - u, 8 systems (16 each)
+     - cycles
+   * - four factor sets and their u
      - 128
-   * - G and the scale factors, 32 phases (8 each)
-     - 256
-   * - tap columns, 128 (16 each)
-     - 2,048
-   * - total
-     - 2,592, or 864 cycles on three units
+   * - each tap column of each phase, 14 cycles
+     - 14 x 16P
+   * - start, pipeline fill and drain
+     - 88
+   * - total at P = 1, 2, 4, 8
+     - 440, 664, 1,112, 2,008
+
+At P = 8 the solver takes 2,008 of the 2,048 cycles of a line at L = 1. A line needs 6,144 real
+products at P = 8, so four multipliers are the fewest that fit in the line time. The solver has about
+31,600 cells, against the plan's 13,500 (see ``runs/first-synthesis.rst``).
 
 The status register SOLVER_CYCLES holds the most cycles that one line has taken since the engine started.
 

@@ -13,6 +13,7 @@ module tb_top #(
   localparam int BLOCK_TILES = 2;
   localparam int TILE        = 1024;
   localparam int LINE        = 512;
+  localparam int LANES       = 1;
 
   int interval [8];
   int position [4] = '{0, 20, -20, 40};
@@ -505,7 +506,7 @@ module tb_top #(
     send_tiles(1, 10);
     wait_outputs(3 * 8 * LINE);
     $display("[%0t] most cycles between lines of a tile: %0d", $time, line_cycles);
-    if (line_cycles != 2 * LINE) begin
+    if (line_cycles != 4 / LANES * LINE) begin
       fail("lines of a tile are not back to back");
     end
 
