@@ -1,0 +1,5 @@
+run,commit,level,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,cell_area_um2,utilization_pct,note
+first-synthesis-l2,64572ab,azc_part,synthesis,,,,,,306358,,L = 2; 23150 cells
+first-synthesis-l1,64572ab,azc_part,synthesis,,,,,,208329,,L = 1; 14903 cells
+placement-1,d76af89,azc_part,placement and repair,0.524,0.000,0.025,,,267459,60.8,slow corner func; fast hold 0.029
+placement-1,d76af89,azc_top,placement and repair,-0.635,-20.733,0.031,,,850691,58.5,slow corner func; solver u_cmac paths
