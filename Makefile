@@ -9,11 +9,12 @@ LEVEL_MAKE = $(MAKE) --no-print-directory -f flow/level.mk PROJECT_DIR=$(CURDIR)
 PART       = $(LEVEL_MAKE) LEVEL=azc_part
 TOP        = $(LEVEL_MAKE) LEVEL=azc_top
 
-.PHONY: all synth-part floorplan-part scan-part pdn-part place-part abstract-part \
-  synth-top floorplan-top scan-top pdn-top place-top \
-  check-floorplan check-floorplan-fault signoff-early-part signoff-early-top
+.PHONY: all synth-part floorplan-part scan-part pdn-part place-part stitch-part cts-part groute-part route-part \
+  eco-part final-part gds-part early-part abstract-part \
+  synth-top floorplan-top scan-top pdn-top place-top stitch-top cts-top groute-top route-top eco-top final-top gds-top \
+  check-floorplan check-floorplan-fault signoff-early-part signoff-early-top signoff-part signoff-top
 
-all: place-part place-top
+all: gds-part abstract-part gds-top
 
 # Partition
 synth-part:
@@ -26,20 +27,54 @@ pdn-part:
 	@$(PART) pdn
 place-part:
 	@$(PART) place
-abstract-part: place-part
+stitch-part: place-part
+	@$(PART) stitch
+cts-part: stitch-part
+	@$(PART) cts
+groute-part: cts-part
+	@$(PART) groute
+route-part: groute-part
+	@$(PART) route
+eco-part: route-part
+	@$(PART) eco
+final-part: eco-part
+	@$(PART) final
+gds-part: final-part
+	@$(PART) gds
+
+# Views of the placed partition, for the top's floorplan and placement
+early-part: place-part
+	@$(PART) early
+
+# Hand-off views of the routed partition: abstract, Liberty per corner, netlist
+abstract-part: final-part
 	@$(PART) abstract
 
-# Top level, which reads the partition's abstract and timing views
+# Top level, placed on the early partition views and finished on the routed ones
 synth-top:
 	@$(TOP) synth
-floorplan-top: abstract-part
+floorplan-top: early-part
 	@$(TOP) floorplan
-scan-top: abstract-part
+scan-top: early-part
 	@$(TOP) scan
-pdn-top: abstract-part
+pdn-top: early-part
 	@$(TOP) pdn
-place-top: abstract-part
+place-top: early-part
 	@$(TOP) place
+stitch-top: place-top abstract-part
+	@$(TOP) stitch
+cts-top: stitch-top
+	@$(TOP) cts
+groute-top: cts-top
+	@$(TOP) groute
+route-top: groute-top
+	@$(TOP) route
+eco-top: route-top
+	@$(TOP) eco
+final-top: eco-top
+	@$(TOP) final
+gds-top: final-top gds-part
+	@$(TOP) gds
 
 # Floorplan and scan targets of the placed partition
 check-floorplan: place-part
@@ -62,6 +97,12 @@ signoff-early-part: place-part
 signoff-early-top: place-top
 	signoff run signoff/azc_top.toml --early build/azc_top/6_repair.odb --out build/signoff_early_top
 
+# Sign-off of the finished levels
+signoff-part: gds-part abstract-part
+	signoff run signoff/azc_part.toml --out build/signoff/azc_part_full
+signoff-top: gds-top
+	signoff run signoff/azc_top.toml --out build/signoff/azc_top_full
+
 # Continuous integration, the README's test command
 .PHONY: ci ci-model ci-units ci-signoff ci-flow
 ci: ci-model ci-units ci-signoff ci-flow
@@ -77,8 +118,8 @@ ci-units:
 	sh tests/latency/run.sh
 
 ci-signoff:
-	signoff run signoff/azc_part.toml --only lock,design,bench,mutants --out build/ci/part
-	signoff run signoff/azc_top.toml --only lock,design,bench,mutants --out build/ci/top
+	signoff run signoff/azc_part.toml --only lock,design,bench,coverage,mutants --out build/ci/part
+	signoff run signoff/azc_top.toml --only lock,design,bench,coverage,mutants --out build/ci/top
 
 ci-flow: place-part synth-top
 	$(MAKE) --no-print-directory check-floorplan check-floorplan-fault

@@ -283,6 +283,11 @@ Where requests meet
      - PSLVERR, the register keeps its value
    * - START while running
      - ignored, no error
+   * - START right after STOP
+     - waits until the solver has finished the line that the STOP discarded, so BUSY can stay high for up
+       to one line time (2,048 clk cycles, about 900 pclk cycles)
+   * - samples sent while the engine is stopped
+     - kept in the tile banks; they belong to the take that the next START begins
    * - START and STOP in one write, or CTRL written while BUSY
      - the bits are collected and sent once the handshake is free; STOP wins over START
    * - STOP

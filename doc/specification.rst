@@ -322,7 +322,10 @@ C5). ``pwr_iso_ack`` is high in ISOLATED.
    a newly solved table and a full tile.
 
 When the controller leaves reset with the request high it stays in ISOLATED without draining. If
-``out_ready`` stays low in DRAIN, the acknowledge waits for the buffer to empty.
+``out_ready`` stays low in DRAIN, the acknowledge waits for the buffer to empty. A request that falls
+during DRAIN returns the controller to ON: the inputs open again and the take goes on with no sample
+lost, and the acknowledge stays low. A request that rises again during WAKE returns it to ISOLATED,
+and the acknowledge stays high.
 
 Configuration and upsets
 ------------------------

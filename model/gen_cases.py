@@ -219,13 +219,13 @@ def overflow():
 
 
 def wide():
-    config = azc.Config(period=8, intervals=(16, 20, 35, 124, 126, 85, 56, 50), positions=(-249, -166, -29, 255),
+    config = azc.Config(period=8, intervals=(45, 26, 124, 123, 76, 50, 44, 24), positions=(-255, 12, 107, 255),
                         delay0=0, bin_step=0, block_step=0, pulse_len=0, block_tiles=1)
-    indices = {kernel.kernel_index(d - e) for d in config.positions for e in config.positions}
+    span = max(config.positions) - min(config.positions)
     return Case("wide", config, [take_data(config, 1101, constant_lengths(TILE))],
-                f"{config_text(config)}, no gaps, one take of 1 tile. Intervals from 16 to 126 units and channels "
-                f"up to {max(config.positions) - min(config.positions)} units apart reach kernel entries up to "
-                f"{max(indices)}.")
+                f"{config_text(config)}, no gaps, one take of 1 tile. Intervals from {min(config.intervals)} to "
+                f"{max(config.intervals)} units and channels up to {span} units apart reach kernel entry "
+                f"{kernel.kernel_index(span)}, where the kernel is zero.")
 
 
 def overflow_data(config, seed):

@@ -26,6 +26,13 @@ sdc = ["flow/constraints/azc_part_func.sdc"]
 name = "shift"
 sdc = ["flow/constraints/azc_part_shift.sdc"]
 
+# Scan chains, stitched by location after placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "The two scan chains are stitched after placement, so the synthesized netlist leaves the scan inputs of its flops open and ties scan_out low."
+
 # Port budgets, derived from the top's: the top's port budget or register
 # placement plus the top's cells and wire up to the partition pin
 [[timing.port]]

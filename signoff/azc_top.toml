@@ -36,11 +36,22 @@ sdc = ["flow/constraints/azc_top_func_off.sdc"]
 name = "shift"
 sdc = ["flow/constraints/azc_top_shift.sdc"]
 
+# Scan chains of the top, stitched by location after placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "The three clk chains and the pclk chain are stitched after placement, so the synthesized netlist leaves the scan inputs of its flops open and ties scan_out[11:8] low."
+
 # Workload for power: the sustained run, while the engine is busy
 [power]
 workload = "test=workload"
 from_ns = "busy_start_ns"
 to_ns = "busy_end_ns"
+# Supply taps of the top, three on each of the north and south edges a rail
+sources.VSS = [["TopMetal2", 290.01, 8.00], ["TopMetal2", 829.88, 8.00], ["TopMetal2", 1369.75, 8.00], ["TopMetal2", 290.01, 2316.04], ["TopMetal2", 829.88, 2316.04], ["TopMetal2", 1369.75, 2316.04]]
+sources.VDD_SW = [["TopMetal2", 290.01, 20.00], ["TopMetal2", 829.88, 20.00], ["TopMetal2", 1369.75, 20.00], ["TopMetal2", 290.01, 2328.04], ["TopMetal2", 829.88, 2328.04], ["TopMetal2", 1369.75, 2328.04]]
+sources.VDD = [["TopMetal2", 1744.87, 8.00], ["TopMetal2", 1915.04, 8.00], ["TopMetal2", 2085.21, 8.00], ["TopMetal2", 1744.87, 2328.04], ["TopMetal2", 1915.04, 2328.04], ["TopMetal2", 2085.21, 2328.04]]
 
 # Coverage points that no input reaches
 [[coverage.exclude]]

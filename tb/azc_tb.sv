@@ -40,6 +40,7 @@ module azc_tb;
   localparam int MAX_LINES = MAX_OUTPUTS / LINE_OUTPUTS;
   localparam int MAX_SETUP = 1024;
   localparam real PCLK_PERIOD_NS = 20.0;
+  localparam longint SOLVE_ALLOWANCE = 200;
 
   typedef enum int {APB_OKAY, APB_ERROR, APB_ABORTED} apb_result_t;
 
@@ -485,9 +486,19 @@ module azc_tb;
     check_wait_states(address, result, waits);
   endtask
 
+  // Read a register twice, three pclk cycles apart, so that a bit that toggles in every cycle cannot hide
+  // behind the two-cycle rhythm of back-to-back transfers
+  task automatic read_reg_stable(input logic [11:0] address, output logic [31:0] data);
+    logic [31:0] again;
+    read_reg(address, data);
+    apb_idle_time = -1.0;
+    read_reg(address, again);
+    if (again !== data) fail($sformatf("register %03h reads %08h and then %08h", address, data, again));
+  endtask
+
   task automatic check_reg(input logic [11:0] address, input logic [31:0] value, input logic [31:0] mask = '1);
     logic [31:0] data;
-    read_reg(address, data);
+    read_reg_stable(address, data);
     if ((data & mask) !== (value & mask))
       fail($sformatf("register %03h reads %08h, expected %08h (mask %08h)", address, data, value, mask));
   endtask
@@ -563,6 +574,8 @@ module azc_tb;
     wait_status(32'h1 << STATUS_BUSY, 0, 1000, "the START handshake");
     wait_status((32'h1 << STATUS_RUNNING) | (32'h1 << STATUS_GEOM_ERROR), 32'h1 << STATUS_RUNNING, 20,
                 "RUNNING after START");
+    read_status(status);
+    if (status[STATUS_SNAP_UPSET]) fail("STATUS.SNAP_UPSET is 1 after START without a snapshot upset");
     $display("engine started at clk cycle %0d", cycle);
   endtask
 
@@ -710,7 +723,7 @@ module azc_tb;
     end
     if (lines < 2) fail("the workload has fewer than two lines, so no line time is measured");
     $display("FIGURE line_cycles %0d", most);
-    read_reg(REG_SOLVER_CYCLES, data);
+    read_reg_stable(REG_SOLVER_CYCLES, data);
     if (data[10:0] == 0) fail("SOLVER_CYCLES reads 0 after a take");
     if (data[31:11] != 0) fail($sformatf("SOLVER_CYCLES reads %08h, bits 31:11 must be 0", data));
     $display("FIGURE solver_cycles %0d", data[10:0]);
@@ -833,6 +846,11 @@ module azc_tb;
   // wait for the first table and then output the whole tile.
   task automatic drain_waiting_tile();
     logic [31:0] status;
+    logic [31:0] id;
+    logic [31:0] data;
+    longint start_cycle;
+    longint first_wait;
+    int lanes;
     $display("power-down requested with a full tile waiting for its first table");
     stop_engine();
     power_up();
@@ -842,6 +860,7 @@ module azc_tb;
     foreach (source_limit[c]) source_limit[c] = TILE_SAMPLES;
     sink_count = TILE_OUTPUTS;
     wait_sources();
+    start_cycle = cycle;
     start_engine();
     @(negedge pclk);
     pwr_iso_req = 1'b1;
@@ -852,6 +871,19 @@ module azc_tb;
       fail($sformatf("pwr_iso_ack rose with %0d of the waiting tile's %0d outputs out", sink_index, sink_count));
     read_status(status);
     if (!status[STATUS_RUNNING]) fail("the engine stopped during the power-down");
+
+    // The first line waited for its table, so its solve fills the time from START to the first output, less
+    // the handshake, the table read and the pipeline
+    read_reg(REG_ID, id);
+    lanes = (id[3:0] == 2) ? 2 : 1;
+    read_reg_stable(REG_SOLVER_CYCLES, data);
+    first_wait = line_start[0] - start_cycle;
+    $display("first output %0d clk cycles after START, SOLVER_CYCLES %0d", first_wait, data);
+    if (data > 32'(2048 / lanes))
+      fail($sformatf("SOLVER_CYCLES reads %0d, longer than the line time of %0d cycles", data, 2048 / lanes));
+    if (longint'(data) < first_wait - SOLVE_ALLOWANCE)
+      fail($sformatf("SOLVER_CYCLES reads %0d, but the first table took at least %0d cycles", data,
+                     first_wait - SOLVE_ALLOWANCE));
   endtask
 
   task automatic test_power();
@@ -1080,6 +1112,7 @@ module azc_tb;
     logic [31:0] data;
     apb_result_t result;
     int waits;
+    realtime start_time;
     realtime done_time;
   } table_access_t;
 
@@ -1125,6 +1158,7 @@ module azc_tb;
         @(negedge pclk);
         apb_idle_time = $realtime;
         for (int i = 0; i < count; i++) begin
+          accesses[i].start_time = $realtime;
           apb_transfer(accesses[i].write, REG_TABLE + 12'(4 * accesses[i].word), accesses[i].value,
                        accesses[i].data, accesses[i].result, accesses[i].waits, 40);
           accesses[i].done_time = $realtime;
@@ -1146,6 +1180,10 @@ module azc_tb;
       if (kind == 0 && accesses[i].result == APB_ERROR && accesses[i].waits > 0 &&
           accesses[i].done_time - reset_time > 8.0 * PCLK_PERIOD_NS)
         fail($sformatf("TABLE access answered %0.1f ns after rst_n, more than 3 pclk cycles after its synchronizer",
+                       accesses[i].done_time - reset_time));
+      if (kind == 0 && accesses[i].result == APB_OKAY && accesses[i].start_time < reset_time + clk_reset_min_ns &&
+          accesses[i].done_time - reset_time > 8.0 * PCLK_PERIOD_NS)
+        fail($sformatf("TABLE access pending during rst_n answered OKAY %0.1f ns after the reset began",
                        accesses[i].done_time - reset_time));
       if (accesses[i].result == APB_OKAY && accesses[i].write) begin
         table_shadow[word] = accesses[i].value;

@@ -159,17 +159,16 @@ def main():
         file.write("endtask\n\n")
         everything = checks + memory_checks
         file.write(f"int unknown_words [{len(everything)}];\n\n")
-        file.write("// Count the always-on registers with more unknown words than at the last baseline\n")
+        file.write("// Count the always-on registers that hold an unknown word, or with more of them than at the baseline\n")
         file.write("function automatic int unknown_always_on(input bit baseline, input bit show);\n")
         file.write("  int count = 0;\n")
         file.write("  int words;\n")
         for index, (name, path) in enumerate(everything):
             file.write(f"  words = $count_unknown({path});\n")
-            file.write(f"  if (!baseline && words > unknown_words[{index}]) begin count++; if (show && count <= 10) "
-                       f"$display(\"  always-on register {name} has %0d unknown words, %0d before\", words, "
-                       f"unknown_words[{index}]); end\n")
-            file.write(f"  if (baseline) begin unknown_words[{index}] = words; if (show && words != 0) "
-                       f"$display(\"  always-on register {name} already has %0d unknown words\", words); end\n")
+            file.write(f"  if (baseline) unknown_words[{index}] = words;\n")
+            file.write(f"  if (baseline ? words != 0 : words > unknown_words[{index}]) begin count++; "
+                       f"if (show && count <= 10) $display(\"  always-on register {name}: %0d unknown words\", words); "
+                       f"end\n")
         file.write("  return count;\n")
         file.write("endfunction\n")
 

@@ -78,6 +78,5 @@ case "$FAULT" in
   *) fail "unknown FAULT $FAULT" ;;
 esac
 echo "power: running the $mode testbench on $case_dir"
-vvp -n -M "$out" -m supply "$out/tb_power.vvp" $plusargs > "$out/run.log" 2>&1 || true
-cat "$out/run.log"
+vvp -n -M "$out" -m supply "$out/tb_power.vvp" $plusargs 2>&1 | tee "$out/run.log"
 grep -q "^PASS power" "$out/run.log" || { grep -q "^FAIL power" "$out/run.log" || echo "FAIL power: the simulation ended without a verdict"; exit 1; }

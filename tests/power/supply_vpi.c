@@ -31,7 +31,7 @@ static void apply_one(vpiHandle object, enum action action)
   s_vpi_value value;
 
   if (action == RELEASE) {
-    value.format = vpiSuppressVal;
+    value.format = vpiBinStrVal;
     vpi_put_value(object, &value, NULL, vpiReleaseFlag);
   } else {
     put_unknown(object, action == FORCE ? vpiForceFlag : vpiNoDelay);

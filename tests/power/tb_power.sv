@@ -107,32 +107,43 @@ module tb_power;
   string       case_dir;
   logic [43:0] setup [64];
   logic [31:0] samples [CHANNELS][TILE_SAMPLES];
-  logic [31:0] channel_words [TILE_SAMPLES];
   logic [47:0] expected [TILE_OUTPUTS];
   int          setup_count;
+
+  // Read the first words of a hex file, one a line
+  logic [63:0] words [$];
+
+  task automatic read_words(input string name, input int count, input bit fewer = 1'b0);
+    int          file;
+    logic [63:0] word;
+    file = $fopen({case_dir, "/", name}, "r");
+    if (file == 0) fail_stop({case_dir, "/", name, " is missing"});
+    words.delete();
+    while (words.size() < count && $fscanf(file, "%h\n", word) == 1) words.push_back(word);
+    $fclose(file);
+    if (!fewer && words.size() < count) fail_stop($sformatf("%s holds %0d words, fewer than %0d", name, words.size(), count));
+  endtask
 
   task automatic load_case();
     if (!$value$plusargs("case=%s", case_dir)) fail_stop("no +case=FOLDER given");
     $display("loading %s", case_dir);
-    foreach (setup[i]) setup[i] = 'x;
-    $readmemh({case_dir, "/setup.hex"}, setup);
+
+    // Take the APB writes up to the end marker
+    read_words("setup.hex", $size(setup) + 1, 1'b1);
     setup_count = -1;
-    foreach (setup[i]) begin
-      if (setup[i] === 44'hfffffffffff) begin
-        setup_count = i;
-        break;
-      end
+    for (int i = 0; i < words.size() && setup_count < 0; i++) begin
+      logic [63:0] word;
+      word = words[i];
+      if (word == 64'hfffffffffff) setup_count = i;
+      else if (i < $size(setup)) setup[i] = word[43:0];
     end
     if (setup_count < 0) fail_stop("setup.hex has no end marker");
     for (int c = 0; c < CHANNELS; c++) begin
-      foreach (channel_words[i]) channel_words[i] = 'x;
-      $readmemh($sformatf("%s/take0_in%0d.hex", case_dir, c), channel_words, 0, TILE_SAMPLES - 1);
-      if ($isunknown(channel_words[TILE_SAMPLES - 1])) fail_stop($sformatf("take0_in%0d.hex holds less than a tile", c));
-      foreach (channel_words[i]) samples[c][i] = channel_words[i];
+      read_words($sformatf("take0_in%0d.hex", c), TILE_SAMPLES);
+      for (int i = 0; i < TILE_SAMPLES; i++) samples[c][i] = words[i];
     end
-    foreach (expected[i]) expected[i] = 'x;
-    $readmemh({case_dir, "/take0_out.hex"}, expected, 0, TILE_OUTPUTS - 1);
-    if ($isunknown(expected[TILE_OUTPUTS - 1])) fail_stop("take0_out.hex holds less than a tile of outputs");
+    read_words("take0_out.hex", TILE_OUTPUTS);
+    for (int i = 0; i < TILE_OUTPUTS; i++) expected[i] = words[i];
     $display("  %0d setup writes, a tile of %0d samples a channel, %0d outputs", setup_count, TILE_SAMPLES, TILE_OUTPUTS);
   endtask
 
@@ -314,7 +325,8 @@ module tb_power;
 
     // Remove the array supply
     repeat (4) @(negedge clk);
-    void'(unknown_always_on(1'b1, 1'b1));
+    $display("%0d always-on registers already hold unknown words, and must gain no more",
+             unknown_always_on(1'b1, 1'b1));
     $display("array supply unknown from clk cycle %0d", cycle);
     supply_off();
     supply_unknown = 1'b1;
