@@ -1554,6 +1554,8 @@ module azc_tb;
     read_status(status);
     if (status[STATUS_CLK_READY] || status[STATUS_RUNNING])
       fail($sformatf("STATUS %08h during rst_n", status));
+    if (!pwr_iso_ack || in_ready != 4'b0000 || out_valid)
+      fail("the array left isolation during rst_n with the request high");
     read_reg(REG_TABLE + 12'd48, data, 1'b1);
     write_reg(REG_TABLE + 12'd48, 32'h0, 1'b1);
     check_reg(REG_DELAY0, 32'h0077);
@@ -1561,6 +1563,16 @@ module azc_tb;
     @(negedge clk);
     rst_n = 1'b1;
     wait_status(32'h1 << STATUS_CLK_READY, 32'h1 << STATUS_CLK_READY, 20, "CLK_READY after rst_n");
+
+    // The request is still high, so the array must stay isolated after the reset
+    $display("array stays isolated after rst_n with the request high");
+    repeat (200) begin
+      @(negedge clk);
+      if (!pwr_iso_ack || in_ready != 4'b0000 || out_valid)
+        fail("the array left isolation after rst_n with the request high");
+    end
+    read_status(status);
+    if (!status[STATUS_ISOLATED]) fail("STATUS.ISOLATED is 0 after rst_n with the request high");
     foreach (table_known[i]) begin
       if (table_known[i]) table_check(i);
     end
