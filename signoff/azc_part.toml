@@ -26,6 +26,12 @@ sdc = ["flow/constraints/azc_part_func.sdc"]
 name = "shift"
 sdc = ["flow/constraints/azc_part_shift.sdc"]
 
+# Test mode port without a load inside the partition
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "The partition has no clock gate and no reset synchronizer, since the top passes its reset straight through in test mode, so test_mode stays unread. The port is kept so that the partition's interface matches the top's scan wiring."
+
 # Scan chains, stitched by location after placement
 [[inserted]]
 hold = { scan_en = 0 }
@@ -73,3 +79,9 @@ output_ns = [0.0, 10.0]
 module = "azc_part_psum"
 text = ["assign round_i = "]
 reason = "The I sum of four taps lies within 2^33 - 2^17 + 512 of zero for any 16-bit samples and weights, so it never needs saturation. Only Q reaches 2^33."
+
+# Test ports that the partition does not read
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "The partition has no clock gate and its reset arrives already bypassed by the top's reset wrapper, so test mode needs nothing inside it. The port is kept so that the partition's scan interface matches the top's wiring and LEF."

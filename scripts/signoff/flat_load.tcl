@@ -25,8 +25,8 @@ proc fail_check {text} {
   exit 1
 }
 
-proc required_file {name} {
-  set path [setting $name]
+proc required_file {name {default ""}} {
+  set path [setting $name $default]
   if {$path eq ""} {
     fail_check "$name is not set"
   }
@@ -70,16 +70,19 @@ set part_instances [setting PART_INSTANCES {u_part0 u_part1 u_part2 u_part3}]
 if {$part_instances eq "none"} {
   set part_instances {}
 }
-set top_netlist [required_file TOP_NETLIST]
-set part_netlist ""
-if {[llength $part_instances]} {
-  set part_netlist [required_file PART_NETLIST]
-}
 set corner [setting CORNER]
-set corner_names {slow slow_1p08V_125C fast fast_1p32V_m40C typ typ_1p20V_25C}
-set sram_corner_names {slow slow_1p08V_125C fast fast_1p32V_m55C typ typ_1p20V_25C}
+set corner_names {slow slow_1p08V_125C fast fast_1p32V_m40C typical typ_1p20V_25C}
+set sram_corner_names {slow slow_1p08V_125C fast fast_1p32V_m55C typical typ_1p20V_25C}
 if {![dict exists $corner_names $corner]} {
   fail_check "CORNER must be one of [dict keys $corner_names], not '$corner'"
+}
+
+# Netlists and parasitics, by default from the sign-off runs of both levels
+set signoff_dir [file join $project_root build signoff]
+set top_netlist [required_file TOP_NETLIST [file join $signoff_dir $top layout final.v]]
+set part_netlist ""
+if {[llength $part_instances]} {
+  set part_netlist [required_file PART_NETLIST [file join $signoff_dir $part layout final.v]]
 }
 set modes [setting MODES {func func_off shift}]
 set sdc_dir [setting SDC_DIR [file join $project_root flow constraints]]
@@ -93,9 +96,9 @@ if {$parasitics ni {spef none}} {
   fail_check "PARASITICS must be spef or none, not '$parasitics'"
 }
 if {$parasitics eq "spef"} {
-  set top_spef [required_file TOP_SPEF]
+  set top_spef [required_file TOP_SPEF [file join $signoff_dir $top parasitics $corner.spef]]
   if {[llength $part_instances]} {
-    set part_spef [required_file PART_SPEF]
+    set part_spef [required_file PART_SPEF [file join $signoff_dir $part parasitics $corner.spef]]
   }
 }
 set unannotated_limit [setting UNANNOTATED_LIMIT 0]
@@ -186,14 +189,16 @@ proc load_flat_design {mode clock_tree_built} {
     fail_check "$top did not link: [llength $problems] unknown modules or cells"
   }
 
-  # Check that every copy is the partition as a module, not a Liberty cell
+  # Check that every copy is the partition as a module, not a Liberty cell.
+  # openroad names each further copy of a module apart (azc_part_u_part1).
   foreach instance $part_instances {
     set cell [get_cells -quiet $instance]
     if {[llength $cell] != 1} {
       fail_check "$instance is not an instance of $top"
     }
-    if {![get_property $cell is_hierarchical] || [get_property $cell ref_name] ne $part} {
-      fail_check "$instance is a [get_property $cell ref_name] cell, not the module $part"
+    set reference [get_property $cell ref_name]
+    if {![get_property $cell is_hierarchical] || ($reference ne $part && $reference ne "${part}_$instance")} {
+      fail_check "$instance is a $reference cell, not the module $part"
     }
   }
   set leaves 0

@@ -89,7 +89,7 @@ for sram in $srams; do
 done
 [ -z "$srams" ] || models="$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v $models"
 yosys -q -l "$out/yosys.log" -p "read_liberty -lib $liberty; read_verilog $netlists; hierarchy -top $top; flatten; \
-  tee -q -o $out/registers.txt select -count t:sg13g2_*df* t:sg13g2_dl*" > /dev/null 2>&1 \
+  tee -q -o $out/registers.txt select -count t:sg13g2_*df* t:sg13g2_dll* t:sg13g2_dlh*" > /dev/null 2>&1 \
   || { tail -20 "$out/yosys.log"; fail "yosys could not read the netlists"; }
 limit=$(awk '{ print $1 }' "$out/registers.txt")
 [ "$limit" -gt 0 ] 2>/dev/null || fail "no flip-flops in $top"
@@ -136,6 +136,5 @@ iverilog -g2012 -DFUNCTIONAL -s scan_shift_tb -I "$out" -o "$out/scan_shift.vvp"
   "$cells" "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v" $models $netlists "$root/scripts/signoff/scan_shift_tb.sv" \
   > "$out/compile.log" 2>&1 || { grep -v "sorry: ifnone" "$out/compile.log" | tail -30; fail "the testbench did not compile"; }
 echo "scan_shift: shifting"
-vvp -n "$out/scan_shift.vvp" > "$out/run.log" 2>&1 || true
-cat "$out/run.log"
+vvp -n "$out/scan_shift.vvp" 2>&1 | tee "$out/run.log"
 grep -q "^PASS scan_shift" "$out/run.log" || { grep -q "^FAIL scan_shift" "$out/run.log" || echo "FAIL scan_shift: the simulation ended without a verdict"; exit 1; }

@@ -66,28 +66,44 @@ module scan_shift_tb #(
 
     $display("scan_shift: %0d chains, at most %0d registers each, %0.1f ns shift clock", CHAINS, LIMIT, PERIOD);
 
-    // Fill every chain with zeros
-    repeat (LIMIT + MARGIN) shift_bits('0);
+    // Fill every chain with zeros. The flops start unknown, so every output
+    // turns known once the zeros have passed its whole chain.
+    $display("scan_shift: shifting zeros in until every output is known, at most %0d", LIMIT + MARGIN);
+    $fflush;
+    begin
+      int settled;
+      settled = 0;
+      for (int t = 0; t < LIMIT + MARGIN && settled < MARGIN; t++) begin
+        shift_bits('0);
+        settled = $isunknown(sampled) ? 0 : settled + 1;
+      end
+    end
     baseline = sampled;
     for (int c = 0; c < CHAINS; c++) begin
       length[c] = -1;
       inverted[c] = baseline[c];
       if ($isunknown(baseline[c])) begin
         $display("scan_shift: chain %0d: scan_out is %b after %0d zeros, so the chain does not flush", c, baseline[c],
-                 LIMIT + MARGIN);
+                 shift);
         errors++;
       end
     end
 
     // Shift one 1 through and time its arrival at each output
+    $display("scan_shift: timing a single 1 through each chain");
+    $fflush;
     shift_bits('1);
     begin
       int start;
       start = shift - 1;
       for (int t = 0; t <= LIMIT + MARGIN; t++) begin
+        int waiting;
+        waiting = 0;
         for (int c = 0; c < CHAINS; c++) begin
           if (length[c] < 0 && !$isunknown(baseline[c]) && sampled[c] === !baseline[c]) length[c] = shift - 1 - start;
+          if (length[c] < 0 && !$isunknown(baseline[c])) waiting++;
         end
+        if (waiting == 0) break;
         shift_bits('0);
       end
     end
@@ -113,6 +129,8 @@ module scan_shift_tb #(
       compared[c] = 0;
     end
     pattern = "1010";
+    $display("scan_shift: shifting 1010 and then a random pattern, %0d bits each", 2 * (longest + MARGIN));
+    $fflush;
     for (int t = 0; t < 2 * (longest + MARGIN); t++) begin
       shift_bits(t % 2 ? '0 : '1);
       compare();

@@ -100,9 +100,9 @@ if {$property ne "NULL"} {
   puts [format "utilization: %.1f%% at synthesis, %.0f um2, so the cells have grown by %.1f%% since" \
     [expr {100.0 * $synthesized / $free_area}] $synthesized [expr {100.0 * ($cell_area / $synthesized - 1)}]]
 }
-puts [format "utilization: limits %.1f%% to %.1f%%, that is the target %s%% less %s points, and up to the target\
-  plus %.1f points for %d scan flops over their plain twins plus %s%% of the target (%.1f points) for the clock\
-  tree and timing repair" $low $high $target $tolerance $scan_points $scan_flops $growth $growth_points]
+puts [format "utilization: limits %.1f%% to %.1f%%, from the target %s%% less %s points of tolerance, to the target plus\
+  %.1f points for %d scan flops over their plain twins and %s%% of the target (%.1f points) for the clock tree and\
+  timing repair" $low $high $target $tolerance $scan_points $scan_flops $growth $growth_points]
 
 if {$utilization < $low || $utilization > $high} {
   puts [format "FAIL utilization: %.1f%% of the free core area, outside %.1f%% to %.1f%%" $utilization $low $high]
