@@ -3,8 +3,9 @@
 PROJECT_DIR ?= $(abspath .)
 FLOW_HOME   ?= /opt/orfs/flow
 THREADS     ?= 4
+PYTHON_EXE  ?= python3
 
-export PROJECT_DIR
+export PROJECT_DIR PYTHON_EXE FLOW_HOME
 export PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 include $(PROJECT_DIR)/flow/$(LEVEL)/config.mk
 
@@ -22,19 +23,29 @@ HASH                  = $(PROJECT_DIR)/flow/stage_hash.sh
 OPENROAD              = openroad -exit -no_init -threads $(THREADS)
 SDC_FILES             = $(wildcard $(PROJECT_DIR)/flow/constraints/$(DESIGN_NAME)_*)
 LIBERTY               = $(SLOW_LIB_FILES) $(FAST_LIB_FILES)
+
+# Views of the stages from scan stitching on, which a level may take from
+# another source than its placement (the top reads the routed partition's)
+LATE_VIEWS           ?= $(1)
+LATE_SLOW_LIB_FILES   = $(call LATE_VIEWS,$(SLOW_LIB_FILES))
+LATE_FAST_LIB_FILES   = $(call LATE_VIEWS,$(FAST_LIB_FILES))
+LATE_TYP_LIB_FILES    = $(call LATE_VIEWS,$(TYP_LIB_FILES))
+LATE_LIBERTY          = $(LATE_SLOW_LIB_FILES) $(LATE_FAST_LIB_FILES)
+LATE_ENV              = SLOW_LIB_FILES="$(LATE_SLOW_LIB_FILES)" FAST_LIB_FILES="$(LATE_FAST_LIB_FILES)" \
+  TYP_LIB_FILES="$(LATE_TYP_LIB_FILES)" ADDITIONAL_LEFS="$(call LATE_VIEWS,$(ADDITIONAL_LEFS))"
 COMMON                = $(SCRIPTS)/load.tcl
 
-# Run one openroad stage: script, input, output
+# Run one openroad stage: script, input, output, environment
 define openroad_stage
 	@mkdir -p $(LOGS) $(REPORTS)
 	@echo "== $(LEVEL) $(notdir $(basename $(3)))"
-	INPUT=$(2) OUTPUT=$(3).tmp $(OPENROAD) $(SCRIPTS)/$(1) > $(LOGS)/$(notdir $(basename $(3))).log 2>&1 \
+	$(4) INPUT=$(2) OUTPUT=$(3).tmp $(OPENROAD) $(SCRIPTS)/$(1) > $(LOGS)/$(notdir $(basename $(3))).log 2>&1 \
 	  || { tail -20 $(LOGS)/$(notdir $(basename $(3))).log; exit 1; }
 	@mv $(3).tmp $(3)
 	@grep -h "^report:" $(LOGS)/$(notdir $(basename $(3))).log || true
 endef
 
-.PHONY: synth floorplan scan pdn place abstract FORCE
+.PHONY: synth floorplan scan pdn place stitch cts groute route eco final gds abstract early FORCE
 FORCE:
 
 synth: $(OUT)/1_synth.v $(OUT)/cells.txt
@@ -42,7 +53,15 @@ floorplan: $(OUT)/2_floorplan.odb
 scan: $(OUT)/3_scan.odb
 pdn: $(OUT)/4_pdn.odb
 place: $(OUT)/cells.txt $(OUT)/6_repair.odb $(REPORTS)/place.done
-abstract: $(OUT)/$(DESIGN_NAME).lef $(foreach corner,slow typ fast,$(OUT)/$(DESIGN_NAME)_$(corner).lib)
+stitch: $(OUT)/7_stitch.odb
+cts: $(OUT)/8_cts.odb
+groute: $(OUT)/9_groute.odb
+route: $(OUT)/10_route.odb
+eco: $(OUT)/11_eco.odb
+final: $(OUT)/final.odb
+gds: $(OUT)/final.gds
+early: $(OUT)/early/$(DESIGN_NAME).lef $(foreach corner,slow typ fast,$(OUT)/early/$(DESIGN_NAME)_$(corner).lib)
+abstract: $(OUT)/$(DESIGN_NAME).lef $(foreach corner,slow typ fast,$(OUT)/$(DESIGN_NAME)_$(corner).lib) $(OUT)/$(DESIGN_NAME).v
 
 # Synthesis
 SYNTH_SETTINGS = $(foreach var,DESIGN_NAME SYNTH_CANONICALIZE_TCL SYNTH_HDL_FRONTEND SYNTH_HIERARCHICAL SYNTH_MINIMUM_KEEP_SIZE \
@@ -117,17 +136,92 @@ $(REPORTS)/place.done: $(OUT)/hash/reports.sha
 	$(PYTHON_EXE) $(SCRIPTS)/picture.py $(REPORTS)/placement.boxes $(REPORTS)/placement.png
 	@touch $@
 
-# Abstract and timing views of the placed level, one corner a session
-$(OUT)/hash/abstract.sha: $(OUT)/6_repair.odb FORCE
-	@$(HASH) $@ "" $(OUT)/6_repair.odb $(SCRIPTS)/abstract.tcl $(SCRIPTS)/timing_model.tcl $(COMMON) $(SDC_FILE) \
+# Scan stitching by location
+$(OUT)/hash/stitch.sha: $(OUT)/6_repair.odb $(filter $(PROJECT_DIR)/build/%,$(LATE_LIBERTY)) FORCE
+	@$(HASH) $@ "SCAN_CHAIN_PORTS=$(SCAN_CHAIN_PORTS) SCAN_BAND=$(SCAN_BAND)$(if $(STITCH_SETUP_MARGIN), STITCH_SETUP_MARGIN=$(STITCH_SETUP_MARGIN))" $(OUT)/6_repair.odb $(SCRIPTS)/stitch.tcl $(COMMON) \
+	  $(SDC_FILES) $(LATE_LIBERTY)
+
+$(OUT)/7_stitch.odb: $(OUT)/hash/stitch.sha
+	$(call openroad_stage,stitch.tcl,$(OUT)/6_repair.odb,$@,$(LATE_ENV) $(if $(STITCH_SETUP_MARGIN),SETUP_SLACK_MARGIN=$(STITCH_SETUP_MARGIN)))
+
+# Clock tree and timing repair on the propagated clock
+TRUNK_SETTINGS = $(foreach var,TRUNK_BUF TRUNK_PITCH TRUNK_DELAY_CELL,$(var)=$($(var)))
+CTS_SETTINGS = $(foreach var,CTS_CLUSTER_SIZE CTS_BUF_DISTANCE CTS_BUF_LIST CTS_ROOT_BUF SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN \
+  REPAIR_SETUP_ARGS,$(var)=$($(var)))
+$(OUT)/hash/cts.sha: $(OUT)/7_stitch.odb FORCE
+	@$(HASH) $@ "$(CTS_SETTINGS)$(if $(CTS_REPAIR_SETUP_ARGS), CTS_REPAIR_SETUP_ARGS=$(CTS_REPAIR_SETUP_ARGS) $(TRUNK_SETTINGS))" $(OUT)/7_stitch.odb $(SCRIPTS)/cts_$(LEVEL).tcl $(SCRIPTS)/cts_repair.tcl $(COMMON) \
+	  $(SDC_FILES) $(LATE_LIBERTY)
+
+$(OUT)/8_cts.odb: $(OUT)/hash/cts.sha
+	$(call openroad_stage,cts_$(LEVEL).tcl,$(OUT)/7_stitch.odb,$@,$(LATE_ENV) $(if $(CTS_REPAIR_SETUP_ARGS),REPAIR_SETUP_ARGS="$(CTS_REPAIR_SETUP_ARGS)"))
+
+# Global route and antenna repair
+GROUTE_SETTINGS = $(foreach var,LAYER_ADJUSTMENTS MIN_ROUTING_LAYER MAX_ROUTING_LAYER,$(var)=$($(var)))
+$(OUT)/hash/groute.sha: $(OUT)/8_cts.odb FORCE
+	@$(HASH) $@ "$(GROUTE_SETTINGS)" $(OUT)/8_cts.odb $(SCRIPTS)/groute.tcl $(COMMON) $(SDC_FILES) $(LATE_LIBERTY)
+
+$(OUT)/9_groute.odb: $(OUT)/hash/groute.sha
+	$(call openroad_stage,groute.tcl,$(OUT)/8_cts.odb,$@,$(LATE_ENV))
+
+# Detailed route
+$(OUT)/hash/route.sha: $(OUT)/9_groute.odb FORCE
+	@$(HASH) $@ "DECAP_CELLS=$(DECAP_CELLS)" $(OUT)/9_groute.odb $(SCRIPTS)/route.tcl $(COMMON)
+
+$(OUT)/10_route.odb: $(OUT)/hash/route.sha
+	$(call openroad_stage,route.tcl,$(OUT)/9_groute.odb,$@,$(LATE_ENV))
+
+# Hold repair on extracted parasitics and routing of the changed nets
+$(OUT)/hash/eco.sha: $(OUT)/10_route.odb FORCE
+	@$(HASH) $@ "HOLD_DELAY_CELL=$(HOLD_DELAY_CELL) HOLD_SLACK_MARGIN=$(HOLD_SLACK_MARGIN)" $(OUT)/10_route.odb \
+	  $(SCRIPTS)/eco.tcl $(COMMON) $(SDC_FILES) $(LATE_LIBERTY)
+
+$(OUT)/11_eco.odb: $(OUT)/hash/eco.sha
+	$(call openroad_stage,eco.tcl,$(OUT)/10_route.odb,$@,$(LATE_ENV))
+
+# Fill, final database, netlist and reports
+$(OUT)/hash/final.sha: $(OUT)/11_eco.odb FORCE
+	@$(HASH) $@ "FILL_CELLS=$(FILL_CELLS)" $(OUT)/11_eco.odb $(SCRIPTS)/final.tcl $(COMMON) $(SDC_FILES) $(LATE_LIBERTY)
+
+$(OUT)/final.odb: $(OUT)/hash/final.sha
+	$(call openroad_stage,final.tcl,$(OUT)/11_eco.odb,$@,$(LATE_ENV))
+
+# Layout stream through the platform's KLayout script, from a DEF beside the
+# run-time technology file so that its LEF paths resolve
+$(OUT)/final.gds: $(OUT)/final.odb $(SCRIPTS)/gds.sh $(GDS_INPUTS)
+	@echo "== $(LEVEL) gds"
+	$(LATE_ENV) sh $(SCRIPTS)/gds.sh $(OUT)/final.odb $@ > $(LOGS)/final_gds.log 2>&1 || { tail -20 $(LOGS)/final_gds.log; exit 1; }
+
+# Abstract, timing views and netlist of the routed level, one corner a session
+VIEW_SOURCE ?= $(OUT)/final.odb
+$(OUT)/hash/abstract.sha: $(VIEW_SOURCE) FORCE
+	@$(HASH) $@ "" $(VIEW_SOURCE) $(SCRIPTS)/abstract.tcl $(SCRIPTS)/timing_model.tcl $(COMMON) $(SDC_FILE) \
 	  $(LIBERTY) $(TYP_LIB_FILES)
 
 $(OUT)/$(DESIGN_NAME).lef: $(OUT)/hash/abstract.sha
-	$(call openroad_stage,abstract.tcl,$(OUT)/6_repair.odb,$@)
+	$(call openroad_stage,abstract.tcl,$(VIEW_SOURCE),$@)
+
+$(OUT)/$(DESIGN_NAME).v: $(OUT)/hash/abstract.sha
+	@mkdir -p $(LOGS)
+	INPUT=$(VIEW_SOURCE) OUTPUT=$@.tmp $(OPENROAD) $(SCRIPTS)/netlist.tcl > $(LOGS)/netlist.log 2>&1 \
+	  || { tail -20 $(LOGS)/netlist.log; exit 1; }
+	@mv $@.tmp $@
 
 $(OUT)/$(DESIGN_NAME)_%.lib: $(OUT)/hash/abstract.sha
 	@mkdir -p $(LOGS)
 	@echo "== $(LEVEL) timing model, $* corner"
-	VIEW_CORNER=$* INPUT=$(OUT)/6_repair.odb OUTPUT=$@.tmp $(OPENROAD) $(SCRIPTS)/timing_model.tcl \
+	VIEW_CORNER=$* INPUT=$(VIEW_SOURCE) OUTPUT=$@.tmp $(OPENROAD) $(SCRIPTS)/timing_model.tcl \
 	  > $(LOGS)/timing_model_$*.log 2>&1 || { tail -20 $(LOGS)/timing_model_$*.log; exit 1; }
+	@mv $@.tmp $@
+
+# Early views of the placed level, on which the top is floorplanned and placed.
+# They are written once and kept, so that a routed partition does not move the
+# top's placement.
+$(OUT)/early/$(DESIGN_NAME).lef: | $(OUT)/6_repair.odb
+	@mkdir -p $(OUT)/early
+	$(call openroad_stage,abstract.tcl,$(OUT)/6_repair.odb,$@)
+
+$(OUT)/early/$(DESIGN_NAME)_%.lib: | $(OUT)/6_repair.odb
+	@mkdir -p $(LOGS) $(OUT)/early
+	VIEW_ROUTED=0 VIEW_CORNER=$* INPUT=$(OUT)/6_repair.odb OUTPUT=$@.tmp $(OPENROAD) $(SCRIPTS)/timing_model.tcl \
+	  > $(LOGS)/timing_model_early_$*.log 2>&1 || { tail -20 $(LOGS)/timing_model_early_$*.log; exit 1; }
 	@mv $@.tmp $@

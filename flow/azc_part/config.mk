@@ -52,3 +52,20 @@ export PLACE_DENSITY      = 0.62
 export SETUP_SLACK_MARGIN = 0.0
 export HOLD_SLACK_MARGIN  = 0.03
 export REPAIR_SETUP_ARGS  = -repair_tns 100
+
+# Scan stitching
+export SCAN_CHAIN_PORTS = clk 0,1
+export SCAN_BAND        = 40
+
+# Clock tree
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export CTS_BUF_LIST     = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
+export CTS_ROOT_BUF     = sg13g2_buf_16
+
+# Routing
+export LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15
+export FILL_CELLS        = sg13g2_fill_1 sg13g2_fill_2
+export DECAP_CELLS       =
+export GDS_INPUTS        = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/gds/$(cell).gds)
+export HOLD_DELAY_CELL   = sg13g2_dlygate4sd3_1

@@ -9,14 +9,18 @@ export VERILOG_FILES = $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
 export SDC_FILE      = $(PROJECT_DIR)/flow/constraints/azc_top_func.sdc
 
 # Partition and SRAM views
+# The stages up to timing repair read the placed partition's views from early/,
+# and the clock tree and later stages the routed partition's hand-off views.
 PART_DIR    = $(PROJECT_DIR)/build/azc_part
+PART_EARLY  = $(PART_DIR)/early
 SRAM_DIR    = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM_CELLS  = RM_IHPSG13_1P_256x32_c2_bm_bist
 export PARTITION            = azc_part
-export ADDITIONAL_LEFS      = $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/lef/$(cell).lef) $(PART_DIR)/azc_part.lef
-export ADDITIONAL_SLOW_LIBS = $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/lib/$(cell)_slow_1p08V_125C.lib) $(PART_DIR)/azc_part_slow.lib
-export ADDITIONAL_FAST_LIBS = $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/lib/$(cell)_fast_1p32V_m55C.lib) $(PART_DIR)/azc_part_fast.lib
-export ADDITIONAL_TYP_LIBS  = $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/lib/$(cell)_typ_1p20V_25C.lib) $(PART_DIR)/azc_part_typ.lib
+export ADDITIONAL_LEFS      = $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/lef/$(cell).lef) $(PART_EARLY)/azc_part.lef
+export ADDITIONAL_SLOW_LIBS = $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/lib/$(cell)_slow_1p08V_125C.lib) $(PART_EARLY)/azc_part_slow.lib
+export ADDITIONAL_FAST_LIBS = $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/lib/$(cell)_fast_1p32V_m55C.lib) $(PART_EARLY)/azc_part_fast.lib
+export ADDITIONAL_TYP_LIBS  = $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/lib/$(cell)_typ_1p20V_25C.lib) $(PART_EARLY)/azc_part_typ.lib
+LATE_VIEWS = $(subst $(PART_EARLY)/,$(PART_DIR)/,$(1))
 # The partition's SRAM wrappers are read too, so their macros must be known.
 SYNTH_SRAM_CELLS = $(SRAM_CELLS) RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
 export ADDITIONAL_LIBS      = $(foreach cell,$(SYNTH_SRAM_CELLS),$(SRAM_DIR)/lib/$(cell)_slow_1p08V_125C.lib)
@@ -61,4 +65,31 @@ export PDN_TCL = $(PROJECT_DIR)/flow/scripts/pdn_azc_top.tcl
 export PLACE_DENSITY      = 0.55
 export SETUP_SLACK_MARGIN = 0.0
 export HOLD_SLACK_MARGIN  = 0.03
-export REPAIR_SETUP_ARGS  = -repair_tns 100 -max_passes 20
+export REPAIR_SETUP_ARGS  = -repair_tns 100
+
+# Scan stitching
+# The partitions' chains pass the clamps on scan_in[7:0] and scan_out[7:0].
+export SCAN_CHAIN_PORTS = clk 8,9,10 pclk 11
+export SCAN_BAND        = 40
+# Shorten only the scan enable tree at stitching, and leave the solver's setup
+# misses to the repair on the built tree.
+export STITCH_SETUP_MARGIN = -1.0
+
+# Clock tree
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export CTS_BUF_LIST     = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
+export CTS_ROOT_BUF     = sg13g2_buf_16
+export TRUNK_BUF        = sg13g2_buf_16
+export TRUNK_PITCH      = 350
+export TRUNK_DELAY_CELL = sg13g2_dlygate4sd3_1
+# Bound the setup repair on the tree, since the solver's misses need the RTL fix.
+export CTS_REPAIR_SETUP_ARGS = -repair_tns 50 -max_passes 10
+
+# Routing
+export LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15 TopMetal2 0.15
+export FILL_CELLS        = sg13g2_fill_1 sg13g2_fill_2
+export DECAP_CELLS       =
+export HOLD_DELAY_CELL   = sg13g2_dlygate4sd3_1
+export GDS_INPUTS        = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_DIR)/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds \
+                           $(PART_DIR)/final.gds

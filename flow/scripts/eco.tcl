@@ -1,0 +1,92 @@
+# Hold repair on the routed level
+
+set ::clock_tree_built 1
+source $::env(SCRIPTS)/load.tcl
+load_stage
+set block [ord::get_db_block]
+
+# Repair hold on extracted parasitics
+# The placement estimate puts the SRAM clock pins early and the extraction late,
+# and the SRAMs need 0.84 ns of hold at the slow corner, so these misses are
+# only seen here.
+set placed {}
+foreach inst [$block getInsts] {
+  dict set placed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+set spef [regsub {\.odb$} $::env(INPUT) .spef]
+exec env SPEF=$spef openroad -exit -no_init -threads 1 $::env(SCRIPTS)/extract.tcl >@ stdout 2>@ stderr
+read_spef $spef
+set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
+global_route -start_incremental
+
+# Buffer the ports, repair slew and capacitance on the routed wires, then setup and hold
+buffer_ports -inputs -outputs
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -sequence unbuffer,sizeup,swap,buffer -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+# Mend the endpoints that the repair leaves with a delay cell at the pin
+set mended 0
+for {set round 0} {$round < 4} {incr round} {
+  set paths [find_timing_paths -path_delay min -slack_max 0 -group_path_count 500 -endpoint_path_count 1]
+  puts "eco: round $round, [llength $paths] hold misses"
+  if {![llength $paths]} {
+    break
+  }
+  foreach path $paths {
+    set pin [get_property $path endpoint]
+    set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
+    insert_buffer -buffer_cell $::env(HOLD_DELAY_CELL) -load_pins $pin -buffer_name hold_delay_[incr mended] \
+      -net_name hold_delay_net -location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]]
+  }
+}
+detailed_placement
+check_placement
+global_connect
+
+# Unroute every net whose pins were added, moved or resized
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $placed $name] && [dict get $placed $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set changed [$net getName] $net
+    }
+  }
+}
+dict for {name net} $changed {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+puts "eco: [dict size $changed] nets routed again, $mended delay cells at pins"
+set violations 0
+if {[dict size $changed]} {
+  detailed_route -output_drc $::env(REPORTS)/eco_drc.rpt -verbose 1
+  set violations [detailed_route_num_drvs]
+}
+
+# Repair antennas on the detailed wires, and route the repaired nets again
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+  detailed_placement
+  global_connect
+  detailed_route -output_drc $::env(REPORTS)/eco_drc.rpt -verbose 1
+  set violations [detailed_route_num_drvs]
+}
+save_stage
+
+# Time the result on a new extraction
+set spef [regsub {\.odb(\.tmp)?$} $::env(OUTPUT) .spef]
+exec env INPUT=$::env(OUTPUT) SPEF=$spef openroad -exit -no_init -threads 1 $::env(SCRIPTS)/extract.tcl >@ stdout 2>@ stderr
+read_spef $spef
+report_worst_slack -min
+report_worst_slack -max
+stage_result [format "hold %.3f ns before repair, %.3f ns after, setup %.3f ns, %d nets routed again, %d violations left" \
+  $hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::worst_slack_cmd max]] \
+  [dict size $changed] $violations]
