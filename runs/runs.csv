@@ -3,3 +3,5 @@ first-synthesis-l2,64572ab,azc_part,synthesis,,,,,,306358,,L = 2; 23150 cells
 first-synthesis-l1,64572ab,azc_part,synthesis,,,,,,208329,,L = 1; 14903 cells
 placement-1,d76af89,azc_part,placement and repair,0.524,0.000,0.025,,,267459,60.8,slow corner func; fast hold 0.029
 placement-1,d76af89,azc_top,placement and repair,-0.635,-20.733,0.031,,,850691,58.5,slow corner func; solver u_cmac paths
+backend-1,c6f5534,azc_part,sign-off,-0.680,-15.530,-0.019,0,0,284932,81.6,drc 0; lvs pass; ir 0.243%; power 25.3 mW
+backend-1,c6f5534,azc_top,clock tree,-2.005,-925.8,0.031,,,,62.5,scan_en paths; skew 1.82 ns; global route not converged
