@@ -342,9 +342,16 @@ Floorplan and clocking
 The partition is 1,610 um wide. Its north row holds T0 and T1 (784.48 x 191.34 um each) with their pins
 facing south, and the south row holds W0 and W1 (784.48 x 64.36 um) mirrored to face north. The height
 follows from the first synthesis count at 52% utilization (standard-cell area over core area less macro
-area). The ``in_`` pins are on the west edge and all others on the east edge.
+area): (225,573 um2 / 0.52 + 401,183 um2) / 1,600.4 um gives a core of 521.7 um, rounded up to 139 rows
+(525.42 um), so the die is 1,610 x 540.54 um. The logic band between the SRAM rows is 249.7 um high, with
+the writer and reader at the west end, the lane in the middle and the partial sum at the east end. The
+``in_`` pins are on the west edge and all others on the east edge.
 
-The top stacks the four partitions on the west, ``u_part0`` at the south, with 25 um channels, and
-holds its own logic in a column of about 460 um on the east. The clk pin is at the southwest corner.
-The derivation of the sizes and margins, and the clock and power grid structure, is given with the
-floorplan scripts in the flow.
+The top stacks the four partitions on the west, ``u_part0`` at the south, with channels of 26.46 um (25 um
+rounded up to whole rows, under the 30 um limit), and holds its own logic in a column on the east. The
+column is 550.6 um wide rather than the planned 460 um, because the top's 680,000 um2 of cells need that
+width at 55% utilization. With a west margin of 29.76 um, a south margin of 60.48 um for the clock trunk
+and a north margin of 34.02 um, the die is 2,190.32 x 2,336.04 um. The clk pin is at the southwest corner,
+and the trunk runs east in the south margin and north along the west side of the column, with a tap to
+each partition's east-edge clock pin. The grid structure and the taps are given with the floorplan
+scripts in the flow (*Floorplan and flow*).
