@@ -106,7 +106,7 @@ signoff-top: gds-top
 # Continuous integration, the README's test command
 .PHONY: ci ci-model ci-units ci-signoff ci-flow
 ci: ci-model ci-units ci-signoff ci-flow
-	@echo "ci: every step passed"
+	@echo "ci: 4 passed, 0 failed"
 
 ci-model:
 	python3 -m pytest -q tests/test_model.py tests/test_solver.py
