@@ -30,7 +30,7 @@ limits. The top has reached its clock tree, with no routing, GDS or sign-off run
 | static IR drop, top | 0.8% at workload power | not measured | |
 | DRC, LVS, partition | clean | 0 DRC markers, LVS clean | c6f5534, backend-1 |
 | DRC, LVS, top | clean | not run | |
-| partition utilization | 52% | 51.3% at synthesis, 60.8% after scan and repair | d76af89, placement-1 |
+| partition utilization | 52% | 51.3% at synthesis (the floorplan is sized on it), 60.8% after scan and repair, 64.8% routed | d76af89, placement-1; c6f5534, backend-1 (scripts/signoff/utilization.tcl) |
 | line cycles x lanes | at most 2,048 | 2,048 x 1 | c6f5534, bench workload |
 | solver cycles x lanes | at most 2,048 | 2,008 x 1 | c6f5534, bench workload |
 | latency, corner-turn read to output port | at most 15 cycles | 13 cycles | c6f5534, tests/latency |
