@@ -11,7 +11,7 @@ TOP        = $(LEVEL_MAKE) LEVEL=azc_top
 
 .PHONY: all synth-part floorplan-part scan-part pdn-part place-part stitch-part cts-part groute-part route-part \
   eco-part final-part gds-part early-part abstract-part \
-  synth-top floorplan-top scan-top pdn-top place-top stitch-top cts-top groute-top route-top eco-top final-top gds-top \
+  synth-top floorplan-top scan-top pdn-top place-top stitch-top cts-top groute-top route-top eco-top final-top gds-top abstract-top \
   check-floorplan check-floorplan-fault signoff-early-part signoff-early-top signoff-part signoff-top
 
 all: gds-part abstract-part gds-top
@@ -75,6 +75,8 @@ final-top: eco-top
 	@$(TOP) final
 gds-top: final-top gds-part
 	@$(TOP) gds
+abstract-top: final-top
+	@$(TOP) abstract
 
 # Floorplan and scan targets of the placed partition
 check-floorplan: place-part
@@ -97,11 +99,25 @@ signoff-early-part: place-part
 signoff-early-top: place-top
 	signoff run signoff/azc_top.toml --early build/azc_top/6_repair.odb --out build/signoff_early_top
 
-# Sign-off of the finished levels
+# Sign-off of the finished levels. The project's checks read the netlists and
+# parasitics of these runs.
 signoff-part: gds-part abstract-part
-	signoff run signoff/azc_part.toml --out build/signoff/azc_part_full
+	signoff run signoff/azc_part.toml --out build/signoff/azc_part
 signoff-top: gds-top
-	signoff run signoff/azc_top.toml --out build/signoff/azc_top_full
+	signoff run signoff/azc_top.toml --out build/signoff/azc_top
+
+# Every level from its sources to GDS and the hand-off views, the sign-off
+# command at each level and the project's checks on the final layouts. Every
+# step runs, and the target fails at the end if any of them missed.
+.PHONY: signoff views
+views: gds-part abstract-part gds-top abstract-top
+signoff: views
+	@mkdir -p build/signoff
+	@rm -f build/signoff/misses.txt
+	@$(MAKE) --no-print-directory signoff-part || echo "signoff azc_part" >> build/signoff/misses.txt
+	@$(MAKE) --no-print-directory signoff-top || echo "signoff azc_top" >> build/signoff/misses.txt
+	@sh scripts/signoff/checks.sh || echo "project checks, see build/scripts/checks.txt" >> build/signoff/misses.txt
+	@if [ -s build/signoff/misses.txt ]; then echo "signoff: misses in"; cat build/signoff/misses.txt; exit 1; fi
 
 # Continuous integration, the README's test command
 .PHONY: ci ci-model ci-units ci-signoff ci-flow

@@ -341,9 +341,11 @@ Floorplan and clocking
 
 The partition is 1,610 um wide. Its north row holds T0 and T1 (784.48 x 191.34 um each) with their pins
 facing south, and the south row holds W0 and W1 (784.48 x 64.36 um) mirrored to face north. The height
-follows from the first synthesis count at 52% utilization (standard-cell area over core area less macro
-area): (225,573 um2 / 0.52 + 401,183 um2) / 1,600.4 um gives a core of 521.7 um, rounded up to 139 rows
-(525.42 um), so the die is 1,610 x 540.54 um. The logic band between the SRAM rows is 249.7 um high, with
+follows from the synthesized cell area at 52% utilization (standard-cell area over core area less macro
+area): (234,128 um2 / 0.52 + 401,183 um2) / 1,600.4 um gives a core of 532.0 um, rounded up to 141 rows
+(532.98 um), so the die is 1,610 x 548.10 um. The outline is then held at 141 rows, so that a small RTL
+change does not move the top's floorplan, and the floorplan stage fails if the cells ever need more.
+The logic band between the SRAM rows is 257.3 um high, with
 the writer and reader at the west end, the lane in the middle and the partial sum at the east end. The
 ``in_`` pins are on the west edge and all others on the east edge.
 

@@ -38,6 +38,7 @@ module azc_cmac (
   logic signed [17:0] stage1_coef_i;
   logic signed [17:0] stage1_coef_q;
   logic               stage1_conj;
+  (* keep *) logic    stage1_swap [2];
   logic signed [17:0] stage1_data_i;
   logic signed [17:0] stage1_data_q;
   logic signed [17:0] stage1_init_i;
@@ -67,14 +68,23 @@ module azc_cmac (
     stage1_shift       <= shift;
   end
 
-  // Coefficient sums, formed inside the multipliers: c_q - c_i = c_q + ~c_i + 1, or c_i + c_q when conjugate
-  logic signed [19:0] coef_minus;
-  logic signed [19:0] coef_plus;
+  // Copies of the conjugate flag, one for the operand swap of each multiplier
+  for (genvar copy = 0; copy < 2; copy++) begin : g_swap
+    (* keep *)
+    always_ff @(posedge clk) begin
+      stage1_swap[copy] <= coef_conj;
+    end
+  end
 
-  assign coef_minus = stage1_conj ? 20'(stage1_coef_i) : ~20'(stage1_coef_i);
-  assign coef_plus  = stage1_conj ? ~20'(stage1_coef_i) : 20'(stage1_coef_i);
+  // Both coefficient sums are formed without the conjugate flag, and a conjugate swaps the data operands of
+  // their multipliers instead, so the flag stays off the path through the multipliers
+  logic signed [17:0] swap_data_i;
+  logic signed [17:0] swap_data_q;
 
-  // Multiplier stage
+  assign swap_data_i = stage1_swap[0] ? stage1_data_q : stage1_data_i;
+  assign swap_data_q = stage1_swap[1] ? stage1_data_i : stage1_data_q;
+
+  // Multiplier stage: product2 is k2 (k3 when conjugate), product3 is k3 (k2 when conjugate)
   logic signed [37:0] product1;
   logic signed [37:0] product2;
   logic signed [37:0] product3;
@@ -94,10 +104,10 @@ module azc_cmac (
     .A_BITS (18),
     .B_BITS (20)
   ) u_multiplier2 (
-    .a       (stage1_data_i),
+    .a       (swap_data_i),
     .b       (20'(stage1_coef_q)),
-    .addend  (coef_minus),
-    .carry   (!stage1_conj),
+    .addend  (~20'(stage1_coef_i)),
+    .carry   (1'b1),
     .product (product2)
   );
 
@@ -105,10 +115,10 @@ module azc_cmac (
     .A_BITS (18),
     .B_BITS (20)
   ) u_multiplier3 (
-    .a       (stage1_data_q),
+    .a       (swap_data_q),
     .b       (20'(stage1_coef_q)),
-    .addend  (coef_plus),
-    .carry   (stage1_conj),
+    .addend  (20'(stage1_coef_i)),
+    .carry   (1'b0),
     .product (product3)
   );
 
@@ -140,7 +150,8 @@ module azc_cmac (
   logic signed [39:0] stage2_init_i;
   logic signed [39:0] stage2_init_q;
   logic               stage2_negate;
-  logic               stage2_conj;
+  logic               stage2_minus_i;
+  logic               stage2_minus_q;
   logic               stage2_first;
   logic               stage2_second;
   logic               stage2_second_load;
@@ -153,7 +164,8 @@ module azc_cmac (
     stage2_init_i      <= init_term_i;
     stage2_init_q      <= init_term_q;
     stage2_negate      <= stage1_negate;
-    stage2_conj        <= stage1_conj;
+    stage2_minus_i     <= stage1_negate ^ !stage1_conj;
+    stage2_minus_q     <= stage1_negate ^ stage1_conj;
     stage2_first       <= stage1_first;
     stage2_second      <= stage1_second;
     stage2_second_load <= stage1_second_load;
@@ -165,7 +177,6 @@ module azc_cmac (
   logic signed [39:0] second_q;
   logic signed [39:0] base_i;
   logic signed [39:0] base_q;
-  logic [39:0]        invert;
   logic signed [39:0] next_i;
   logic signed [39:0] next_q;
 
@@ -182,17 +193,45 @@ module azc_cmac (
     end
   end
 
-  // Negated products use -x = ~x + 1, so each sum stays one multi-operand addition
-  logic minus_i;
-  logic minus_q;
+  // Select and sign copies, one per slice of ten bits, to keep the fanout of each low
+  localparam int SLICES = 4;
 
-  assign invert  = {40{stage2_negate}};
-  assign minus_i = stage2_negate ^ !stage2_conj;
-  assign minus_q = stage2_negate ^ stage2_conj;
-  assign next_i  = base_i + (40'(stage2_k1) ^ invert) + (40'(stage2_k3) ^ {40{minus_i}}) +
-                   40'(stage2_negate) + 40'(minus_i);
-  assign next_q  = base_q + (40'(stage2_k1) ^ invert) + (40'(stage2_k2) ^ {40{minus_q}}) +
-                   40'(stage2_negate) + 40'(minus_q);
+  (* keep *) logic [SLICES-1:0] swap_slice;
+  (* keep *) logic [SLICES-1:0] invert_slice;
+  (* keep *) logic [SLICES-1:0] minus_i_slice;
+  (* keep *) logic [SLICES-1:0] minus_q_slice;
+
+  for (genvar slice = 0; slice < SLICES; slice++) begin : g_slice
+    (* keep *)
+    always_ff @(posedge clk) begin
+      swap_slice[slice]    <= stage1_conj;
+      invert_slice[slice]  <= stage1_negate;
+      minus_i_slice[slice] <= stage1_negate ^ !stage1_conj;
+      minus_q_slice[slice] <= stage1_negate ^ stage1_conj;
+    end
+  end
+
+  // Negated products use -x = ~x + 1, so each sum stays one multi-operand addition
+  logic [39:0] term1;
+  logic [39:0] term_i;
+  logic [39:0] term_q;
+
+  always_comb begin
+    logic [39:0] wide1;
+    logic [39:0] wide2;
+    logic [39:0] wide3;
+    wide1 = 40'(stage2_k1);
+    wide2 = 40'(stage2_k2);
+    wide3 = 40'(stage2_k3);
+    for (int b = 0; b < 40; b++) begin
+      term1[b]  = wide1[b] ^ invert_slice[b / 10];
+      term_i[b] = (swap_slice[b / 10] ? wide2[b] : wide3[b]) ^ minus_i_slice[b / 10];
+      term_q[b] = (swap_slice[b / 10] ? wide3[b] : wide2[b]) ^ minus_q_slice[b / 10];
+    end
+  end
+
+  assign next_i = base_i + term1 + term_i + 40'(stage2_negate) + 40'(stage2_minus_i);
+  assign next_q = base_q + term1 + term_q + 40'(stage2_negate) + 40'(stage2_minus_q);
 
   // Shift and saturate
   function automatic logic signed [17:0] output_value(input logic signed [39:0] value, input logic [1:0] code);

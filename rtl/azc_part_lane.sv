@@ -113,8 +113,20 @@ module azc_part_lane (
 
   assign base_i = stage[2] ? 35'sd512 : partial_i;
   assign base_q = stage[2] ? 35'sd512 : partial_q;
-  assign result_i = base_i + 35'(combine_i);
-  assign result_q = base_q + 35'(combine_q);
+
+  // A ripple adder and the saturation behind it miss the clock at the slow
+  // corner, so the sums use a parallel-prefix adder.
+  azc_part_adder #(.WIDTH(35)) u_add_i (
+    .a  (base_i),
+    .b  (35'(combine_i)),
+    .sum(result_i)
+  );
+
+  azc_part_adder #(.WIDTH(35)) u_add_q (
+    .a  (base_q),
+    .b  (35'(combine_q)),
+    .sum(result_q)
+  );
 
   always_ff @(posedge clk) begin
     partial_i <= result_i;

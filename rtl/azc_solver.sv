@@ -228,6 +228,71 @@ module azc_solver #(
     end
   end
 
+  // Stream position of the next cycle, for selects that are registered one cycle ahead
+  logic       stream_next;
+  logic [3:0] tau_next;
+  logic [1:0] window_next;
+
+  always_comb begin
+    stream_next = stream_run;
+    tau_next    = tau;
+    window_next = window;
+    if (busy) begin
+      if (tick == STREAM_FIRST - 12'sd1) begin
+        stream_next = 1'b1;
+        tau_next    = '0;
+        window_next = '0;
+      end else if (stream_run) begin
+        if (tau == 4'd13) begin
+          tau_next    = '0;
+          window_next = window + 2'd1;
+        end else begin
+          tau_next = tau + 4'd1;
+        end
+      end
+      if (finish) begin
+        stream_next = 1'b0;
+      end
+    end
+  end
+
+  // Channel of the serial unit's scale and pivot inverse in each window slot
+  function automatic logic [1:0] stream_channel(input logic [3:0] slot, input logic [1:0] column);
+    case (slot)
+      4'd0, 4'd1, 4'd2:    return 2'd0;
+      4'd5, 4'd6, 4'd7:    return 2'd3;
+      4'd8, 4'd9, 4'd10:   return 2'd2;
+      4'd11, 4'd12, 4'd13: return 2'd1;
+      default:             return column == 2'd2 ? 2'd2 : 2'd3;
+    endcase
+  endfunction
+
+  // Register the selects of the serial unit's operands and the reciprocal's shifter ahead, to keep the slot
+  // decode off their data paths
+  logic [1:0] channel_ahead;
+  logic       kernel_ahead;
+  logic       sum_ahead;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      channel_ahead <= '0;
+      kernel_ahead  <= 1'b0;
+      sum_ahead     <= 1'b0;
+    end else begin
+      channel_ahead <= stream_next ? stream_channel(tau_next, window_next) : 2'd0;
+      kernel_ahead  <= stream_next && tau_next == 4'd0;
+      sum_ahead     <= stream_next && window_next == 2'd2 && tau_next == 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (channel_ahead == (stream_run ? stream_channel(tau, window) : 2'd0));
+      assert (kernel_ahead == (stream_run && tau == 4'd0));
+      assert (sum_ahead == (stream_run && window == 2'd2 && tau == 4'd1));
+    end
+  end
+
   // Gap mask, during the factor program
   logic [7:0] blind;
   logic       mask_ready;
@@ -1027,7 +1092,7 @@ module azc_solver #(
           su_a          = A_SCALE;
           su_b          = B_Y_SUM;
           y_capture     = 1'b1;
-          y_from_kernel = tau == 4'd0;
+          y_from_kernel = kernel_ahead;
         end
         4'd1, 4'd6, 4'd9, 4'd12: begin
           su_mode = SU_ADD;
@@ -1071,13 +1136,7 @@ module azc_solver #(
           end
         end
       endcase
-      case (tau)
-        4'd0, 4'd1, 4'd2:   su_channel = 2'd0;
-        4'd5, 4'd6, 4'd7:   su_channel = 2'd3;
-        4'd8, 4'd9, 4'd10:  su_channel = 2'd2;
-        4'd11, 4'd12, 4'd13: su_channel = 2'd1;
-        default:            su_channel = window == 2'd2 ? 2'd2 : 2'd3;
-      endcase
+      su_channel = channel_ahead;
       if ((tau <= 4'd2 && !previous_live) || (tau >= 4'd5 && !column_live)) begin
         su_mode = SU_IDLE;
       end
@@ -1210,7 +1269,7 @@ module azc_solver #(
     if (factor_inverse) begin
       shift_product  = 40'(mant);
       shift_exponent = exponent_pipe[7][5:0];
-    end else if (stream_run && window == 2'd2 && tau == 4'd1) begin
+    end else if (sum_ahead) begin
       shift_product  = sum_i;
       shift_exponent = exponent;
     end else begin

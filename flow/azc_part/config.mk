@@ -32,6 +32,7 @@ export ABC_CLOCK_PERIOD_IN_PS = 8695
 export DIE_WIDTH           = 1610
 export CORE_MARGIN         = 4.8
 export TARGET_UTILIZATION  = 52
+export CORE_ROWS           = 141
 export UTILIZATION_TOLERANCE = 1
 export MACRO_HALO          = 10
 export REMOVE_ABC_BUFFERS  = 1
@@ -69,3 +70,8 @@ export FILL_CELLS        = sg13g2_fill_1 sg13g2_fill_2
 export DECAP_CELLS       =
 export GDS_INPUTS        = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/gds/$(cell).gds)
 export HOLD_DELAY_CELL   = sg13g2_dlygate4sd3_1
+
+# Repair on the routed level
+export ECO_DESIGN_MARGIN = 30
+export ECO_SETUP_MARGIN  = 0.3
+export ECO_HOLD_MARGIN   = 0.08

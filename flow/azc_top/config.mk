@@ -6,7 +6,7 @@ export PLATFORM        = ihp-sg13g2
 
 # Sources and constraints
 export VERILOG_FILES = $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
-export SDC_FILE      = $(PROJECT_DIR)/flow/constraints/azc_top_func.sdc
+export SDC_FILE      = $(PROJECT_DIR)/flow/constraints/azc_top_flow.sdc
 
 # Partition and SRAM views
 # The stages up to timing repair read the placed partition's views from early/,
@@ -39,15 +39,15 @@ export ABC_CLOCK_PERIOD_IN_PS = 8695
 
 # Floorplan
 export PARTITION_CHANNEL   = 25
-export WEST_MARGIN         = 30
+export WEST_MARGIN         = 40
 export SOUTH_MARGIN        = 60
 export NORTH_MARGIN        = 34
 export TAP_BAND            = 30
 export COLUMN_WIDTH        = 460
 export REGISTER_FILE_HEIGHT = 300
-export COLUMN_UTILIZATION = 55
-export OUTPUT_REGION_HEIGHT = 500
-export OUTPUT_REGION_OFFSET = 60
+export COLUMN_UTILIZATION = 45
+export OUTPUT_REGION_HEIGHT = 600
+export OUTPUT_REGION_WIDTH = 400
 export MACRO_HALO          = 10
 export REMOVE_ABC_BUFFERS  = 1
 export PIN_LAYER_HOR       = Metal3
@@ -87,9 +87,17 @@ export TRUNK_DELAY_CELL = sg13g2_dlygate4sd3_1
 export CTS_REPAIR_SETUP_ARGS = -repair_tns 50 -max_passes 10
 
 # Routing
-export LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15 TopMetal2 0.15
+# Metal4 and TopMetal1 are left whole: the column needs their vertical tracks,
+# and at 7.2 um a gcell holds only three TopMetal1 tracks, so any derating
+# there removes one of them.
+export LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0 Metal5 0.15 TopMetal1 0 TopMetal2 0.15
 export FILL_CELLS        = sg13g2_fill_1 sg13g2_fill_2
 export DECAP_CELLS       =
 export HOLD_DELAY_CELL   = sg13g2_dlygate4sd3_1
+
+# Repair on the routed level
+export ECO_DESIGN_MARGIN = 30
+export ECO_SETUP_MARGIN  = 0.3
+export ECO_HOLD_MARGIN   = 0.08
 export GDS_INPUTS        = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_DIR)/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds \
                            $(PART_DIR)/final.gds

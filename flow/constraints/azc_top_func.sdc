@@ -18,6 +18,13 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # path from the port through the clamp enables to in*_ready that no operation has.
 set_case_analysis 0 [get_ports test_mode]
 
+# Scan enable
+# scan_en is low in functional operation. Only the flow's own constraints leave
+# it free, so that the shift paths get hold repair.
+if {![info exists scan_en_free]} {
+  set_case_analysis 0 [get_ports scan_en]
+}
+
 # Ports by interface
 source [file join [file dirname [info script]] azc_top_ports.tcl]
 

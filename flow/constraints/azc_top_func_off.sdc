@@ -18,6 +18,13 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # path from the port through the clamp enables to in*_ready that no operation has.
 set_case_analysis 0 [get_ports test_mode]
 
+# Scan enable
+# scan_en is low in functional operation. Only the flow's own constraints leave
+# it free, so that the shift paths get hold repair.
+if {![info exists scan_en_free]} {
+  set_case_analysis 0 [get_ports scan_en]
+}
+
 # Isolation
 # Hold the enable input of every clamp at 0. The clamps are the isolation cells of
 # the power intent, so this is exactly the isolated array, and no path leaves an

@@ -83,7 +83,7 @@ foreach iterm [$clock_net getITerms] {
   set inst [$iterm getInst]
   if {[[$inst getMaster] getName] eq $::env(PARTITION)} {
     dict set partition_pins [$inst getName] $iterm
-  } elseif {[string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
+  } elseif {[string match sg13g2_*lgcp* [[$inst getMaster] getName]] || [[$inst getMaster] isBlock]} {
     dict set gate_pins [$inst getName] $iterm
   } else {
     lappend register_pins $iterm
@@ -156,8 +156,9 @@ foreach inst $partitions {
   dict set taps [$inst getName] $tap
 }
 
-# Tap each clock gate from the trunk node beside it, so that its branch is
-# balanced like a partition's
+# Tap each clock gate and the table SRAM from the trunk node beside it, so that
+# its branch is balanced like a partition's. On the register tree the tree
+# builder would clock the SRAM more than a nanosecond early.
 dict for {name pin} $gate_pins {
   set box [[$pin getInst] getBBox]
   set net [odb::dbNet_create $block clk_gate_[regsub -all {\W} $name _]]
@@ -298,11 +299,77 @@ for {set round 0} {$round < 40} {incr round} {
 }
 puts "trunk: $added balancing cells"
 detailed_placement
+
+# Leaf nets of the clk trees, with the mean arrival at their register pins
+proc leaf_arrivals {} {
+  set sums {}
+  foreach pin [get_pins -of_objects [all_registers -clock clk -edge_triggered] -filter "is_clock==1"] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || abs($arrival) > 1e6} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    dict lappend sums [[$iterm getNet] getName] $arrival
+  }
+  set leaves {}
+  dict for {name values} $sums {
+    dict set leaves $name [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  }
+  return $leaves
+}
+
+# Driver instance of a net, if it is a clock buffer
+proc leaf_driver {name} {
+  set net [[ord::get_db_block] findNet $name]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [regexp {^sg13g2_(buf|inv|dlygate)} [[[$iterm getInst] getMaster] getName]]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# Delay the early leaves of the register trees towards the latest branch, a
+# buffer or a delay cell at a time at the leaf driver's input. The tree builder
+# leaves some 0.7 ns between the leaves of a tree as long as the top column.
+set leaf_added 0
+for {set round 0} {$round < 8} {incr round} {
+  set leaves [leaf_arrivals]
+  set arrivals [branch_arrivals]
+  set target [tcl::mathfunc::max {*}[lmap {name value} $arrivals {lindex $value 0}]]
+  set early 0
+  dict for {name arrival} $leaves {
+    set deficit [expr {$target - $arrival}]
+    if {$deficit <= 0.1} {
+      continue
+    }
+    set driver [leaf_driver $name]
+    if {$driver eq ""} {
+      continue
+    }
+    set master [expr {$deficit > 0.45 ? $delay_master : "sg13g2_buf_2"}]
+    set box [$driver getBBox]
+    insert_buffer -buffer_cell $master -load_pins [get_pins [$driver getName]/A] \
+      -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+      -buffer_name clk_leaf_delay_[incr leaf_added] -net_name clk_leaf_delay_net
+    incr early
+  }
+  puts [format "trunk: leaf round %d, target %.3f ns, %d of %d leaves delayed" $round $target $early [dict size $leaves]]
+  if {!$early} {
+    break
+  }
+  estimate_parasitics -placement
+}
+puts "trunk: $leaf_added leaf delay cells"
+detailed_placement
 check_placement
 
 # Hold the trunk and its taps in place for the later legalizations
 foreach inst [$block getInsts] {
-  if {[regexp {^clk_(trunk_buffer|tap|register_root|balance)} [$inst getName]]} {
+  if {[regexp {^clk_(trunk_buffer|tap|register_root|balance|leaf_delay)} [$inst getName]]} {
     $inst setPlacementStatus FIRM
   }
 }

@@ -20,10 +20,12 @@ set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
 global_route -start_incremental
 
 # Buffer the ports, repair slew and capacitance on the routed wires, then setup and hold
+# Sign-off's extraction reads the SRAM output loads about a third above this
+# one, and its slack some 0.35 ns below, so the repair keeps margins on both.
 buffer_ports -inputs -outputs
-repair_design
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -sequence unbuffer,sizeup,swap,buffer -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+repair_design -slew_margin $::env(ECO_DESIGN_MARGIN) -cap_margin $::env(ECO_DESIGN_MARGIN)
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence unbuffer,sizeup,swap,buffer -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
 # Mend the endpoints that the repair leaves with a delay cell at the pin
 set mended 0

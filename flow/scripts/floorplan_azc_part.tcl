@@ -41,6 +41,16 @@ set margin_y [expr {ceil($::env(CORE_MARGIN) / $row_height - 1e-6) * $row_height
 set core_width [expr {$::env(DIE_WIDTH) - 2 * $margin_x}]
 set needed_height [expr {($cell_area / $utilization + $macro_area) / $core_width}]
 set core_height [expr {ceil($needed_height / $row_height) * $row_height}]
+
+# Hold the outline at a fixed number of rows where one is set, so that small RTL
+# changes do not move the top's floorplan, as long as the cells still fit
+if {[info exists ::env(CORE_ROWS)] && $::env(CORE_ROWS) ne ""} {
+  set fixed_height [expr {$::env(CORE_ROWS) * $row_height}]
+  if {$fixed_height < $core_height} {
+    error "core of $::env(CORE_ROWS) rows is [format %.2f $fixed_height] um, less than the [format %.2f $core_height] um that the cells need"
+  }
+  set core_height $fixed_height
+}
 set die_width $::env(DIE_WIDTH)
 set die_height [expr {$core_height + 2 * $margin_y}]
 set halo $::env(MACRO_HALO)
@@ -55,6 +65,7 @@ puts $file [format "SRAMs                            %10.0f um2" $macro_area]
 puts $file [format "core width                       %10.2f um (die %.2f less 2 x %.2f)" $core_width $die_width $margin_x]
 puts $file [format "core height at %2.0f%%              %10.2f um ((cells / %.2f + SRAMs) / width = %.2f, in rows)" \
   $::env(TARGET_UTILIZATION) $core_height $utilization $needed_height]
+puts $file [format "core height held at               %10s rows" [expr {[info exists ::env(CORE_ROWS)] ? $::env(CORE_ROWS) : "no"}]]
 puts $file [format "die                              %10.2f x %.2f um" $die_width $die_height]
 puts $file [format "logic band between SRAM rows     %10.2f um" $band]
 close $file

@@ -99,11 +99,13 @@ place_macro -macro_name [[lindex $tables 0] getName] -orientation R0 -exact -loc
 [lindex $tables 0] setPlacementStatus FIRM
 odb::dbDoubleProperty_create $block column_x $column_x
 
-# Keep the four-way sum and the output buffer at mid-height, next to the out_ pins on
-# the east edge. The fence leaves the column's west side to the clamps and the solver.
+# Keep the four-way sum and the output buffer at mid-height against the east edge,
+# next to the out_ pins. The fence holds its cells at about 70% with their
+# placement padding, so that
+# the solver keeps a passage past it on the column's west side.
 set output_top [expr {$die_height / 2 + $::env(OUTPUT_REGION_HEIGHT) / 2}]
 set output_bottom [expr {$die_height / 2 - $::env(OUTPUT_REGION_HEIGHT) / 2}]
-set output_left [on_sites [expr {$column_x + $::env(OUTPUT_REGION_OFFSET)}]]
+set output_left [on_sites [expr {$die_width - $::env(OUTPUT_REGION_WIDTH)}]]
 set region [odb::dbRegion_create $block output]
 odb::dbBox_create $region [expr {round($output_left * $dbu)}] [expr {round($output_bottom * $dbu)}] \
   [expr {round($die_width * $dbu)}] [expr {round($output_top * $dbu)}]
@@ -125,6 +127,56 @@ cut_rows -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO) -row_
 set trunk [odb::dbBlockage_create $block [expr {round($west * $dbu)}] [expr {round($tap_band * $dbu)}] \
   [expr {round($column_x * $dbu)}] [expr {round($south * $dbu)}]]
 $trunk setSoft
+
+# Keep the global placer out of the west margin and the channels too, which
+# have rows but lie far from the column. Left open, they drew some 1,600
+# solver cells away from the column and cost 7 ns of setup slack.
+set stack_blockages [list [list 0 $tap_band $west [expr {$die_height - $tap_band}]]]
+foreach y [lrange $part_y 1 end] {
+  lappend stack_blockages [list $west [expr {$y - $channel}] $column_x $y]
+}
+foreach box $stack_blockages {
+  lassign $box x0 y0 x1 y1
+  set blockage [odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+  $blockage setSoft
+}
+
+# Place the cells on the partitions' west pins (the in_valid clamps and the
+# in_ready clamps) in the west margin beside their pins, and fix them there,
+# since the global placer no longer enters the margin.
+set west_cells 0
+foreach part $partitions {
+  set part_box [$part getBBox]
+  foreach iterm [$part getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [[$iterm getBBox] xMin] > [$part_box xMin] + $dbu} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set inst [$other getInst]
+      if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] eq "FIRM"} {
+        continue
+      }
+      set x [on_sites [expr {($west - $::env(MACRO_HALO)) / 2 - [[$inst getMaster] getWidth] / double($dbu) / 2}]]
+      set y [on_rows [expr {[[$iterm getBBox] yMin] / double($dbu)}]]
+      set row_orient ""
+      foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        if {[$row_box yMin] == round($y * $dbu) && [$row_box xMin] <= round($x * $dbu) && [$row_box xMax] > round($x * $dbu)} {
+          set row_orient [$row getOrient]
+        }
+      }
+      if {$row_orient eq ""} {
+        error "no row at $x $y for [$inst getName]"
+      }
+      $inst setOrient $row_orient
+      $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+      $inst setPlacementStatus FIRM
+      incr west_cells
+    }
+  }
+}
 
 # Channel pins on the west edge beside their partitions
 set pin_names {}
@@ -154,8 +206,9 @@ set south_stack_pins [concat [lsearch -all -inline -glob $pin_names scan_*] test
 set_io_pin_constraint -pin_names $south_stack_pins \
   -region bottom:[format %.2f [expr {$west + $part_width / 2}]]-[format %.2f [expr {$column_x - 20}]]
 
-# Clock at the southwest corner
-place_pin -pin_name clk -layer $::env(PIN_LAYER_VER) -location [list [expr {$west / 2}] 0] -pin_size {0.3 1.0}
+# Clock at the southwest corner, on a Metal2 track. The location is the pin's
+# centre, so it stands half its length above the die edge.
+place_pin -pin_name clk -layer $::env(PIN_LAYER_VER) -location [list [on_sites [expr {$west / 2}]] 0.5] -pin_size {0.3 1.0}
 
 place_pins -hor_layers $::env(PIN_LAYER_HOR) -ver_layers $::env(PIN_LAYER_VER) -min_distance 1 -corner_avoidance 0
 
@@ -163,7 +216,7 @@ place_pins -hor_layers $::env(PIN_LAYER_HOR) -ver_layers $::env(PIN_LAYER_VER) -
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-stage_result [format "die %.2f x %.2f um, partitions at x %.2f, y %s, table SRAM at %.2f %.2f, %d cells fenced at mid-height" \
-  $die_width $die_height $west [join [lmap y $part_y {format %.2f $y}] " "] $table_x $table_y $fenced]
+stage_result [format "die %.2f x %.2f um, partitions at x %.2f, y %s, table SRAM at %.2f %.2f, %d cells fenced at mid-height, %d fixed in the west margin" \
+  $die_width $die_height $west [join [lmap y $part_y {format %.2f $y}] " "] $table_x $table_y $fenced $west_cells]
 report_design_area
 save_stage

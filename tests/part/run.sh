@@ -10,7 +10,7 @@ models=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 mkdir -p "$out"
 
 sources="$root/rtl/azc_part.sv $root/rtl/azc_part_writer.sv $root/rtl/azc_part_reader.sv \
-  $root/rtl/azc_part_lane.sv $root/rtl/azc_part_psum.sv \
+  $root/rtl/azc_part_lane.sv $root/rtl/azc_part_adder.sv $root/rtl/azc_part_prefix.sv $root/rtl/azc_part_psum.sv \
   $root/rtl/azc_sram_512x64.sv $root/rtl/azc_sram_64x64.sv \
   $models/RM_IHPSG13_1P_512x64_c2_bm_bist.v $models/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
   $models/RM_IHPSG13_1P_core_behavioral_bm_bist.v \

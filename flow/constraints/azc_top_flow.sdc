@@ -1,0 +1,8 @@
+# Morbihan-AZC top, flow constraints
+
+# Time the functional mode with scan_en free, so that the shift paths get hold
+# repair. scan_en changes only between the slow shift cycles, and sign-off holds
+# it in every mode, so it gets no budget here.
+set scan_en_free 1
+source [file join [file dirname [info script]] azc_top_func.sdc]
+set_input_delay {*}$clk_at -max 0.0 [get_ports scan_en]
