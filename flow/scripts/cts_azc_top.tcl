@@ -387,6 +387,41 @@ detailed_placement
 
 source $::env(SCRIPTS)/cts_repair.tcl
 
+# Guard the nets across each partition edge with a diode, since the partition's
+# abstract has no antenna figures and the checker cannot see them: one beside
+# each partition input pin, and one beside each gate that a partition drives
+set diode_master [$db findMaster sg13g2_antennanp]
+set diodes 0
+foreach inst $partitions {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} {
+      continue
+    }
+    set guarded {}
+    if {[$iterm isInputSignal]} {
+      lappend guarded $iterm
+    } elseif {[$iterm isOutputSignal]} {
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
+          lappend guarded $load
+        }
+      }
+    }
+    foreach pin $guarded {
+      set box [$pin getBBox]
+      set diode [odb::dbInst_create $block $diode_master partition_diode_[incr diodes]]
+      [$diode findITerm A] connect $net
+      $diode setLocation [$box xMin] [$box yMin]
+      $diode setPlacementStatus PLACED
+    }
+  }
+}
+detailed_placement
+check_placement
+global_connect
+stage_result "$diodes diodes at the partition edges"
+
 set arrivals [branch_arrivals]
 set low [tcl::mathfunc::min {*}[lmap {name value} $arrivals {lindex $value 1}]]
 set high [tcl::mathfunc::max {*}[lmap {name value} $arrivals {lindex $value 2}]]

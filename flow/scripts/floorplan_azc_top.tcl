@@ -99,26 +99,6 @@ place_macro -macro_name [[lindex $tables 0] getName] -orientation R0 -exact -loc
 [lindex $tables 0] setPlacementStatus FIRM
 odb::dbDoubleProperty_create $block column_x $column_x
 
-# Keep the four-way sum and the output buffer at mid-height against the east edge,
-# next to the out_ pins. The fence holds its cells at about 70% with their
-# placement padding, so that
-# the solver keeps a passage past it on the column's west side.
-set output_top [expr {$die_height / 2 + $::env(OUTPUT_REGION_HEIGHT) / 2}]
-set output_bottom [expr {$die_height / 2 - $::env(OUTPUT_REGION_HEIGHT) / 2}]
-set output_left [on_sites [expr {$die_width - $::env(OUTPUT_REGION_WIDTH)}]]
-set region [odb::dbRegion_create $block output]
-odb::dbBox_create $region [expr {round($output_left * $dbu)}] [expr {round($output_bottom * $dbu)}] \
-  [expr {round($die_width * $dbu)}] [expr {round($output_top * $dbu)}]
-$region setRegionType EXCLUSIVE
-set group [odb::dbGroup_create $region output]
-set fenced 0
-foreach inst [$block getInsts] {
-  if {[regexp {^(u_sum|u_outbuf)/} [$inst getName]]} {
-    $group addInst $inst
-    incr fenced
-  }
-}
-
 # Keep cells out of the halos
 cut_rows -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO) -row_min_width 20
 
@@ -130,7 +110,10 @@ $trunk setSoft
 
 # Keep the global placer out of the west margin and the channels too, which
 # have rows but lie far from the column. Left open, they drew some 1,600
-# solver cells away from the column and cost 7 ns of setup slack.
+# solver cells away from the column and cost 7 ns of setup slack. The output
+# stage gets no fence, since the global placer takes these blockages off every
+# fence's free area (a fence of 240,000 um2 was left with a negative area), and
+# the out_ pins hold it at mid-height anyway.
 set stack_blockages [list [list 0 $tap_band $west [expr {$die_height - $tap_band}]]]
 foreach y [lrange $part_y 1 end] {
   lappend stack_blockages [list $west [expr {$y - $channel}] $column_x $y]
@@ -216,7 +199,7 @@ place_pins -hor_layers $::env(PIN_LAYER_HOR) -ver_layers $::env(PIN_LAYER_VER) -
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-stage_result [format "die %.2f x %.2f um, partitions at x %.2f, y %s, table SRAM at %.2f %.2f, %d cells fenced at mid-height, %d fixed in the west margin" \
-  $die_width $die_height $west [join [lmap y $part_y {format %.2f $y}] " "] $table_x $table_y $fenced $west_cells]
+stage_result [format "die %.2f x %.2f um, partitions at x %.2f, y %s, table SRAM at %.2f %.2f, %d cells fixed in the west margin" \
+  $die_width $die_height $west [join [lmap y $part_y {format %.2f $y}] " "] $table_x $table_y $west_cells]
 report_design_area
 save_stage
