@@ -5,5 +5,5 @@ placement-1,d76af89,azc_part,placement and repair,0.524,0.000,0.025,,,267459,60.
 placement-1,d76af89,azc_top,placement and repair,-0.635,-20.733,0.031,,,850691,58.5,slow corner func; solver u_cmac paths
 backend-1,c6f5534,azc_part,sign-off,-0.680,-15.530,-0.019,0,0,284932,81.6,drc 0; lvs pass; ir 0.243%; power 25.3 mW
 backend-1,c6f5534,azc_top,clock tree,-2.005,-925.8,0.031,,,,62.5,scan_en paths; skew 1.82 ns; global route not converged
-placement-2,COMMIT,azc_part,placement and repair,0.591,0.000,0.031,,,275907,61.1,slow corner func; fast hold 0.031; 141 rows
-placement-2,COMMIT,azc_top,placement and repair,-0.002,-0.002,0.033,,,824257,47.0,slow corner func; solver u_cmac swap copy
+placement-2,29eddc9,azc_part,placement and repair,0.591,0.000,0.031,,,275907,61.1,slow corner func; fast hold 0.031; 141 rows
+placement-2,29eddc9,azc_top,placement and repair,-0.002,-0.002,0.033,,,824257,47.0,slow corner func; solver u_cmac swap copy
