@@ -49,9 +49,9 @@ workload = "test=workload"
 from_ns = "busy_start_ns"
 to_ns = "busy_end_ns"
 # Supply taps of the top, three on each of the north and south edges a rail
-sources.VSS = [["TopMetal2", 290.01, 8.00], ["TopMetal2", 829.88, 8.00], ["TopMetal2", 1369.75, 8.00], ["TopMetal2", 290.01, 2316.04], ["TopMetal2", 829.88, 2316.04], ["TopMetal2", 1369.75, 2316.04]]
-sources.VDD_SW = [["TopMetal2", 290.01, 20.00], ["TopMetal2", 829.88, 20.00], ["TopMetal2", 1369.75, 20.00], ["TopMetal2", 290.01, 2328.04], ["TopMetal2", 829.88, 2328.04], ["TopMetal2", 1369.75, 2328.04]]
-sources.VDD = [["TopMetal2", 1744.87, 8.00], ["TopMetal2", 1915.04, 8.00], ["TopMetal2", 2085.21, 8.00], ["TopMetal2", 1744.87, 2328.04], ["TopMetal2", 1915.04, 2328.04], ["TopMetal2", 2085.21, 2328.04]]
+sources.VSS = [["TopMetal2", 291.69, 8.00], ["TopMetal2", 834.92, 8.00], ["TopMetal2", 1378.15, 8.00], ["TopMetal2", 291.69, 2346.28], ["TopMetal2", 834.92, 2346.28], ["TopMetal2", 1378.15, 2346.28]]
+sources.VDD_SW = [["TopMetal2", 291.69, 20.00], ["TopMetal2", 834.92, 20.00], ["TopMetal2", 1378.15, 20.00], ["TopMetal2", 291.69, 2358.28], ["TopMetal2", 834.92, 2358.28], ["TopMetal2", 1378.15, 2358.28]]
+sources.VDD = [["TopMetal2", 1773.83, 8.00], ["TopMetal2", 1981.76, 8.00], ["TopMetal2", 2189.69, 8.00], ["TopMetal2", 1773.83, 2358.28], ["TopMetal2", 1981.76, 2358.28], ["TopMetal2", 2189.69, 2358.28]]
 
 # Coverage points that no input reaches
 [[coverage.exclude]]
