@@ -156,11 +156,12 @@ $(OUT)/8_cts.odb: $(OUT)/hash/cts.sha
 
 # Global route and antenna repair
 GROUTE_SETTINGS = $(foreach var,LAYER_ADJUSTMENTS MIN_ROUTING_LAYER MAX_ROUTING_LAYER,$(var)=$($(var)))
+GROUTE_TCL ?= $(SCRIPTS)/groute.tcl
 $(OUT)/hash/groute.sha: $(OUT)/8_cts.odb FORCE
-	@$(HASH) $@ "$(GROUTE_SETTINGS)" $(OUT)/8_cts.odb $(SCRIPTS)/groute.tcl $(COMMON) $(SDC_FILES) $(LATE_LIBERTY)
+	@$(HASH) $@ "$(GROUTE_SETTINGS)" $(OUT)/8_cts.odb $(GROUTE_TCL) $(COMMON) $(SDC_FILES) $(LATE_LIBERTY)
 
 $(OUT)/9_groute.odb: $(OUT)/hash/groute.sha
-	$(call openroad_stage,groute.tcl,$(OUT)/8_cts.odb,$@,$(LATE_ENV))
+	$(call openroad_stage,$(notdir $(GROUTE_TCL)),$(OUT)/8_cts.odb,$@,$(LATE_ENV))
 
 # Detailed route
 $(OUT)/hash/route.sha: $(OUT)/9_groute.odb FORCE

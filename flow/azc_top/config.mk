@@ -89,6 +89,7 @@ export CTS_REPAIR_SETUP_ARGS = -repair_tns 50 -max_passes 10
 # and at 7.2 um a gcell holds only three TopMetal1 tracks, so any derating
 # there removes one of them.
 export LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0 Metal5 0.15 TopMetal1 0 TopMetal2 0.15
+export GROUTE_TCL        = $(PROJECT_DIR)/flow/scripts/groute_azc_top.tcl
 export FILL_CELLS        = sg13g2_fill_1 sg13g2_fill_2
 export DECAP_CELLS       =
 export HOLD_DELAY_CELL   = sg13g2_dlygate4sd3_1

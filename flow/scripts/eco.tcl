@@ -19,11 +19,16 @@ read_spef $spef
 set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
 global_route -start_incremental
 
-# Buffer the ports, repair slew and capacitance on the routed wires, then setup and hold
-# Sign-off's extraction reads the SRAM output loads about a third above this
-# one, and its slack some 0.35 ns below, so the repair keeps margins on both.
+# Buffer the ports and repair slew and capacitance on placement estimates, then
+# setup and hold on the extraction. Without an estimate the resizer takes the
+# nets of the buffers that it adds as unloaded, and 75 SRAM data inputs were
+# left at up to 0.98 ns of slew against 0.595. Sign-off's extraction reads the
+# SRAM output loads about a third above this one, and its slack some 0.35 ns
+# below, so the repair keeps margins on both.
+estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_design -slew_margin $::env(ECO_DESIGN_MARGIN) -cap_margin $::env(ECO_DESIGN_MARGIN)
+read_spef $spef
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence unbuffer,sizeup,swap,buffer -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
