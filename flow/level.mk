@@ -172,7 +172,7 @@ $(OUT)/10_route.odb: $(OUT)/hash/route.sha
 
 # Hold repair on extracted parasitics and routing of the changed nets
 $(OUT)/hash/eco.sha: $(OUT)/10_route.odb FORCE
-	@$(HASH) $@ "HOLD_DELAY_CELL=$(HOLD_DELAY_CELL) ECO_DESIGN_MARGIN=$(ECO_DESIGN_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)" $(OUT)/10_route.odb \
+	@$(HASH) $@ "HOLD_DELAY_CELL=$(HOLD_DELAY_CELL) ECO_DESIGN_MARGIN=$(ECO_DESIGN_MARGIN) ECO_MAX_WIRE_LENGTH=$(ECO_MAX_WIRE_LENGTH) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)" $(OUT)/10_route.odb \
 	  $(SCRIPTS)/eco.tcl $(COMMON) $(SDC_FILES) $(LATE_LIBERTY)
 
 $(OUT)/11_eco.odb: $(OUT)/hash/eco.sha

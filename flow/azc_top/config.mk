@@ -96,6 +96,7 @@ export HOLD_DELAY_CELL   = sg13g2_dlygate4sd3_1
 
 # Repair on the routed level
 export ECO_DESIGN_MARGIN = 30
+export ECO_MAX_WIRE_LENGTH = 300
 export ECO_SETUP_MARGIN  = 0.3
 export ECO_HOLD_MARGIN   = 0.08
 export GDS_INPUTS        = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_DIR)/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds \

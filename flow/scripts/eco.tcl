@@ -24,10 +24,13 @@ global_route -start_incremental
 # nets of the buffers that it adds as unloaded, and 75 SRAM data inputs were
 # left at up to 0.98 ns of slew against 0.595. Sign-off's extraction reads the
 # SRAM output loads about a third above this one, and its slack some 0.35 ns
-# below, so the repair keeps margins on both.
+# below, so the repair keeps margins on both. Long wires get buffers too: a
+# lane operand drove 160 fF through a single-strength flop and buffer, within
+# every limit but 0.3 ns late at sign-off.
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
-repair_design -slew_margin $::env(ECO_DESIGN_MARGIN) -cap_margin $::env(ECO_DESIGN_MARGIN)
+repair_design -slew_margin $::env(ECO_DESIGN_MARGIN) -cap_margin $::env(ECO_DESIGN_MARGIN) \
+  -max_wire_length $::env(ECO_MAX_WIRE_LENGTH)
 read_spef $spef
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence unbuffer,sizeup,swap,buffer -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose

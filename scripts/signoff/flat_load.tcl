@@ -96,9 +96,9 @@ if {$parasitics ni {spef none}} {
   fail_check "PARASITICS must be spef or none, not '$parasitics'"
 }
 if {$parasitics eq "spef"} {
-  set top_spef [required_file TOP_SPEF [file join $signoff_dir $top parasitics $corner.spef]]
+  set top_spef [required_file TOP_SPEF [file join $signoff_dir $top parasitics [dict get $corner_names $corner].spef]]
   if {[llength $part_instances]} {
-    set part_spef [required_file PART_SPEF [file join $signoff_dir $part parasitics $corner.spef]]
+    set part_spef [required_file PART_SPEF [file join $signoff_dir $part parasitics [dict get $corner_names $corner].spef]]
   }
 }
 set unannotated_limit [setting UNANNOTATED_LIMIT 0]
