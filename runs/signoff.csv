@@ -1,9 +1,18 @@
 name,figure,value
-azc_part,cell_area_um2,284932
-azc_part,core_area_um2,840840
-azc_part,die_area_um2,870269
-azc_part,hold_slack_ns,-0.018812
+azc_part,bench_busy_end_ns,448392
+azc_part,bench_busy_start_ns,20998
+azc_part,bench_lanes,1
+azc_part,bench_line_cycles,2048
+azc_part,bench_solver_cycles,2008
+azc_part,cell_area_um2,303919
+azc_part,core_area_um2,852939
+azc_part,die_area_um2,882441
+azc_part,excepted_endpoints,0
+azc_part,exceptions,2
+azc_part,hold_slack_ns,0.066083
 azc_part,period_ns,8.695
-azc_part,power_mw,25.2922
-azc_part,setup_slack_ns,-0.679961
-azc_part,wire_length_um,871031
+azc_part,power_mw,25.8612
+azc_part,setup_slack_ns,0.179554
+azc_part,synth_cells,15946
+azc_part,timed_endpoints,11714
+azc_part,wire_length_um,918171
