@@ -164,15 +164,16 @@ $(OUT)/9_groute.odb: $(OUT)/hash/groute.sha
 	$(call openroad_stage,$(notdir $(GROUTE_TCL)),$(OUT)/8_cts.odb,$@,$(LATE_ENV))
 
 # Detailed route
+ROUTE_TCL ?= $(SCRIPTS)/route.tcl
 $(OUT)/hash/route.sha: $(OUT)/9_groute.odb FORCE
-	@$(HASH) $@ "DECAP_CELLS=$(DECAP_CELLS)" $(OUT)/9_groute.odb $(SCRIPTS)/route.tcl $(COMMON)
+	@$(HASH) $@ "DECAP_CELLS=$(DECAP_CELLS)$(if $(ROUTE_END_ITER), ROUTE_END_ITER=$(ROUTE_END_ITER))" $(OUT)/9_groute.odb $(ROUTE_TCL) $(COMMON)
 
 $(OUT)/10_route.odb: $(OUT)/hash/route.sha
-	$(call openroad_stage,route.tcl,$(OUT)/9_groute.odb,$@,$(LATE_ENV))
+	$(call openroad_stage,$(notdir $(ROUTE_TCL)),$(OUT)/9_groute.odb,$@,$(LATE_ENV))
 
 # Hold repair on extracted parasitics and routing of the changed nets
 $(OUT)/hash/eco.sha: $(OUT)/10_route.odb FORCE
-	@$(HASH) $@ "HOLD_DELAY_CELL=$(HOLD_DELAY_CELL) ECO_DESIGN_MARGIN=$(ECO_DESIGN_MARGIN) ECO_MAX_WIRE_LENGTH=$(ECO_MAX_WIRE_LENGTH) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)" $(OUT)/10_route.odb \
+	@$(HASH) $@ "HOLD_DELAY_CELL=$(HOLD_DELAY_CELL) ECO_DESIGN_MARGIN=$(ECO_DESIGN_MARGIN) ECO_MAX_WIRE_LENGTH=$(ECO_MAX_WIRE_LENGTH) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)$(if $(ECO_ROUTE_END_ITER), ECO_ROUTE_END_ITER=$(ECO_ROUTE_END_ITER))" $(OUT)/10_route.odb \
 	  $(SCRIPTS)/eco.tcl $(COMMON) $(SDC_FILES) $(LATE_LIBERTY)
 
 $(OUT)/11_eco.odb: $(OUT)/hash/eco.sha

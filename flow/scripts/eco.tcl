@@ -75,9 +75,15 @@ dict for {name net} $changed {
 }
 global_route -end_incremental
 puts "eco: [dict size $changed] nets routed again, $mended delay cells at pins"
+
+# Bound the detailed router's passes where the level sets a limit
+set route_limit {}
+if {[info exists ::env(ECO_ROUTE_END_ITER)] && $::env(ECO_ROUTE_END_ITER) ne ""} {
+  set route_limit [list -droute_end_iter $::env(ECO_ROUTE_END_ITER)]
+}
 set violations 0
 if {[dict size $changed]} {
-  detailed_route -output_drc $::env(REPORTS)/eco_drc.rpt -verbose 1
+  detailed_route -output_drc $::env(REPORTS)/eco_drc.rpt -verbose 1 {*}$route_limit
   set violations [detailed_route_num_drvs]
 }
 
@@ -86,7 +92,7 @@ for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
   detailed_placement
   global_connect
-  detailed_route -output_drc $::env(REPORTS)/eco_drc.rpt -verbose 1
+  detailed_route -output_drc $::env(REPORTS)/eco_drc.rpt -verbose 1 {*}$route_limit
   set violations [detailed_route_num_drvs]
 }
 save_stage
