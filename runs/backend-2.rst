@@ -1,9 +1,10 @@
 Second back-end pass
 ====================
 
-Both levels went from placement through routing, and the partition through the whole sign-off run
-(``make signoff-part``, ``build/signoff/azc_part``), at commit 4a62af5. The figures are the flow's own
-reports for each stage and sign-off's for the finished partition.
+Both levels went from placement to GDS and through the whole sign-off run (``make signoff-part``
+at commit 4a62af5, ``make gds-top abstract-top`` and ``signoff run signoff/azc_top.toml`` at commit
+96c393a). The figures are the flow's own reports for each stage and sign-off's for the finished
+levels.
 
 Partition
 ---------
@@ -97,3 +98,78 @@ figures to ``runs/signoff.csv``. Some of them:
      - 100% and 75%
    * - cells, buffers and ties aside
      - 15,049
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS (ns)
+     - hold WNS (ns)
+     - notes
+   * - 6_repair
+     - -0.002
+     - +0.033
+     - ideal clocks, 47.0% utilization
+   * - 7_stitch
+     - -0.131
+     - -0.456
+     - three clk chains of about 2,000 flops, one pclk chain of 414
+   * - 8_cts
+     - -0.130
+     - +0.030
+     - trunk of 15 buffers, 20 branch and 711 leaf balancing cells, 616 diodes at the partition edges;
+       insertion 3.74 to 4.11 ns, skew 0.37 ns over both levels in the flow's estimate
+   * - 9_groute
+     - -0.536
+     - +0.029
+     - no overflow; -0.894 ns before repair
+   * - 10_route
+     -
+     -
+     - 55 violations after five passes
+   * - 11_eco
+     - -0.199
+     - +0.076
+     - 8,350 nets routed again, 282 violations left after four passes
+   * - final
+     - -0.199
+     - +0.076
+     - flow's own extraction
+
+Global routing converged in seconds once Metal4 and TopMetal1 kept their full capacity. With the
+earlier adjustment of 0.15, at 7.2 um a global-routing cell had only two of its three TopMetal1
+tracks, and the column's vertical tracks came to 19 a cell. The incremental route after the repair
+then stopped on congestion (GRT-0116), so the top routes again in full after its repair.
+
+Detailed routing left 55 violations after five passes, nearly all over the east end of the table
+SRAM, where the SRAM's Metal5 grid straps, its Metal4 pins and the solver's signals meet. The fifth
+pass ran on one thread for half an hour, so the top's route stops there, and the ECO's own pass left
+282.
+
+Sign-off of the top (``build/signoff/azc_top``) passed lock, design, size, structure, placement,
+antenna, equiv, parasitics, electrical, grid, bench, corners, clocks, constrained, exceptions, sdc,
+macros, coverage, power and mutants. It failed:
+
+- slack: setup -0.275 ns at the slow corner in func and func_off (12 endpoints, solver tau to the MAC's
+  initial value); -0.374 ns on five scan_out ports in func, which get half a period as a functional
+  budget; and -1.61 ns in shift on pwr_iso_req, whose shift input delay of 8 ns adds to the
+  asynchronous bound of 8 ns.
+- crossings: no [[crossing]] entries are listed for the top.
+- routing and lvs: the router's shorts and spacing errors over the table SRAM, and 18 shorts.
+- ir: VDD 1.08% and VSS 7.74% against 0.8%; the VSS drop peaks at a clock buffer in the column's
+  northeast.
+- gatesim: every run stops at 4 ns, on the first clock edge, on the command-spacing assertion in the
+  partition reader (``u_u_part2.u_reader``), with the top as a gate netlist and the partitions as RTL.
+  The reader's command register is apparently not yet reset at that edge. This was not diagnosed
+  further; the partition's own gate simulations (24 runs) pass.
+- rtl: 1,016 of 6,099 registers of the top's synthesized netlist do not match the RTL, all in the
+  solver (the MAC's stage-1 registers, the store's rings and registers that synthesis renamed or
+  merged). Whether the netlist is wrong or only its names differ is not settled.
+
+The project's flat timing and clock-tree scripts (``scripts/signoff/checks.sh``) stop on 475 drivers
+that the parasitics do not annotate: the tree builder's unloaded dummy loads (clkload*) at the top
+and the partition's parallel-prefix merge modules, whose hierarchical names do not match the
+partition's parasitics. They count as failed. Partition utilization passed.

@@ -7,3 +7,5 @@ backend-1,c6f5534,azc_part,sign-off,-0.680,-15.530,-0.019,0,0,284932,81.6,drc 0;
 backend-1,c6f5534,azc_top,clock tree,-2.005,-925.8,0.031,,,,62.5,scan_en paths; skew 1.82 ns; global route not converged
 placement-2,29eddc9,azc_part,placement and repair,0.591,0.000,0.031,,,275907,61.1,slow corner func; fast hold 0.031; 141 rows
 placement-2,29eddc9,azc_top,placement and repair,-0.002,-0.002,0.033,,,824257,47.0,slow corner func; solver u_cmac swap copy
+backend-2,43fb92b,azc_part,sign-off,0.180,0.000,0.066,0,0,303919,67.3,SIGNOFF PASS with 28 checks; ir 0.26%; power 25.86 mW
+backend-2,96c393a,azc_top,sign-off,-0.275,-0.767,0.076,0,282,,,hold from the flow's extraction; 55 router violations after route and 282 after ECO; ir VDD 1.08% VSS 7.74%

@@ -16,14 +16,19 @@ four-way sum and the APB register file.
 Each figure names the commit and the run that produced it. The runs are described in [runs/](runs/)
 and listed in [runs/runs.csv](runs/runs.csv); sign-off's own figures are in
 [runs/signoff.csv](runs/signoff.csv). **The partition is signed off (SIGNOFF PASS). The top is not:**
-TOP_STATUS
+the top has been routed to GDS and through one sign-off run, which fails on setup slack, crossings,
+routing and LVS shorts, IR drop, gate simulation and the RTL comparison (run backend-2).
 
 | target | limit | measured | commit, run |
 |---|---|---|---|
 | setup slack, slow corner, func, partition | 0 at sign-off | +0.180 ns | 43fb92b, backend-2 (sign-off) |
 | hold slack, fast corner, partition | 0 at sign-off | +0.066 ns | 43fb92b, backend-2 (sign-off) |
 | setup slack after placement, slow corner, func | -0.43 ns (5% of the period) | partition +0.591 ns, top -0.002 ns | 29eddc9, placement-2 |
-TOP_ROWS
+| setup slack, slow corner, func, top | 0 at sign-off | -0.275 ns (12 endpoints in the solver); scan_out ports -0.374 ns | 96c393a, backend-2 (sign-off) |
+| hold slack, top | 0 at sign-off | met in the flow (+0.076 ns); sign-off's figure in its run folder | 96c393a, backend-2 |
+| clock insertion and skew over both levels | at most 5.1 ns and 0.7 ns | 3.74 to 4.11 ns, skew 0.37 ns in the flow's estimate after the tree; sign-off's clocks check passes at the top; the project's flat script does not run (see below) | 96c393a, backend-2 |
+| static IR drop, top | 0.8% at workload power | VDD 1.08%, VSS 7.74% | 96c393a, backend-2 (sign-off) |
+| DRC, LVS, routing, top | clean | 55 router violations over the table SRAM after routing, 282 after the ECO; 18 shorts; DRC deck not finished | 96c393a, backend-2 (sign-off) |
 | clock insertion and skew, partition alone | | 1.75 ns mean at the slow corner, port registers within 0.048 ns | 43fb92b, backend-2 (sign-off) |
 | static IR drop, partition | 0.8% at workload power | VDD 0.260%, VSS 0.219% | 43fb92b, backend-2 (sign-off) |
 | DRC, LVS, antenna, partition | clean | clean | 43fb92b, backend-2 (sign-off) |
@@ -49,7 +54,20 @@ and its hand-off views, signed off with 28 passing checks.
 
 Open:
 
-OPEN_ITEMS
+- The top fails sign-off, each miss listed in [signoff/pending](signoff/pending) with its figure
+  ([runs/backend-2.rst](runs/backend-2.rst)): setup -0.275 ns in the solver and on the scan_out ports
+  and pwr_iso_req (constraint faults), no [[crossing]] entries, routing shorts over the table SRAM, IR
+  drop of 1.08% on VDD and 7.74% on VSS, a reader assertion that fires on the first clock edge
+  in the gate simulation of the top, and 1,016 solver registers of the synthesized top that do not match the RTL.
+- The project's flat timing and clock-tree scripts stop on 475 unannotated drivers (the tree's dummy
+  loads and the partition's adder merge modules, whose names do not match the parasitics), so flat
+  timing over both levels has not been measured. The scan shift and four-state tests on the final
+  netlists were started with `scripts/signoff/checks.sh` but had not finished; they passed on the
+  partition's netlist and on the RTL respectively.
+- The solver is about 29,500 cells against the plan's 13,500, so the top's own logic (43,378 cells) is
+  well over the estimate of 15,000, though inside the size limit of 45,000.
+- The RTL is not frozen: the top's gate simulation and the solver's RTL comparison may still call for
+  changes.
 
 ## Using the repository
 
