@@ -173,3 +173,28 @@ The project's flat timing and clock-tree scripts (``scripts/signoff/checks.sh``)
 that the parasitics do not annotate: the tree builder's unloaded dummy loads (clkload*) at the top
 and the partition's parallel-prefix merge modules, whose hierarchical names do not match the
 partition's parasitics. They count as failed. Partition utilization passed.
+
+To get figures all the same, both scripts were run once more in func with UNANNOTATED_LIMIT=475, so
+that those drivers count as unloaded. The figures below are from that run, and they are not a pass of
+either script:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner, mode func
+     - clk insertion, at most
+     - clk skew (14,071 registers)
+     - flat setup WNS, TNS
+     - flat hold WNS
+   * - slow
+     - 3.941 ns
+     - 0.394 ns
+     - -0.424 ns, -2.211 ns
+     - +0.199 ns
+   * - fast
+     - 1.710 ns
+     - 0.178 ns
+     - +2.361 ns
+     - +0.071 ns
+
+The 17 SRAM clock pins arrive at 3.52 to 3.63 ns at the slow corner, inside the registers' spread.

@@ -26,7 +26,7 @@ routing and LVS shorts, IR drop, gate simulation and the RTL comparison (run bac
 | setup slack after placement, slow corner, func | -0.43 ns (5% of the period) | partition +0.591 ns, top -0.002 ns | 29eddc9, placement-2 |
 | setup slack, slow corner, func, top | 0 at sign-off | -0.275 ns (12 endpoints in the solver); scan_out ports -0.374 ns | 96c393a, backend-2 (sign-off) |
 | hold slack, top | 0 at sign-off | met in the flow (+0.076 ns); sign-off's figure in its run folder | 96c393a, backend-2 |
-| clock insertion and skew over both levels | at most 5.1 ns and 0.7 ns | 3.74 to 4.11 ns, skew 0.37 ns in the flow's estimate after the tree; sign-off's clocks check passes at the top; the project's flat script does not run (see below) | 96c393a, backend-2 |
+| clock insertion and skew over both levels | at most 5.1 ns and 0.7 ns | slow corner 3.94 ns and 0.394 ns, fast 1.71 ns and 0.178 ns, over 14,071 clk registers, from the flat script run with 475 unannotated drivers tolerated (not a pass); sign-off's clocks check passes at the top | 96c393a, backend-2 (scripts/signoff/clock_tree.tcl) |
 | static IR drop, top | 0.8% at workload power | VDD 1.08%, VSS 7.74% | 96c393a, backend-2 (sign-off) |
 | DRC, LVS, routing, top | clean | 55 router violations over the table SRAM after routing, 282 after the ECO; 18 shorts; DRC deck not finished | 96c393a, backend-2 (sign-off) |
 | clock insertion and skew, partition alone | | 1.75 ns mean at the slow corner, port registers within 0.048 ns | 43fb92b, backend-2 (sign-off) |
@@ -60,8 +60,9 @@ Open:
   drop of 1.08% on VDD and 7.74% on VSS, a reader assertion that fires on the first clock edge
   in the gate simulation of the top, and 1,016 solver registers of the synthesized top that do not match the RTL.
 - The project's flat timing and clock-tree scripts stop on 475 unannotated drivers (the tree's dummy
-  loads and the partition's adder merge modules, whose names do not match the parasitics), so flat
-  timing over both levels has not been measured. The scan shift and four-state tests on the final
+  loads and the partition's adder merge modules, whose names do not match the parasitics), so neither
+  passes. Run with those drivers tolerated, flat setup at the slow corner is -0.424 ns and hold +0.071 ns
+  at the fast corner. The scan shift and four-state tests on the final
   netlists were started with `scripts/signoff/checks.sh` but had not finished; they passed on the
   partition's netlist and on the RTL respectively.
 - The solver is about 29,500 cells against the plan's 13,500, so the top's own logic (43,378 cells) is
