@@ -17,7 +17,8 @@ Each figure names the commit and the run that produced it. The runs are describe
 and listed in [runs/runs.csv](runs/runs.csv); sign-off's own figures are in
 [runs/signoff.csv](runs/signoff.csv). **The partition is signed off (SIGNOFF PASS). The top is not:**
 the top has been routed to GDS and through one sign-off run, which fails on setup slack, crossings,
-routing and LVS shorts, IR drop, gate simulation and the RTL comparison (run backend-2).
+routing, DRC and LVS, IR drop, gate simulation and the RTL comparison, with 22 checks passing
+(run backend-2).
 
 | target | limit | measured | commit, run |
 |---|---|---|---|
@@ -28,7 +29,7 @@ routing and LVS shorts, IR drop, gate simulation and the RTL comparison (run bac
 | hold slack, top | 0 at sign-off | met in the flow (+0.076 ns); sign-off's figure in its run folder | 96c393a, backend-2 |
 | clock insertion and skew over both levels | at most 5.1 ns and 0.7 ns | slow corner 3.94 ns and 0.394 ns, fast 1.71 ns and 0.178 ns, over 14,071 clk registers, from the flat script run with 475 unannotated drivers tolerated (not a pass); sign-off's clocks check passes at the top | 96c393a, backend-2 (scripts/signoff/clock_tree.tcl) |
 | static IR drop, top | 0.8% at workload power | VDD 1.08%, VSS 7.74% | 96c393a, backend-2 (sign-off) |
-| DRC, LVS, routing, top | clean | 55 router violations over the table SRAM after routing, 282 after the ECO; 18 shorts; DRC deck not finished | 96c393a, backend-2 (sign-off) |
+| DRC, LVS, routing, top | clean | 55 router violations over the table SRAM after routing, 282 after the ECO; 18 shorts; 21 DRC markers there and 48 supply tap pins off the 5 nm grid | 96c393a, backend-2 (sign-off) |
 | clock insertion and skew, partition alone | | 1.75 ns mean at the slow corner, port registers within 0.048 ns | 43fb92b, backend-2 (sign-off) |
 | static IR drop, partition | 0.8% at workload power | VDD 0.260%, VSS 0.219% | 43fb92b, backend-2 (sign-off) |
 | DRC, LVS, antenna, partition | clean | clean | 43fb92b, backend-2 (sign-off) |
