@@ -63,9 +63,10 @@ Open:
 - The project's flat timing and clock-tree scripts stop on 475 unannotated drivers (the tree's dummy
   loads and the partition's adder merge modules, whose names do not match the parasitics), so neither
   passes. Run with those drivers tolerated, flat setup at the slow corner is -0.424 ns and hold +0.071 ns
-  at the fast corner. The scan shift and four-state tests on the final
-  netlists were started with `scripts/signoff/checks.sh` but had not finished; they passed on the
-  partition's netlist and on the RTL respectively.
+  at the fast corner. In the same `scripts/signoff/checks.sh` run, the scan shift passed through
+  all 12 chains of the final top and partition netlists and through both chains of the partition, and
+  the latency test passed, but the four-state power test on the final netlists failed with 4,918
+  errors (it passes on the RTL), which may share a cause with the top's gate-simulation failure.
 - The solver is about 29,500 cells against the plan's 13,500, so the top's own logic (43,378 cells) is
   well over the estimate of 15,000, though inside the size limit of 45,000.
 - The RTL is not frozen: the top's gate simulation and the solver's RTL comparison may still call for
