@@ -300,6 +300,9 @@ Where requests meet
      - register file and handshakes reset; a running engine continues from its snapshot; a TABLE access is
        refused until RUNNING has been synchronized after the reset. A table write whose request was raised
        before the reset either completes or is dropped, so the word holds the old or the new value.
+       A START whose request has reached the clk side is not withdrawn: the engine may start with the
+       configuration as the reset leaves it, or with a mix of old and reset values if the reset falls within
+       the capture cycle. To avoid this, assert ``presetn`` only while BUSY is 0, or assert ``rst_n`` with it.
    * - weight write against read
      - the solver writes only the idle table of each partition; the lanes read the other
    * - tile banks

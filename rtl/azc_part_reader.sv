@@ -254,8 +254,16 @@ module azc_part_reader #(
   assign spacing_error = (LANES == 2) ? stage0_valid : (stage0_valid | stage1_valid | stage2_valid);
   assign step_error = new_line ? (top_word != 6'd0) : ({1'b0, top_word} > {1'b0, line_top} + 7'd1);
 
+  // Judge commands only once a reset has been seen at a clock edge. A gate
+  // simulation from a random start can hold its reset low from time zero, and
+  // the registers then clear only at that first edge, where the assertions would
+  // read random state. The flag is set in an assertion's action block, so that
+  // synthesis, which drops assertions, sees no register.
+  bit reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (command_valid) begin
+    assert (rst_n || reset_seen) else reset_seen <= 1'b1;
+    if (reset_seen && rst_n && command_valid) begin
       assert (!spacing_error);
       assert (!step_error);
     end

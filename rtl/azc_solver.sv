@@ -43,6 +43,9 @@ module azc_solver #(
   localparam logic [3:0] U2  = 4'd8;
   localparam logic [3:0] U3  = 4'd9;
 
+  // Register arrays are packed so that synthesis maps no memories and keeps their bit names
+  typedef logic signed [17:0] word_t;
+
   // Operand sources of the complex unit
   typedef enum logic [2:0] {
     C_ZERO,
@@ -755,10 +758,10 @@ module azc_solver #(
   end
 
   // Pipeline of the factor controls to the result cycle, three cycles after issue
-  logic [4:0] destination_pipe [3];
-  logic       pivot_pipe [3];
-  logic       newton2_pipe [3];
-  logic [1:0] slot_pipe [3];
+  logic [2:0][4:0] destination_pipe;
+  logic [2:0]      pivot_pipe;
+  logic [2:0]      newton2_pipe;
+  logic [2:0][1:0] slot_pipe;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -813,15 +816,15 @@ module azc_solver #(
   logic signed [17:0] gain_i;
   logic signed [17:0] gain_q;
   logic signed [35:0] u_held;
-  logic signed [17:0] dinv_held [4];
+  word_t [3:0]        dinv_held;
   logic [16:0]        normal;
   logic [9:0]         seed;
   logic [9:0]         seed_late;
   logic signed [17:0] mant;
   logic signed [17:0] q_i;
   logic signed [17:0] q_q;
-  logic signed [17:0] z_i [4];
-  logic signed [17:0] z_q [4];
+  word_t [3:0]        z_i;
+  word_t [3:0]        z_q;
   logic signed [35:0] nu_value;
   logic signed [17:0] a_entry_i;
   logic signed [17:0] a_entry_q;
@@ -1160,10 +1163,10 @@ module azc_solver #(
   end
 
   // Scale of the channel of this z product, and the one for the scale products of chain B
-  logic signed [17:0] scale_i [4];
-  logic signed [17:0] scale_q [4];
-  logic signed [17:0] scale_next_i [4];
-  logic signed [17:0] scale_next_q [4];
+  word_t [3:0]        scale_i;
+  word_t [3:0]        scale_q;
+  word_t [3:0]        scale_next_i;
+  word_t [3:0]        scale_next_q;
   logic signed [17:0] su_a_value;
   logic signed [19:0] su_b_value;
 
@@ -1204,8 +1207,8 @@ module azc_solver #(
   );
 
   // Controls of the serial unit at its combine stage, two cycles after issue
-  logic [3:0] su_mode_pipe [2];
-  logic [1:0] su_channel_pipe [2];
+  logic [1:0][3:0] su_mode_pipe;
+  logic [1:0][1:0] su_channel_pipe;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1249,7 +1252,7 @@ module azc_solver #(
   logic               factor_inverse;
   logic [5:0]         exponent;
   logic               gain_zero;
-  logic [6:0]         exponent_pipe [8];
+  logic [7:0][6:0]    exponent_pipe;
   logic signed [39:0] q_hold;
 
   // Pivot normalization in the result cycles of a pivot step
@@ -1290,7 +1293,7 @@ module azc_solver #(
     .seed       (seed)
   );
 
-  logic [9:0] seed_pipe [4];
+  logic [3:0][9:0] seed_pipe;
 
   always_ff @(posedge clk) begin
     if (normalize) begin

@@ -20,8 +20,12 @@ module azc_solver_store (
   output logic signed [35:0]    entry_value
 );
 
-  logic signed [35:0] complex_ring [10][4];
-  logic signed [17:0] real_ring [4][4];
+  // Packed so that synthesis maps no memories and keeps the bit names
+  typedef logic signed [35:0] complex_t;
+  typedef logic signed [17:0] real_t;
+
+  complex_t [9:0][3:0] complex_ring;
+  real_t [3:0][3:0]    real_ring;
 
   // Turn the rings
   always_ff @(posedge clk) begin

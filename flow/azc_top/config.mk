@@ -47,6 +47,7 @@ export COLUMN_WIDTH        = 460
 export REGISTER_FILE_HEIGHT = 300
 export COLUMN_UTILIZATION = 45
 export MACRO_HALO          = 10
+export TABLE_EAST_CHANNEL  = 30
 export REMOVE_ABC_BUFFERS  = 1
 export PIN_LAYER_HOR       = Metal3
 export PIN_LAYER_VER       = Metal2
@@ -99,7 +100,8 @@ export HOLD_DELAY_CELL   = sg13g2_dlygate4sd3_1
 # Repair on the routed level
 export ECO_DESIGN_MARGIN = 30
 export ECO_MAX_WIRE_LENGTH = 300
-export ECO_SETUP_MARGIN  = 0.3
+export ECO_SETUP_MARGIN  = 0.15
+export RC_CORNER_SCALE   = slow 1.12 fast 0.88
 export ECO_HOLD_MARGIN   = 0.08
 # The ECO routes its changed nets in the four fast passes only
 export ECO_ROUTE_END_ITER = 3

@@ -63,7 +63,7 @@ if {$port_mode eq "func"} {
 
   # Every port at 8 ns in shift, on the clock of its chain or domain
   set clk_shift_inputs [concat $clk_ports $clk_test_ports [get_ports {scan_en test_mode rst_n}]]
-  set pclk_shift_inputs [concat $pclk_ports [get_ports {scan_in[11] presetn pwr_iso_req}]]
+  set pclk_shift_inputs [concat $pclk_ports [get_ports {scan_in[11] presetn}]]
   set_input_delay {*}$clk_at -max 8.0 $clk_shift_inputs
   set_input_delay {*}$clk_at -min 0.0 $clk_shift_inputs
   set_input_delay {*}$pclk_at -max 8.0 $pclk_shift_inputs

@@ -29,3 +29,9 @@ set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks p
 set_max_delay 8.0 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+
+# Power request
+# pwr_iso_req only reaches a clk synchronizer, in shift as in the functional
+# modes, so it keeps the same bound instead of a budget.
+set_max_delay 8.0 -ignore_clock_latency -from [get_ports pwr_iso_req]
+set_false_path -hold -from [get_ports pwr_iso_req]

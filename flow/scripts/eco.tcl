@@ -15,7 +15,7 @@ foreach inst [$block getInsts] {
 }
 set spef [regsub {\.odb$} $::env(INPUT) .spef]
 exec env SPEF=$spef openroad -exit -no_init -threads 1 $::env(SCRIPTS)/extract.tcl >@ stdout 2>@ stderr
-read_spef $spef
+read_corner_parasitics $spef
 set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
 global_route -start_incremental
 
@@ -31,7 +31,7 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_design -slew_margin $::env(ECO_DESIGN_MARGIN) -cap_margin $::env(ECO_DESIGN_MARGIN) \
   -max_wire_length $::env(ECO_MAX_WIRE_LENGTH)
-read_spef $spef
+read_corner_parasitics $spef
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence unbuffer,sizeup,swap,buffer -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
@@ -100,7 +100,7 @@ save_stage
 # Time the result on a new extraction
 set spef [regsub {\.odb(\.tmp)?$} $::env(OUTPUT) .spef]
 exec env INPUT=$::env(OUTPUT) SPEF=$spef openroad -exit -no_init -threads 1 $::env(SCRIPTS)/extract.tcl >@ stdout 2>@ stderr
-read_spef $spef
+read_corner_parasitics $spef
 report_worst_slack -min
 report_worst_slack -max
 stage_result [format "hold %.3f ns before repair, %.3f ns after, setup %.3f ns, %d nets routed again, %d violations left" \

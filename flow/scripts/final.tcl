@@ -14,7 +14,7 @@ save_stage
 # Extract and time both corners, in a session of its own
 set spef [regsub {\.odb(\.tmp)?$} $::env(OUTPUT) .spef]
 exec env INPUT=$::env(OUTPUT) SPEF=$spef openroad -exit -no_init -threads 1 $::env(SCRIPTS)/extract.tcl >@ stdout 2>@ stderr
-read_spef $spef
+read_corner_parasitics $spef
 report_worst_slack -max
 report_worst_slack -min
 report_tns

@@ -92,15 +92,21 @@ foreach part $partitions {
   $part setPlacementStatus FIRM
 }
 
-# Table SRAM in the top column above the register file, pins facing south to it
+# Table SRAM in the top column above the register file, pins facing south to it.
+# A channel free of cells is left between it and the east edge, since wires
+# between the register file and the column crowded over its east end and the
+# router left shorts there.
 set table_y [on_rows [expr {$south + $::env(REGISTER_FILE_HEIGHT)}]]
-set table_x [on_sites [expr {$die_width - $table_width - $::env(MACRO_HALO)}]]
+set table_x [on_sites [expr {$die_width - $table_width - $::env(MACRO_HALO) - $::env(TABLE_EAST_CHANNEL)}]]
 place_macro -macro_name [[lindex $tables 0] getName] -orientation R0 -exact -location [list $table_x $table_y]
 [lindex $tables 0] setPlacementStatus FIRM
 odb::dbDoubleProperty_create $block column_x $column_x
 
-# Keep cells out of the halos
+# Keep cells out of the halos and the channel east of the table SRAM
 cut_rows -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO) -row_min_width 20
+set table_channel [odb::dbBlockage_create $block [expr {round(($table_x + $table_width) * $dbu)}] \
+  [expr {round(($table_y - $::env(MACRO_HALO)) * $dbu)}] [expr {round($die_width * $dbu)}] \
+  [expr {round(($table_y + $table_height + $::env(MACRO_HALO)) * $dbu)}]]
 
 # Keep the south margin below the stack for the clock trunk. The blockage is soft, so
 # that the global placer leaves it free and buffers can still go there.

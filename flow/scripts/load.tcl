@@ -39,6 +39,36 @@ proc set_dont_use_cells {} {
   set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 }
 
+# Read a level's extraction. Where the level sets RC_CORNER_SCALE (corner and
+# factor pairs), each corner reads a copy with its capacitance scaled, which is
+# how the kit's slow and fast extraction corners differ from the nominal one.
+proc read_corner_parasitics {spef} {
+  if {![info exists ::env(RC_CORNER_SCALE)] || $::env(RC_CORNER_SCALE) eq ""} {
+    read_spef $spef
+    return
+  }
+  foreach {corner scale} $::env(RC_CORNER_SCALE) {
+    set scaled [regsub {\.spef$} $spef _$corner.spef]
+    set input [open $spef]
+    set output [open $scaled w]
+    set header 1
+    while {[gets $input line] >= 0} {
+      if {$header && [string match {\*C_UNIT *} $line]} {
+        lassign $line keyword value unit
+        set line "*C_UNIT [expr {$value * $scale}] $unit"
+        set header 0
+      }
+      puts $output $line
+    }
+    close $input
+    close $output
+    if {$header} {
+      error "read_corner_parasitics: no C_UNIT line in $spef"
+    }
+    read_spef -corner $corner $scaled
+  }
+}
+
 proc save_stage {} {
   write_db $::env(OUTPUT)
 }

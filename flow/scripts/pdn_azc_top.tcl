@@ -57,29 +57,43 @@ proc add_strap {net_name layer_name x0 y0 x1 y1} {
   odb::dbSBox_create $swire [[ord::get_db_tech] findLayer $layer_name] $x0 $y0 $x1 $y1 STRIPE
 }
 
-# Tap straps on TopMetal2 along the north and south edges: VDD_SW and VSS across the
-# stack, VDD across the column
+# Tap straps on TopMetal2 along the north and south edges. VSS runs the whole
+# width on one track, and the other track carries VDD_SW across the stack and VDD
+# across the column. The stack's grid spreads current well, but the column's only
+# vertical path is its TopMetal1 straps, so two of the three VSS taps of an edge
+# are in the column. Taps are kept on a 10 nm grid.
 set tap_width [um 8.0]
 set south_outer [list [um 4.0] [expr {[um 4.0] + $tap_width}]]
 set south_inner [list [um 16.0] [expr {[um 16.0] + $tap_width}]]
 set north_outer [list [expr {[$die yMax] - [um 4.0] - $tap_width}] [expr {[$die yMax] - [um 4.0]}]]
 set north_inner [list [expr {[$die yMax] - [um 16.0] - $tap_width}] [expr {[$die yMax] - [um 16.0]}]]
+set stack_left [expr {[$die xMin] + [um 20.0]}]
+set column_left [expr {$column_x + [um 20.0]}]
+set column_right [expr {[$die xMax] - [um 20.0]}]
+set stack_middle [expr {($stack_left + $column_x) / 2}]
+set column_span [expr {$column_right - $column_left}]
+set vss_taps [list $stack_middle [expr {$column_left + $column_span / 4}] [expr {$column_left + 3 * $column_span / 4}]]
+set taps {}
+proc add_taps {net y0 y1 xs} {
+  foreach x $xs {
+    lappend ::taps [list $net [expr {10 * round($x / 10.0)}] [expr {10 * round(($y0 + $y1) / 20.0)}]]
+  }
+}
+foreach {net span x0 x1} [list VSS $south_outer $stack_left $column_right VDD_SW $south_inner $stack_left $column_x \
+  VDD $south_inner $column_left $column_right VSS $north_inner $stack_left $column_right \
+  VDD_SW $north_outer $stack_left $column_x VDD $north_outer $column_left $column_right] {
+  lassign $span y0 y1
+  add_strap $net TopMetal2 $x0 $y0 $x1 $y1
+  if {$net eq "VSS"} {
+    add_taps $net $y0 $y1 $vss_taps
+  } else {
+    add_taps $net $y0 $y1 [lmap fraction {0.1667 0.5 0.8333} {expr {$x0 + $fraction * ($x1 - $x0)}}]
+  }
+}
 set south_vss $south_outer
 set south_switched $south_inner
 set north_vss $north_inner
 set north_switched $north_outer
-set stack_left [expr {[$die xMin] + [um 20.0]}]
-set column_right [expr {[$die xMax] - [um 20.0]}]
-set taps {}
-foreach {net span x0 x1} [list VSS $south_vss $stack_left $column_x VDD_SW $south_switched $stack_left $column_x \
-  VSS $north_vss $stack_left $column_x VDD_SW $north_switched $stack_left $column_x \
-  VDD $south_outer [expr {$column_x + [um 20.0]}] $column_right VDD $north_outer [expr {$column_x + [um 20.0]}] $column_right] {
-  lassign $span y0 y1
-  add_strap $net TopMetal2 $x0 $y0 $x1 $y1
-  foreach fraction {0.1667 0.5 0.8333} {
-    lappend taps [list $net [expr {round($x0 + $fraction * ($x1 - $x0))}] [expr {($y0 + $y1) / 2}]]
-  }
-}
 
 # Carry each partition supply strap on TopMetal1 across the channels above it, and
 # from the ends of the stack to the tap straps of its net
@@ -108,11 +122,13 @@ set stack_blockage [odb::dbObstruction_create $block [$tech findLayer TopMetal1]
 
 # Always-on grid: cell rows, horizontal Metal5, vertical TopMetal1 and horizontal TopMetal2
 # straps. The rails reach Metal5 through narrow Metal4 straps under the TopMetal1 straps.
+# The TopMetal1 straps are 10 um wide, since they alone carry the column's current
+# from the edges to its middle (13 mV of drop on VDD with 5 um straps).
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer Metal4 -width 1.0 -spacing 7.0 -pitch 75.6 -offset 6.0 -nets {VDD VSS}
 add_pdn_stripe -grid core -layer Metal5 -width 2.0 -spacing 2.0 -pitch 50.4 -offset 10.0 -nets {VDD VSS}
-add_pdn_stripe -grid core -layer TopMetal1 -width 5.0 -spacing 3.0 -pitch 75.6 -offset 4.0 -nets {VDD VSS} \
+add_pdn_stripe -grid core -layer TopMetal1 -width 10.0 -spacing 3.0 -pitch 75.6 -offset 4.0 -nets {VDD VSS} \
   -extend_to_boundary
 add_pdn_stripe -grid core -layer TopMetal2 -width 5.0 -spacing 5.0 -pitch 60.0 -offset 30.0 -nets {VDD VSS}
 add_pdn_connect -grid core -layers {Metal1 Metal4}
@@ -156,6 +172,15 @@ foreach tap $taps {
   puts $file [format "%-7s TopMetal2 %9.2f %9.2f" $net [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }
 close $file
+
+# Keep signal wires off the table SRAM below Metal5, above its pin row. Its
+# obstructions leave gaps on Metal2 to Metal4 between the supply pins, where the
+# router left shorts. Made after pdngen so that the grid still reaches the pins.
+set table_box [[lindex [instances_of RM_IHPSG13_1P_256x32_c2_bm_bist] 0] getBBox]
+foreach layer {Metal2 Metal3 Metal4} {
+  odb::dbObstruction_create $block [$tech findLayer $layer] [$table_box xMin] [expr {[$table_box yMin] + [um 1.0]}] \
+    [$table_box xMax] [$table_box yMax]
+}
 
 foreach net {VDD VSS VDD_SW} {
   check_power_grid -net $net

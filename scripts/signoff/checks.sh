@@ -36,6 +36,10 @@ for corner in slow typical fast; do
   done
 done
 
+# Fail the flat check on a partition net left out of the parasitics
+check flat_annotation env OUT_DIR="$out/flat_annotation" \
+  PART_SPEF="$signoff_dir/azc_part/parasitics/slow_1p08V_125C.spef" sh "$root/tests/flat_annotation/run.sh"
+
 # Partition utilization
 check utilization openroad -exit -no_init -threads 1 "$root/scripts/signoff/utilization.tcl"
 

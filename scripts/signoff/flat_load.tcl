@@ -160,6 +160,96 @@ if {$in_openroad} {
   }
 }
 
+# Count the leaf loads that a driver pin reaches through its wire
+proc load_count {pin} {
+  set count 0
+  foreach vertex [$pin vertices] {
+    if {$vertex eq "NULL"} {
+      continue
+    }
+    set edges [$vertex out_edge_iterator]
+    while {[$edges has_next]} {
+      if {[[$edges next] role] eq "wire"} {
+        incr count
+      }
+    }
+    $edges finish
+  }
+  return $count
+}
+
+# Sort the drivers that the parasitics leave out. A driver with no load at all
+# (a clock tree dummy load, an unused tie or logic output) has no wire to
+# extract, so it is skipped and listed. Every other one counts against the
+# limit, as does a driver whose net misses some of its pins.
+proc sort_unannotated {mode} {
+  set listing [captured {report_parasitic_annotation -report_unannotated}]
+  set section ""
+  set found {}
+  set unloaded {}
+  set loaded {}
+  set partial {}
+  foreach line [split $listing \n] {
+    if {[string trim $line] eq ""} {
+      continue
+    }
+    if {[regexp {^Found (\d+) unannotated drivers?\.$} $line -> count]} {
+      set section unannotated
+      dict set found unannotated $count
+    } elseif {[regexp {^Found (\d+) partially unannotated drivers?\.$} $line -> count]} {
+      set section partial
+      dict set found partial $count
+    } elseif {$section ne "" && [regexp {^ (\S+)$} $line -> name]} {
+      set pin [get_pins -quiet $name]
+      if {[llength $pin] != 1} {
+        fail_check "report_parasitic_annotation lists $name, which is not one pin"
+      }
+      if {$section eq "partial"} {
+        lappend partial $name
+      } elseif {[load_count $pin]} {
+        lappend loaded $name
+      } else {
+        lappend unloaded [list $name [get_property [$pin instance] ref_name]]
+      }
+    } else {
+      fail_check "unparsed line from report_parasitic_annotation: $line"
+    }
+  }
+  if {![dict exists $found unannotated] || ![dict exists $found partial]} {
+    fail_check "report_parasitic_annotation gave no count of unannotated or partially unannotated drivers"
+  }
+  if {[dict get $found unannotated] != [llength $loaded] + [llength $unloaded]
+      || [dict get $found partial] != [llength $partial]} {
+    fail_check "report_parasitic_annotation listed fewer drivers than it counted"
+  }
+
+  # List the skipped drivers with their cells
+  set unloaded_file [file join $::report_dir unloaded_$mode.txt]
+  set file [open $unloaded_file w]
+  puts $file "# driver cell (no load, so no parasitics)"
+  foreach entry $unloaded {
+    puts $file [join $entry " "]
+  }
+  close $file
+  say "$mode: [llength $unloaded] drivers have no load and need no parasitics, skipped, listed in $unloaded_file"
+
+  set unannotated [expr {[llength $loaded] + [llength $partial]}]
+  say "$mode: [llength $loaded] loaded drivers without parasitics and [llength $partial] with part of them,\
+    at most $::unannotated_limit allowed"
+  if {$unannotated > $::unannotated_limit} {
+    set listed_file [file join $::report_dir unannotated_$mode.txt]
+    set file [open $listed_file w]
+    foreach name $loaded {
+      puts $file "unannotated $name"
+    }
+    foreach name $partial {
+      puts $file "partial $name"
+    }
+    close $file
+    fail_check "$unannotated loaded drivers are not fully annotated, listed in $listed_file"
+  }
+}
+
 # Link the top with the partition netlist as a module, read the parasitics and
 # the mode's constraints. A second call reads everything again, since a new
 # link is the only way to drop the previous mode's constraints.
@@ -234,21 +324,7 @@ proc load_flat_design {mode clock_tree_built} {
     if {[llength $problems]} {
       fail_check "the parasitics did not read cleanly: [lindex $problems 0]"
     }
-    set unannotated 0
-    foreach line [split [captured {report_parasitic_annotation}] \n] {
-      if {[string trim $line] eq ""} {
-        continue
-      } elseif {[regexp {^Found (\d+) (partially )?unannotated drivers\.$} [string trim $line] -> count]} {
-        incr unannotated $count
-      } else {
-        fail_check "unparsed line from report_parasitic_annotation: $line"
-      }
-    }
-    say "$mode: $unannotated drivers without parasitics or with part of them, at most $::unannotated_limit allowed"
-    if {$unannotated > $::unannotated_limit} {
-      report_parasitic_annotation -report_unannotated > [file join $::report_dir unannotated_$mode.txt]
-      fail_check "$unannotated drivers are not fully annotated, listed in [file join $::report_dir unannotated_$mode.txt]"
-    }
+    sort_unannotated $mode
   }
 
   # Read the constraints of the mode
