@@ -128,7 +128,7 @@ register, and stays at a known level while the array is unpowered.
      - out
      - 12
      -
-     - scan chain outputs, same order
+     - scan chain outputs, same order; low while ``scan_en`` is low
 
 Channel inputs
 --------------

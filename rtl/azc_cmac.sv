@@ -91,7 +91,8 @@ module azc_cmac (
 
   azc_solver_multiplier #(
     .A_BITS (18),
-    .B_BITS (20)
+    .B_BITS (20),
+    .FAST   (1'b1)
   ) u_multiplier1 (
     .a       (stage1_coef_i),
     .b       (20'(stage1_data_i)),
@@ -102,7 +103,8 @@ module azc_cmac (
 
   azc_solver_multiplier #(
     .A_BITS (18),
-    .B_BITS (20)
+    .B_BITS (20),
+    .FAST   (1'b1)
   ) u_multiplier2 (
     .a       (swap_data_i),
     .b       (20'(stage1_coef_q)),
@@ -113,7 +115,8 @@ module azc_cmac (
 
   azc_solver_multiplier #(
     .A_BITS (18),
-    .B_BITS (20)
+    .B_BITS (20),
+    .FAST   (1'b1)
   ) u_multiplier3 (
     .a       (swap_data_q),
     .b       (20'(stage1_coef_q)),

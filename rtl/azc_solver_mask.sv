@@ -61,8 +61,16 @@ module azc_solver_mask (
   assign index    = other == last ? pulse : other;
   assign interval = 10'(intervals[16*index +: 8]);
 
-  always_ff @(posedge clk) begin
-    if (start) begin
+  // Reset the walk too, since synthesis merges the clear on start with the count, and a four-state
+  // simulation of the netlist cannot clear an unknown count through the merged gates.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pulse      <= '0;
+      other      <= '0;
+      pulse_time <= '0;
+      other_time <= '0;
+      hit        <= 1'b0;
+    end else if (start) begin
       pulse      <= '0;
       other      <= '0;
       pulse_time <= '0;
@@ -70,17 +78,23 @@ module azc_solver_mask (
       hit        <= 1'b0;
     end else if (active) begin
       if (other == last) begin
-        blind[pulse] <= hit | pair_hit;
-        pulse        <= pulse + 3'd1;
-        pulse_time   <= pulse_time + interval;
-        other        <= '0;
-        other_time   <= '0;
-        hit          <= 1'b0;
+        pulse      <= pulse + 3'd1;
+        pulse_time <= pulse_time + interval;
+        other      <= '0;
+        other_time <= '0;
+        hit        <= 1'b0;
       end else begin
         other      <= other + 3'd1;
         other_time <= other_time + interval;
         hit        <= hit | pair_hit;
       end
+    end
+  end
+
+  // Record each pulse as its last pair is tested
+  always_ff @(posedge clk) begin
+    if (!start && active && other == last) begin
+      blind[pulse] <= hit | pair_hit;
     end
   end
 

@@ -20,46 +20,46 @@ module azc_solver_store (
   output logic signed [35:0]    entry_value
 );
 
-  // Packed so that synthesis maps no memories and keeps the bit names
+  // Each slot's ring is a packed vector of its own, so that synthesis maps no memories and keeps the bit
+  // names, and every index into it is constant or a single dimension
   typedef logic signed [35:0] complex_t;
   typedef logic signed [17:0] real_t;
 
-  complex_t [9:0][3:0] complex_ring;
-  real_t [3:0][3:0]    real_ring;
-
-  // Turn the rings
-  always_ff @(posedge clk) begin
-    for (int slot = 0; slot < 10; slot++) begin
-      complex_ring[slot][0] <= write_complex[slot] ? complex_data : complex_ring[slot][1];
-      complex_ring[slot][1] <= complex_ring[slot][2];
-      complex_ring[slot][2] <= complex_ring[slot][3];
-      complex_ring[slot][3] <= complex_ring[slot][0];
-    end
-    for (int slot = 0; slot < 4; slot++) begin
-      real_ring[slot][0] <= write_real[slot] ? real_data : real_ring[slot][1];
-      real_ring[slot][1] <= real_ring[slot][2];
-      real_ring[slot][2] <= real_ring[slot][3];
-      real_ring[slot][3] <= real_ring[slot][0];
-    end
-  end
-
-  // Heads
-  always_comb begin
-    for (int slot = 0; slot < 10; slot++) begin
-      complex_head[slot] = complex_ring[slot][0];
-    end
-    for (int slot = 0; slot < 4; slot++) begin
-      real_head[slot] = real_ring[slot][0];
-    end
-  end
-
-  // Inverse factor entry of any set: pick the stage of each entry slot, then the slot
   logic signed [35:0] placed [6];
 
-  always_comb begin
-    for (int slot = 0; slot < 6; slot++) begin
-      placed[slot] = complex_ring[slot][place];
+  for (genvar slot = 0; slot < 10; slot++) begin : g_complex
+    complex_t [3:0] ring;
+
+    always_ff @(posedge clk) begin
+      ring[0] <= write_complex[slot] ? complex_data : ring[1];
+      ring[1] <= ring[2];
+      ring[2] <= ring[3];
+      ring[3] <= ring[0];
     end
+
+    assign complex_head[slot] = ring[0];
+
+    // Stage of an inverse factor entry for any set
+    if (slot < 6) begin : g_entry
+      assign placed[slot] = ring[place];
+    end
+  end
+
+  for (genvar slot = 0; slot < 4; slot++) begin : g_real
+    real_t [3:0] ring;
+
+    always_ff @(posedge clk) begin
+      ring[0] <= write_real[slot] ? real_data : ring[1];
+      ring[1] <= ring[2];
+      ring[2] <= ring[3];
+      ring[3] <= ring[0];
+    end
+
+    assign real_head[slot] = ring[0];
+  end
+
+  // Inverse factor entry of any set
+  always_comb begin
     case (entry)
       3'd0:    entry_value = placed[0];
       3'd1:    entry_value = placed[1];

@@ -167,8 +167,9 @@ module azc_top (
     );
   end
 
-  // Top chains are stitched in the flow
-  assign scan_out = {4'd0, part_scan};
+  // Hold the scan outputs low outside shift. The top chains are stitched in the
+  // flow, which gates their outputs alike.
+  assign scan_out = {4'd0, part_scan & {8{scan_en}}};
 
   // Sequencer
   logic         engine_start;

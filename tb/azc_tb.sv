@@ -393,6 +393,7 @@ module azc_tb;
       if (request_cycles >= 8 && in_ready != 4'b0000)
         fail($sformatf("inC_ready %b while a power-down request is pending", in_ready));
       if (request_cycles >= 8 && pwr_iso_ack && out_valid) fail("out_valid high while the array is isolated");
+      if (!scan_en && scan_out !== 12'd0) fail($sformatf("scan_out %h while scan_en is low", scan_out));
     end
   end
 

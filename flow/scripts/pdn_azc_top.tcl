@@ -173,11 +173,13 @@ foreach tap $taps {
 }
 close $file
 
-# Keep signal wires off the table SRAM below Metal5, above its pin row. Its
+# Keep signal wires off the table SRAM below TopMetal1, above its pin row. Its
 # obstructions leave gaps on Metal2 to Metal4 between the supply pins, where the
-# router left shorts. Made after pdngen so that the grid still reaches the pins.
+# router left shorts, and wires that dropped to Metal5 between the grid's straps
+# left spacing errors on TopMetal1. Made after pdngen so that the grid still
+# reaches the pins.
 set table_box [[lindex [instances_of RM_IHPSG13_1P_256x32_c2_bm_bist] 0] getBBox]
-foreach layer {Metal2 Metal3 Metal4} {
+foreach layer {Metal2 Metal3 Metal4 Metal5} {
   odb::dbObstruction_create $block [$tech findLayer $layer] [$table_box xMin] [expr {[$table_box yMin] + [um 1.0]}] \
     [$table_box xMax] [$table_box yMax]
 }

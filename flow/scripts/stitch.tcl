@@ -153,9 +153,11 @@ proc port_net {block name} {
   return [$bterm getNet]
 }
 
-# Drive a scan output port from the last flop of its chain, through the port's
-# buffer where the netlist has one, else through a new buffer beside the port
-proc drive_scan_out {block port_name last_net} {
+# Drive a scan output port from the last flop of its chain through an AND gate
+# with scan_en, as the RTL does for the partition chains, so that the port is
+# low in functional operation. The gate replaces the tie that the netlist has on
+# the port, or feeds the port's buffer.
+proc drive_scan_out {block port_name last_net enable} {
   set net [port_net $block $port_name]
   set driver ""
   foreach iterm [$net getITerms] {
@@ -168,32 +170,37 @@ proc drive_scan_out {block port_name last_net} {
   }
   set inst [$driver getInst]
   set master [[$inst getMaster] getName]
+  set suffix [regsub -all {\W} $port_name _]
+  set gate [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_and2_1] scan_out_gate_$suffix]
+  [$gate findITerm A] connect $last_net
+  [$gate findITerm B] connect $enable
   if {[string match sg13g2_tie* $master]} {
     $driver disconnect
     odb::dbInst_destroy $inst
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] scan_out_buffer_[regsub -all {\W} $port_name _]]
-    [$buffer findITerm A] connect $last_net
-    [$buffer findITerm X] connect $net
+    [$gate findITerm X] connect $net
     lassign [port_location $block $port_name] x y
     set core [$block getCoreArea]
     set x [expr {min(max($x, [$core xMin]), [$core xMax] - 5000)}]
     set y [expr {min(max($y, [$core yMin]), [$core yMax] - 5000)}]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
   } elseif {[string match sg13g2_buf* $master]} {
     set input [$inst findITerm A]
     set tie_net [$input getNet]
     $input disconnect
-    $input connect $last_net
+    set gated [odb::dbNet_create $block scan_out_gated_$suffix]
+    [$gate findITerm X] connect $gated
+    $input connect $gated
     if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] <= 1} {
       foreach iterm [$tie_net getITerms] {
         odb::dbInst_destroy [$iterm getInst]
       }
       odb::dbNet_destroy $tie_net
     }
+    lassign [$inst getLocation] x y
   } else {
     error "stitch: $port_name is driven by $master, which is not a tie or a buffer"
   }
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
 }
 
 proc connect_pin {inst pin net} {
@@ -244,7 +251,7 @@ foreach {domain indices} $::env(SCAN_CHAIN_PORTS) {
         incr length
       }
     }
-    drive_scan_out $block $out_port $previous
+    drive_scan_out $block $out_port $previous $enable
     lappend report "$domain chain $index: $length flops, [format %.0f [expr {double($wire) / $dbu}]] um"
   }
 }

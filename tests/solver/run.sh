@@ -12,6 +12,7 @@ verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-WIDTH -Wno-UNUSED -Wno
   --top-module azc_solver_tb -Mdir "$out/obj" -o azc_solver_tb \
   "$root/tests/solver/azc_solver_tb.sv" "$root/rtl/azc_solver.sv" "$root"/rtl/azc_solver_*.sv \
   "$root/rtl/azc_cmac.sv" "$root/rtl/azc_recip.sv" "$root/rtl/azc_kernel.sv" \
+  "$root/rtl/azc_part_adder.sv" "$root/rtl/azc_part_prefix.sv" \
   > "$out/build.log" 2>&1 || { tail -30 "$out/build.log"; exit 1; }
 echo "solver: running against a corrupted expectation, which must fail"
 "$out/obj/azc_solver_tb" +vectors="$out/corrupt" > "$out/corrupt.log"

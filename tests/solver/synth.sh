@@ -9,7 +9,8 @@ cd "$out"
 echo "solver: synthesis with yosys"
 yosys -q -l yosys.log -p "
   read_slang $root/rtl/azc_solver.sv $(echo $root/rtl/azc_solver_*.sv) \
-    $root/rtl/azc_cmac.sv $root/rtl/azc_recip.sv $root/rtl/azc_kernel.sv --top azc_solver
+    $root/rtl/azc_cmac.sv $root/rtl/azc_recip.sv $root/rtl/azc_kernel.sv $root/rtl/azc_part_adder.sv \
+    $root/rtl/azc_part_prefix.sv --top azc_solver
   synth -top azc_solver -booth -flatten
   dfflibmap -liberty $lib
   abc -liberty $lib
