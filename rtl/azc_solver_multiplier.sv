@@ -39,39 +39,8 @@ module azc_solver_multiplier #(
   logic [3*ROWS:0]          digits;
 
   assign single = WIDTH'(a);
-
-  // Prefix adders where the product is on a critical path. Synthesis maps a plain sum to a ripple chain,
-  // which is smaller but took the complex unit 0.4 ns past the clock.
-  if (FAST) begin : g_fast
-    logic [B_BITS:0] factor_sum;
-
-    azc_part_adder #(
-      .WIDTH(WIDTH)
-    ) u_triple (
-      .a  (single),
-      .b  (single << 1),
-      .sum(triple)
-    );
-
-    // The carry enters as the low bit of both operands, since the adder has no carry input
-    if (ADD) begin : g_add
-      azc_part_adder #(
-        .WIDTH(B_BITS + 1)
-      ) u_factor (
-        .a  ({b, carry}),
-        .b  ({addend, carry}),
-        .sum(factor_sum)
-      );
-
-      assign factor = factor_sum[B_BITS:1];
-    end else begin : g_pass
-      assign factor_sum = '0;
-      assign factor = b;
-    end
-  end else begin : g_small
-    assign triple = single + (single <<< 1);
-    assign factor = ADD ? b + addend + B_BITS'(carry) : b;
-  end
+  assign triple = single + (single <<< 1);
+  assign factor = ADD ? b + addend + B_BITS'(carry) : b;
   assign digits = {{(3 * ROWS - B_BITS){factor[B_BITS-1]}}, factor, 1'b0};
 
   // Booth rows
@@ -188,7 +157,8 @@ module azc_solver_multiplier #(
     end
   end
 
-  // Final addition
+  // Final addition, on a prefix adder where the product is on a critical path. Synthesis maps a plain
+  // sum to a ripple chain, which is smaller but left the complex unit 0.42 ns past the clock.
   if (FAST) begin : g_fast_product
     azc_part_adder #(
       .WIDTH(P_BITS)
