@@ -92,7 +92,10 @@ export CTS_REPAIR_SETUP_ARGS = -repair_tns 50 -max_passes 10
 export LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0 Metal5 0.15 TopMetal1 0 TopMetal2 0.15
 export GROUTE_TCL        = $(PROJECT_DIR)/flow/scripts/groute_azc_top.tcl
 export ROUTE_TCL         = $(PROJECT_DIR)/flow/scripts/route_azc_top.tcl
-export ROUTE_END_ITER    = 8
+# The detailed router stops after its four multithreaded passes. The later passes
+# ran on one thread for 15 minutes each and took the violations left beside the
+# table SRAM only from 72 to 61.
+export ROUTE_END_ITER    = 3
 export FILL_CELLS        = sg13g2_fill_1 sg13g2_fill_2
 export DECAP_CELLS       =
 export HOLD_DELAY_CELL   = sg13g2_dlygate4sd3_1
@@ -104,6 +107,6 @@ export ECO_SETUP_MARGIN  = 0.15
 export RC_CORNER_SCALE   = slow 1.12 fast 0.88
 export ECO_HOLD_MARGIN   = 0.08
 # The ECO routes its changed nets in the four fast passes only
-export ECO_ROUTE_END_ITER = 6
+export ECO_ROUTE_END_ITER = 3
 export GDS_INPUTS        = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_DIR)/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds \
                            $(PART_DIR)/final.gds
