@@ -351,10 +351,19 @@ the writer and reader at the west end, the lane in the middle and the partial su
 
 The top stacks the four partitions on the west, ``u_part0`` at the south, with channels of 26.46 um (25 um
 rounded up to whole rows, under the 30 um limit), and holds its own logic in a column on the east. The
-column is 663.84 um wide rather than the planned 460 um, because the top's 684,000 um2 of cells need that
+column is 673.92 um wide rather than the planned 460 um, because the top's 695,000 um2 of cells need that
 width at 45% utilization after synthesis, which leaves room for the scan flops, ties, buffers and clock
 tree that come later. With a west margin of 39.84 um, a south margin of 60.48 um for the clock trunk
-and a north margin of 34.02 um, the die is 2,313.68 x 2,366.28 um. The clk pin is at the southwest corner,
+and a north margin of 34.02 um, the die is 2,323.76 x 2,366.28 um. The clk pin is at the southwest corner,
 and the trunk runs east in the south margin and north along the west side of the column, with a tap to
 each partition's east-edge clock pin. The grid structure and the taps are given with the floorplan
 scripts in the flow (*Floorplan and flow*).
+
+RTL freeze
+----------
+
+The RTL is frozen at commit bd80a40. A later change needs a reason from a report, a review or a failing
+test. At the freeze the partition has 15,062 standard cells after synthesis (216,884 um2), a core of
+1,600.32 x 532.98 um and a die of 1,610 x 548.10 um. The top has 44,444 standard cells of its own after
+synthesis (694,944 um2), a core of 2,323.68 x 2,305.80 um and a die of 2,323.76 x 2,366.28 um.
+

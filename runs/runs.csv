@@ -9,3 +9,5 @@ placement-2,29eddc9,azc_part,placement and repair,0.591,0.000,0.031,,,275907,61.
 placement-2,29eddc9,azc_top,placement and repair,-0.002,-0.002,0.033,,,824257,47.0,slow corner func; solver u_cmac swap copy
 backend-2,43fb92b,azc_part,sign-off,0.180,0.000,0.066,0,0,303919,67.3,SIGNOFF PASS with 28 checks; ir 0.26%; power 25.86 mW
 backend-2,96c393a,azc_top,sign-off,-0.275,-0.767,0.076,0,282,,,hold from the flow's extraction; 55 router violations after route and 282 after ECO; ir VDD 1.08% VSS 7.74%
+backend-3,7019086,azc_top,sign-off,-0.526,,-0.012,0,427,,,setup in the complex unit's multipliers; 427 router violations after the ECO; rtl gatesim crossings ir pass
+backend-3,7019086,azc_part,sign-off,0.180,0.000,0.066,0,0,303919,67.3,SIGNOFF PASS with 29 checks on the layout of 43fb92b
