@@ -124,7 +124,13 @@ failed, each under its pending row:
 - routing: 12 shorts, 53 shorts and 49 spacing errors on TopMetal1 in the router's check, beside the
   table SRAM.
 - lvs: 4 shorts from the same wires.
-- drc: DRCTEXT
+- drc: 21 TopMetal1 spacing markers (TM1.b) beside the table SRAM and one Metal2 spacing marker in the
+  solver, from the same wires.
+
+The run ended SIGNOFF OPEN with 26 checks passing, and ``--record`` wrote its figures to
+``runs/signoff.csv``. IR drop at workload power was 0.646% on VDD, 0.669% on VSS and 0.129% on VDD_SW,
+the clocks check passed with 3.39 ns of insertion and 0.513 ns of skew over the top's registers, and
+the power was 174.4 mW at the typical corner.
 
 Project checks
 --------------

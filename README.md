@@ -16,7 +16,7 @@ four-way sum and the APB register file.
 Each figure names the commit and the run that produced it. The runs are described in [runs/](runs/)
 and listed in [runs/runs.csv](runs/runs.csv); sign-off's own figures are in
 [runs/signoff.csv](runs/signoff.csv). **The partition is signed off (SIGNOFF PASS). The top is not:**
-its sign-off run at commit 7019086 (run backend-3) fails on setup and hold slack, routing, LVS and
+its sign-off run at commit 7019086 (run backend-3) ends SIGNOFF OPEN, with 26 checks passing; it fails on setup and hold slack, routing, LVS and
 DRC, all in [signoff/pending](signoff/pending), and passes every other check, among them the RTL
 comparison, gate simulation, crossings and IR drop.
 
@@ -28,8 +28,8 @@ comparison, gate simulation, crossings and IR drop.
 | setup slack, slow corner, func and func_off, top | 0 at sign-off | -0.526 ns, 47 endpoints, all on the complex unit's multiplier paths into its stage-2 registers | 7019086, backend-3 (sign-off) |
 | hold slack, fast corner, top | 0 at sign-off | -0.012 ns, 2 endpoints (scan data inputs of the four-way sum) | 7019086, backend-3 (sign-off) |
 | clock insertion and skew over both levels | at most 5.1 ns and 0.7 ns | func: slow corner 3.964 ns and 0.513 ns, fast 1.707 ns and 0.217 ns over 14,071 clk registers (pass); the other modes and the typical corner were not run on this layout | 7019086, backend-3 (scripts/signoff/clock_tree.tcl) |
-| static IR drop, top | 0.8% at workload power | IRFIGS | 7019086, backend-3 (sign-off) |
-| DRC, LVS, routing, top | clean | 12 shorts and 104 spacing errors and shorts in the router's check, nearly all on TopMetal1 beside the table SRAM; 4 shorts in LVS; DRCFIG | 7019086, backend-3 (sign-off) |
+| static IR drop, top | 0.8% at workload power | VDD 0.646%, VSS 0.669%, VDD_SW 0.129% (pass) | 7019086, backend-3 (sign-off) |
+| DRC, LVS, routing, top | clean | 12 shorts and 104 spacing errors and shorts in the router's check, nearly all on TopMetal1 beside the table SRAM; 4 shorts in LVS; 22 DRC markers (21 TopMetal1 spacing beside the SRAM, 1 Metal2 spacing) | 7019086, backend-3 (sign-off) |
 | RTL comparison, gate simulation, crossings, top | pass | pass: 6,434 registers proved equal to the RTL; 24 gate runs; 950 crossings listed | 7019086, backend-3 (sign-off) |
 | clock insertion and skew, partition alone | | 1.75 ns mean at the slow corner, port registers within 0.048 ns | 43fb92b, backend-2 (sign-off) |
 | static IR drop, partition | 0.8% at workload power | VDD 0.260%, VSS 0.219% | 7019086, backend-3 (sign-off) |
@@ -41,11 +41,11 @@ comparison, gate simulation, crossings and IR drop.
 | coverage, lines and branches | 90% each | both levels pass sign-off's bars; partition 100% and 99.0% | 7019086, backend-3 (sign-off) |
 | mutants, all and control | 85% and 70% | both levels pass sign-off's bars; partition 100% and 75% | 7019086, backend-3 (sign-off) |
 | partition cells | estimate 15,000 | 15,049 at sign-off (buffers and ties aside), L = 1 | 43fb92b, backend-2 (sign-off) |
-| top cells, own logic | estimate 15,000 (size limit 45,000) | 44,444 at synthesis without ABC buffers, 30,523 of them in the solver | 7019086, backend-3 (sign-off) |
+| top cells, own logic | estimate 15,000 (size limit 45,000) | 44,419 at synthesis, buffers and ties aside (30,523 in the solver without ABC buffers) | 7019086, backend-3 (sign-off) |
 | partition outline | rectangular | die 1,610 x 548.10 um, core 1,600.32 x 532.98 um (141 rows) | 43fb92b, backend-2 |
 | top outline | rectangular, channels at most 30 um | die 2,323.76 x 2,366.28 um, core 2,323.68 x 2,305.80 um, channels 26.46 um | 7019086, backend-3 |
 | power, partition at the top's workload | | 25.86 mW (typical corner) | 7019086, backend-3 (sign-off) |
-| power, top and partitions, workload | | POWER (typical corner) | 7019086, backend-3 (sign-off) |
+| power, top and partitions, workload | | 174.4 mW (typical corner) | 7019086, backend-3 (sign-off) |
 
 ## RTL freeze
 
