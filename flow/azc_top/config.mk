@@ -44,10 +44,8 @@ export SOUTH_MARGIN        = 60
 export NORTH_MARGIN        = 34
 export TAP_BAND            = 30
 export COLUMN_WIDTH        = 460
-export REGISTER_FILE_HEIGHT = 300
 export COLUMN_UTILIZATION = 45
 export MACRO_HALO          = 10
-export TABLE_EAST_CHANNEL  = 30
 export REMOVE_ABC_BUFFERS  = 1
 export PIN_LAYER_HOR       = Metal3
 export PIN_LAYER_VER       = Metal2
@@ -102,7 +100,11 @@ export HOLD_DELAY_CELL   = sg13g2_dlygate4sd3_1
 
 # Repair on the routed level
 export ECO_DESIGN_MARGIN = 30
-export ECO_MAX_WIRE_LENGTH = 300
+# The ports are buffered and wires over 300 um split at global route, before the
+# first detailed route, so the ECO does neither.
+export GROUTE_MAX_WIRE_LENGTH = 300
+export ECO_MAX_WIRE_LENGTH =
+export ECO_BUFFER_PORTS  = 0
 export ECO_SETUP_MARGIN  = 0.15
 export RC_CORNER_SCALE   = slow 1.12 fast 0.88
 export ECO_HOLD_MARGIN   = 0.08

@@ -27,12 +27,26 @@ global_route -start_incremental
 # below, so the repair keeps margins on both. Long wires get buffers too: a
 # lane operand drove 160 fF through a single-strength flop and buffer, within
 # every limit but 0.3 ns late at sign-off.
+# A level that buffers its ports and splits long wires at global route sets
+# ECO_BUFFER_PORTS to 0 and leaves ECO_MAX_WIRE_LENGTH empty.
 estimate_parasitics -placement
-buffer_ports -inputs -outputs
-repair_design -slew_margin $::env(ECO_DESIGN_MARGIN) -cap_margin $::env(ECO_DESIGN_MARGIN) \
-  -max_wire_length $::env(ECO_MAX_WIRE_LENGTH)
+if {![info exists ::env(ECO_BUFFER_PORTS)] || $::env(ECO_BUFFER_PORTS)} {
+  buffer_ports -inputs -outputs
+}
+set wire_limit {}
+if {[info exists ::env(ECO_MAX_WIRE_LENGTH)] && $::env(ECO_MAX_WIRE_LENGTH) ne ""} {
+  set wire_limit [list -max_wire_length $::env(ECO_MAX_WIRE_LENGTH)]
+}
+repair_design -slew_margin $::env(ECO_DESIGN_MARGIN) -cap_margin $::env(ECO_DESIGN_MARGIN) {*}$wire_limit
 read_corner_parasitics $spef
+
+# Take off the chains of repair buffers that earlier stages left, repair setup,
+# and take off any chain that this repair strings, sizing and swapping after it
+remove_buffer_chains
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence unbuffer,sizeup,swap,buffer -verbose
+if {[remove_buffer_chains]} {
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence unbuffer,sizeup,swap -verbose
+}
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
 # Mend the endpoints that the repair leaves with a delay cell at the pin

@@ -92,21 +92,20 @@ foreach part $partitions {
   $part setPlacementStatus FIRM
 }
 
-# Table SRAM in the top column above the register file, pins facing south to it.
-# A channel free of cells is left between it and the east edge, since wires
-# between the register file and the column crowded over its east end and the
-# router left shorts there.
-set table_y [on_rows [expr {$south + $::env(REGISTER_FILE_HEIGHT)}]]
-set table_x [on_sites [expr {$die_width - $table_width - $::env(MACRO_HALO) - $::env(TABLE_EAST_CHANNEL)}]]
-place_macro -macro_name [[lindex $tables 0] getName] -orientation R0 -exact -location [list $table_x $table_y]
+# Table SRAM in the southeast corner of the column, flush with the core's south and
+# east edges and mirrored (MX) so that its pins, which are all on one long edge,
+# face north into the column. No logic lies beyond it on either side, so no wire
+# has to cross it. Placed at mid-height with logic on both sides, it drew wires
+# over its supply pins and onto TopMetal1 among the supply straps, where the
+# router left shorts and spacing errors.
+set table_y $tap_band
+set table_x [on_sites [expr {$die_width - $table_width}]]
+place_macro -macro_name [[lindex $tables 0] getName] -orientation MX -exact -location [list $table_x $table_y]
 [lindex $tables 0] setPlacementStatus FIRM
 odb::dbDoubleProperty_create $block column_x $column_x
 
-# Keep cells out of the halos and the channel east of the table SRAM
+# Keep cells out of the halos
 cut_rows -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO) -row_min_width 20
-set table_channel [odb::dbBlockage_create $block [expr {round(($table_x + $table_width) * $dbu)}] \
-  [expr {round(($table_y - $::env(MACRO_HALO)) * $dbu)}] [expr {round($die_width * $dbu)}] \
-  [expr {round(($table_y + $table_height + $::env(MACRO_HALO)) * $dbu)}]]
 
 # Keep the south margin below the stack for the clock trunk. The blockage is soft, so
 # that the global placer leaves it free and buffers can still go there.
@@ -184,11 +183,12 @@ set middle [expr {$die_height / 2}]
 set_io_pin_constraint -pin_names [lsearch -all -inline -glob $pin_names out_*] \
   -region right:[format %.2f [expr {$middle - 150}]]-[format %.2f [expr {$middle + 150}]]
 
-# APB, power control and the pclk domain's clock and reset on the south edge below the column
+# APB, power control and the pclk domain's clock and reset on the south edge below the
+# column, west of the table SRAM
 set south_column_pins [concat [lsearch -all -inline -glob $pin_names apb_*] \
   [lsearch -all -inline -glob $pin_names pwr_*] pclk presetn]
 set_io_pin_constraint -pin_names $south_column_pins \
-  -region bottom:[format %.2f [expr {$column_x + 20}]]-[format %.2f [expr {$die_width - 20}]]
+  -region bottom:[format %.2f [expr {$column_x + 20}]]-[format %.2f [expr {$table_x - $::env(MACRO_HALO) - 20}]]
 
 # Test ports and rst_n on the south edge below the stack's east half
 set south_stack_pins [concat [lsearch -all -inline -glob $pin_names scan_*] test_mode rst_n]

@@ -4,6 +4,9 @@ set ::clock_tree_built 1
 source $::env(SCRIPTS)/load.tcl
 load_stage
 
+# Remove the cells that drive nothing, before anything is routed
+remove_unloaded_cells
+
 # Reserve capacity on the lower layers
 # Metal2 and Metal3 are derated most, which halves detailed routing on this kit.
 foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
@@ -24,8 +27,15 @@ set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
 # Repair on routed parasitics, then route the whole top again
 # The incremental route after the repair stopped on congestion (GRT-0116) where
 # the first full route had no overflow, and a full route takes seconds here.
-repair_design
+# The ports are buffered here and long wires split, so that the repair on the
+# routed level changes few nets: done there, they added 1,900 buffers, moved cells
+# by up to 258 um and routed 9,168 nets again.
+buffer_ports -inputs -outputs
+repair_design -max_wire_length $::env(GROUTE_MAX_WIRE_LENGTH)
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) {*}$::env(REPAIR_SETUP_ARGS) -verbose
+if {[remove_buffer_chains]} {
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -sequence unbuffer,sizeup,swap -verbose
+}
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement
 global_route -congestion_iterations 50 -verbose \

@@ -127,3 +127,116 @@ proc instances_of {master_name} {
   }
   return [lmap pair [lsort -index 0 $found] {lindex $pair 1}]
 }
+
+# Return the repair buffers in series chains of at least the given length, where each
+# buffer drives exactly one pin, the next repair buffer
+proc buffer_chains {length} {
+  set next {}
+  set has_previous {}
+  foreach inst [get_cells -hierarchical *rebuffer*] {
+    set loads [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $inst -filter "direction == output"]] \
+      -filter "direction == input"]
+    if {[llength $loads] == 1} {
+      set load [get_cells -of_objects [lindex $loads 0]]
+      if {[string match *rebuffer* [get_full_name $load]]} {
+        dict set next [get_full_name $inst] [get_full_name $load]
+        dict set has_previous [get_full_name $load] 1
+      }
+    }
+  }
+  set chained {}
+  dict for {first -} $next {
+    if {[dict exists $has_previous $first]} {
+      continue
+    }
+    set chain [list $first]
+    while {[dict exists $next [lindex $chain end]]} {
+      lappend chain [dict get $next [lindex $chain end]]
+    }
+    if {[llength $chain] >= $length} {
+      lappend chained {*}$chain
+    }
+  }
+  return $chained
+}
+
+# Remove the repair buffers in chains of four or more and return their count.
+# repair_timing can string dozens of buffers along a path that it then fails to
+# close, which costs more than it gains: one chain of twenty buffers put 2.2 ns
+# on a multiplier path of the top. The names are always listed, since
+# remove_buffers without them strips every buffer in the design.
+proc remove_buffer_chains {} {
+  set chains [buffer_chains 4]
+  puts "repair: [llength $chains] chained repair buffers removed"
+  if {[llength $chains]} {
+    remove_buffers {*}$chains
+  }
+  return [llength $chains]
+}
+
+# Remove the combinational cells and tie cells whose outputs reach no pin and no
+# port, until none is left, and return their count. Stitching leaves tie cells
+# whose scan inputs it took, and kept hierarchies leave the unused outputs of
+# prefix-merge cells. Flops, latches, clock gates and the tree builder's dummy
+# loads (clkload*, which balance the tree) stay.
+proc remove_unloaded_cells {} {
+  set block [ord::get_db_block]
+  set removed 0
+  set masters {}
+  while 1 {
+    set found {}
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$master isBlock] || [$master getType] ne "CORE" || [string match clkload* [$inst getName]]
+          || [regexp {^sg13g2_(s?df|dl|s?lgcp|sighold)} [$master getName]] || [$inst isDoNotTouch]} {
+        continue
+      }
+      set outputs 0
+      set loaded 0
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} {
+          continue
+        }
+        incr outputs
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+          continue
+        }
+        if {[llength [$net getBTerms]]} {
+          incr loaded
+          continue
+        }
+        foreach other [$net getITerms] {
+          if {[$other isInputSignal]} {
+            incr loaded
+            break
+          }
+        }
+      }
+      if {$outputs && !$loaded} {
+        lappend found $inst
+      }
+    }
+    if {![llength $found]} {
+      break
+    }
+    foreach inst $found {
+      set nets {}
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+          lappend nets [$iterm getNet]
+        }
+      }
+      dict incr masters [[$inst getMaster] getName]
+      odb::dbInst_destroy $inst
+      foreach net $nets {
+        if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+          odb::dbNet_destroy $net
+        }
+      }
+      incr removed
+    }
+  }
+  puts "cleanup: $removed unloaded cells removed: $masters"
+  return $removed
+}

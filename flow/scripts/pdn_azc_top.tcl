@@ -173,15 +173,21 @@ foreach tap $taps {
 }
 close $file
 
-# Keep signal wires off the table SRAM below TopMetal1, above its pin row. Its
-# obstructions leave gaps on Metal2 to Metal4 between the supply pins, where the
-# router left shorts, and wires that dropped to Metal5 between the grid's straps
-# left spacing errors on TopMetal1. Made after pdngen so that the grid still
-# reaches the pins.
-set table_box [[lindex [instances_of RM_IHPSG13_1P_256x32_c2_bm_bist] 0] getBBox]
+# Keep signal wires off the table SRAM below TopMetal1, except along its pin row.
+# Its obstructions leave gaps on Metal2 to Metal4 between the supply pins, where
+# the router left shorts, and wires that dropped to Metal5 between the grid's
+# straps left spacing errors on TopMetal1. Made after pdngen so that the grid
+# still reaches the pins. The pins are on the north edge when the SRAM is
+# mirrored (MX), and on the south edge otherwise.
+set table [lindex [instances_of RM_IHPSG13_1P_256x32_c2_bm_bist] 0]
+set table_box [$table getBBox]
+if {[$table getOrient] eq "MX"} {
+  set keep_out [list [$table_box xMin] [$table_box yMin] [$table_box xMax] [expr {[$table_box yMax] - [um 1.0]}]]
+} else {
+  set keep_out [list [$table_box xMin] [expr {[$table_box yMin] + [um 1.0]}] [$table_box xMax] [$table_box yMax]]
+}
 foreach layer {Metal2 Metal3 Metal4 Metal5} {
-  odb::dbObstruction_create $block [$tech findLayer $layer] [$table_box xMin] [expr {[$table_box yMin] + [um 1.0]}] \
-    [$table_box xMax] [$table_box yMax]
+  odb::dbObstruction_create $block [$tech findLayer $layer] {*}$keep_out
 }
 
 foreach net {VDD VSS VDD_SW} {
