@@ -121,7 +121,7 @@ $(OUT)/5_place.odb: $(OUT)/hash/place.sha
 # Timing repair at the slow and fast corners
 $(OUT)/hash/repair.sha: $(OUT)/5_place.odb FORCE
 	@$(HASH) $@ "SETUP_SLACK_MARGIN=$(SETUP_SLACK_MARGIN) HOLD_SLACK_MARGIN=$(HOLD_SLACK_MARGIN) REPAIR_SETUP_ARGS=$(REPAIR_SETUP_ARGS)" \
-	  $(OUT)/5_place.odb $(SCRIPTS)/repair.tcl $(COMMON) $(SDC_FILES) $(LIBERTY)
+	  $(OUT)/5_place.odb $(SCRIPTS)/repair.tcl $(SCRIPTS)/chains.tcl $(COMMON) $(SDC_FILES) $(LIBERTY)
 
 $(OUT)/6_repair.odb: $(OUT)/hash/repair.sha
 	$(call openroad_stage,repair.tcl,$(OUT)/5_place.odb,$@)
@@ -148,7 +148,7 @@ TRUNK_SETTINGS = $(foreach var,TRUNK_BUF TRUNK_PITCH TRUNK_DELAY_CELL,$(var)=$($
 CTS_SETTINGS = $(foreach var,CTS_CLUSTER_SIZE CTS_BUF_DISTANCE CTS_BUF_LIST CTS_ROOT_BUF SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN \
   REPAIR_SETUP_ARGS,$(var)=$($(var)))
 $(OUT)/hash/cts.sha: $(OUT)/7_stitch.odb FORCE
-	@$(HASH) $@ "$(CTS_SETTINGS)$(if $(CTS_REPAIR_SETUP_ARGS), CTS_REPAIR_SETUP_ARGS=$(CTS_REPAIR_SETUP_ARGS) $(TRUNK_SETTINGS))" $(OUT)/7_stitch.odb $(SCRIPTS)/cts_$(LEVEL).tcl $(SCRIPTS)/cts_repair.tcl $(COMMON) \
+	@$(HASH) $@ "$(CTS_SETTINGS)$(if $(CTS_REPAIR_SETUP_ARGS), CTS_REPAIR_SETUP_ARGS=$(CTS_REPAIR_SETUP_ARGS) $(TRUNK_SETTINGS))" $(OUT)/7_stitch.odb $(SCRIPTS)/cts_$(LEVEL).tcl $(SCRIPTS)/cts_repair.tcl $(SCRIPTS)/chains.tcl $(COMMON) \
 	  $(SDC_FILES) $(LATE_LIBERTY)
 
 $(OUT)/8_cts.odb: $(OUT)/hash/cts.sha
@@ -158,7 +158,7 @@ $(OUT)/8_cts.odb: $(OUT)/hash/cts.sha
 GROUTE_SETTINGS = $(foreach var,LAYER_ADJUSTMENTS MIN_ROUTING_LAYER MAX_ROUTING_LAYER GROUTE_MAX_WIRE_LENGTH,$(var)=$($(var)))
 GROUTE_TCL ?= $(SCRIPTS)/groute.tcl
 $(OUT)/hash/groute.sha: $(OUT)/8_cts.odb FORCE
-	@$(HASH) $@ "$(GROUTE_SETTINGS)" $(OUT)/8_cts.odb $(GROUTE_TCL) $(COMMON) $(SDC_FILES) $(LATE_LIBERTY)
+	@$(HASH) $@ "$(GROUTE_SETTINGS)" $(OUT)/8_cts.odb $(GROUTE_TCL) $(SCRIPTS)/chains.tcl $(COMMON) $(SDC_FILES) $(LATE_LIBERTY)
 
 $(OUT)/9_groute.odb: $(OUT)/hash/groute.sha
 	$(call openroad_stage,$(notdir $(GROUTE_TCL)),$(OUT)/8_cts.odb,$@,$(LATE_ENV))
@@ -174,7 +174,7 @@ $(OUT)/10_route.odb: $(OUT)/hash/route.sha
 # Hold repair on extracted parasitics and routing of the changed nets
 $(OUT)/hash/eco.sha: $(OUT)/10_route.odb FORCE
 	@$(HASH) $@ "HOLD_DELAY_CELL=$(HOLD_DELAY_CELL) ECO_DESIGN_MARGIN=$(ECO_DESIGN_MARGIN) ECO_MAX_WIRE_LENGTH=$(ECO_MAX_WIRE_LENGTH) ECO_BUFFER_PORTS=$(ECO_BUFFER_PORTS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)$(if $(ECO_ROUTE_END_ITER), ECO_ROUTE_END_ITER=$(ECO_ROUTE_END_ITER))$(if $(RC_CORNER_SCALE), RC_CORNER_SCALE=$(RC_CORNER_SCALE))" $(OUT)/10_route.odb \
-	  $(SCRIPTS)/eco.tcl $(COMMON) $(SDC_FILES) $(LATE_LIBERTY)
+	  $(SCRIPTS)/eco.tcl $(SCRIPTS)/chains.tcl $(COMMON) $(SDC_FILES) $(LATE_LIBERTY)
 
 $(OUT)/11_eco.odb: $(OUT)/hash/eco.sha
 	$(call openroad_stage,eco.tcl,$(OUT)/10_route.odb,$@,$(LATE_ENV))

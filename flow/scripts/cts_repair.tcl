@@ -29,7 +29,8 @@ stage_result [format "tree built, insertion %.3f to %.3f ns over %d register clo
 
 # Repair setup, then hold, on both corners
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) {*}$::env(REPAIR_SETUP_ARGS) -verbose
-if {[remove_buffer_chains]} {
+source $::env(SCRIPTS)/chains.tcl
+if {[remove_packed_buffer_chains]} {
   estimate_parasitics -placement
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -sequence unbuffer,sizeup,swap -verbose
 }

@@ -2,6 +2,7 @@
 
 set ::clock_tree_built 1
 source $::env(SCRIPTS)/load.tcl
+source $::env(SCRIPTS)/chains.tcl
 load_stage
 set block [ord::get_db_block]
 
@@ -40,13 +41,11 @@ if {[info exists ::env(ECO_MAX_WIRE_LENGTH)] && $::env(ECO_MAX_WIRE_LENGTH) ne "
 repair_design -slew_margin $::env(ECO_DESIGN_MARGIN) -cap_margin $::env(ECO_DESIGN_MARGIN) {*}$wire_limit
 read_corner_parasitics $spef
 
-# Take off the chains of repair buffers that earlier stages left, repair setup,
-# and take off any chain that this repair strings, sizing and swapping after it
-remove_buffer_chains
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence unbuffer,sizeup,swap,buffer -verbose
-if {[remove_buffer_chains]} {
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence unbuffer,sizeup,swap -verbose
-}
+# Shorten the packed chains of repair buffers that earlier stages left, and
+# repair setup by unbuffering, sizing and swapping only: with buffering, the
+# repair here strung a chain of twenty buffers on a multiplier path.
+remove_packed_buffer_chains
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence unbuffer,sizeup,swap -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
 # Mend the endpoints that the repair leaves with a delay cell at the pin

@@ -4,8 +4,19 @@ set ::clock_tree_built 1
 source $::env(SCRIPTS)/load.tcl
 load_stage
 
+source $::env(SCRIPTS)/chains.tcl
+
 # Remove the cells that drive nothing, before anything is routed
 remove_unloaded_cells
+
+# Buffer the ports and split wires over GROUTE_MAX_WIRE_LENGTH on placement
+# estimates, so that the repair on the routed level changes few nets: done there,
+# they added 1,900 buffers, moved cells by up to 258 um and routed 9,168 nets
+# again. After the global route buffer_ports stopped in the legalizer.
+estimate_parasitics -placement
+buffer_ports -inputs -outputs
+repair_design -max_wire_length $::env(GROUTE_MAX_WIRE_LENGTH)
+detailed_placement
 
 # Reserve capacity on the lower layers
 # Metal2 and Metal3 are derated most, which halves detailed routing on this kit.
@@ -27,15 +38,12 @@ set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
 # Repair on routed parasitics, then route the whole top again
 # The incremental route after the repair stopped on congestion (GRT-0116) where
 # the first full route had no overflow, and a full route takes seconds here.
-# The ports are buffered here and long wires split, so that the repair on the
-# routed level changes few nets: done there, they added 1,900 buffers, moved cells
-# by up to 258 um and routed 9,168 nets again.
-buffer_ports -inputs -outputs
-repair_design -max_wire_length $::env(GROUTE_MAX_WIRE_LENGTH)
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) {*}$::env(REPAIR_SETUP_ARGS) -verbose
-if {[remove_buffer_chains]} {
-  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -sequence unbuffer,sizeup,swap -verbose
-}
+# Setup is repaired by unbuffering, sizing and swapping only: with buffering,
+# the repair here strung packed chains of buffers on the multiplier paths.
+remove_packed_buffer_chains
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) {*}$::env(REPAIR_SETUP_ARGS) \
+  -sequence unbuffer,sizeup,swap -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement
 global_route -congestion_iterations 50 -verbose \

@@ -1,14 +1,15 @@
 # Timing repair at the slow and fast corners
 
 source $::env(SCRIPTS)/load.tcl
+source $::env(SCRIPTS)/chains.tcl
 load_stage
 estimate_parasitics -placement
 
 # Repair setup on both corners
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) {*}$::env(REPAIR_SETUP_ARGS) -verbose
 
-# Remove long chains of repair buffers, then size and swap without buffering
-set chained [remove_buffer_chains]
+# Shorten packed chains of repair buffers, then size and swap without buffering
+set chained [remove_packed_buffer_chains]
 if {$chained} {
   estimate_parasitics -placement
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -sequence unbuffer,sizeup,swap -verbose
