@@ -106,6 +106,13 @@ export GROUTE_MAX_WIRE_LENGTH = 300
 export ECO_MAX_WIRE_LENGTH =
 export ECO_BUFFER_PORTS  = 0
 export ECO_SETUP_MARGIN  = 0.15
+# Useful skew: three buf_1 in series ahead of the clock pins of the complex unit's
+# stage-2 k2 and k3 registers, which the tree clocks early and whose inputs come
+# through the multipliers (flow/scripts/useful_skew.tcl). Two gave 0.245 ns on
+# the layout of run backend-4 before the ECO.
+export ECO_SKEW_PINS     = u_solver/u_cmac/stage2_k2*/CLK u_solver/u_cmac/stage2_k3*/CLK
+export ECO_SKEW_BUFFERS  = 3
+export ECO_SKEW_CELL     = sg13g2_buf_1
 export RC_CORNER_SCALE   = slow 1.12 fast 0.88
 export ECO_HOLD_MARGIN   = 0.08
 # The ECO routes its changed nets in the four fast passes only

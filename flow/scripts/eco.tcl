@@ -3,6 +3,7 @@
 set ::clock_tree_built 1
 source $::env(SCRIPTS)/load.tcl
 source $::env(SCRIPTS)/chains.tcl
+source $::env(SCRIPTS)/useful_skew.tcl
 load_stage
 set block [ord::get_db_block]
 
@@ -41,11 +42,15 @@ if {[info exists ::env(ECO_MAX_WIRE_LENGTH)] && $::env(ECO_MAX_WIRE_LENGTH) ne "
 repair_design -slew_margin $::env(ECO_DESIGN_MARGIN) -cap_margin $::env(ECO_DESIGN_MARGIN) {*}$wire_limit
 read_corner_parasitics $spef
 
+# Delay the clocks that the level names for useful skew
+add_useful_skew
+
 # Shorten the packed chains of repair buffers that earlier stages left, and
-# repair setup by unbuffering, sizing and swapping only: with buffering, the
-# repair here strung a chain of twenty buffers on a multiplier path.
+# repair setup by sizing and swapping only. With buffering, the repair here
+# strung a chain of twenty buffers on a multiplier path, and unbuffering stopped
+# it with RSZ-0074, since the merged net has no global route.
 remove_packed_buffer_chains
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence unbuffer,sizeup,swap -verbose
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence sizeup,swap -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
 # Mend the endpoints that the repair leaves with a delay cell at the pin

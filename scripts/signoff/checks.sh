@@ -49,7 +49,7 @@ check scan_shift_top sh "$root/scripts/signoff/scan_shift.sh" --out "$out/scan_s
 check scan_shift_part sh "$root/scripts/signoff/scan_shift.sh" --top azc_part --chains 2 \
   --clocks clk --hold rst_n --out "$out/scan_shift_part" "$part_netlist"
 
-# Latency and the four-state power test on the final netlists
+# Latency on the RTL, and the four-state power test on the final netlists
 check latency sh "$root/tests/latency/run.sh"
 check power_netlist env NETLIST="$top_netlist $part_netlist" OUT_DIR="$out/power" sh "$root/tests/power/run.sh"
 

@@ -1,0 +1,44 @@
+# Useful skew on the routed level
+
+# Delay the clock of the registers whose clock pins match ECO_SKEW_PINS by
+# ECO_SKEW_BUFFERS buffers of ECO_SKEW_CELL in series, added at each leaf net
+# for the pins on it, and return the number of buffers. The complex unit's
+# stage-2 registers are clocked early in the solver's tree (3.47 to 3.69 ns at
+# the slow corner, where the tree reaches 3.99 ns) and their inputs come through
+# the multipliers, while their outputs have 0.7 ns or more to spare.
+proc add_useful_skew {} {
+  if {![info exists ::env(ECO_SKEW_PINS)] || $::env(ECO_SKEW_PINS) eq ""} {
+    return 0
+  }
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set groups {}
+  foreach pattern $::env(ECO_SKEW_PINS) {
+    foreach pin [get_pins $pattern] {
+      dict lappend groups [get_full_name [get_nets -of_objects $pin]] [get_full_name $pin]
+    }
+  }
+  set added 0
+  dict for {net pins} $groups {
+    # Place the buffers at the centre of the pins that they drive
+    set xs 0.0
+    set ys 0.0
+    foreach pin $pins {
+      set box [[[sta::sta_to_db_pin [get_pins $pin]] getInst] getBBox]
+      set xs [expr {$xs + [$box xMin] / double($dbu)}]
+      set ys [expr {$ys + [$box yMin] / double($dbu)}]
+    }
+    set location [list [expr {$xs / [llength $pins]}] [expr {$ys / [llength $pins]}]]
+    for {set stage 0} {$stage < $::env(ECO_SKEW_BUFFERS)} {incr stage} {
+      insert_buffer -buffer_cell $::env(ECO_SKEW_CELL) -load_pins [get_pins $pins] \
+        -buffer_name clk_skew_[incr added] -net_name clk_skew_net -location $location
+    }
+  }
+  foreach net [$block getNets] {
+    if {[string match clk_skew_net* [$net getName]]} {
+      $net setSigType CLOCK
+    }
+  }
+  puts "skew: $added buffers on [dict size $groups] leaf nets"
+  return $added
+}
