@@ -74,5 +74,6 @@ export HOLD_DELAY_CELL   = sg13g2_dlygate4sd3_1
 # Repair on the routed level
 export ECO_DESIGN_MARGIN = 30
 export ECO_MAX_WIRE_LENGTH = 300
+export ECO_BUFFER_MARGIN = 0.0
 export ECO_SETUP_MARGIN  = 0.45
 export ECO_HOLD_MARGIN   = 0.08

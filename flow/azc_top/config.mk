@@ -106,15 +106,22 @@ export GROUTE_MAX_WIRE_LENGTH = 300
 export ECO_MAX_WIRE_LENGTH =
 export ECO_BUFFER_PORTS  = 0
 export ECO_SETUP_MARGIN  = 0.15
-# Useful skew: three buf_1 in series ahead of the clock pins of the complex unit's
-# stage-2 k2 and k3 registers, which the tree clocks early and whose inputs come
-# through the multipliers (flow/scripts/useful_skew.tcl). Two gave 0.245 ns on
-# the layout of run backend-4 before the ECO.
+# Useful skew: three buffers in series ahead of the clock pins of the complex
+# unit's stage-2 k2 and k3 registers, which the tree clocks early and whose inputs
+# come through the multipliers (flow/scripts/useful_skew.tcl). On the layout of
+# run backend-4, three buf_1 took the ECO's end from -0.363 to -0.166 ns, but the
+# last one broke the clock slew limit (186 ps at the typical corner); with a buf_4
+# there the ECO ended at -0.284 ns. A buf_2 drives the registers. The skew is
+# bounded: with three buf_1, the flat skew over every register was 0.606 ns of
+# the 0.7 ns allowed.
 export ECO_SKEW_PINS     = u_solver/u_cmac/stage2_k2*/CLK u_solver/u_cmac/stage2_k3*/CLK
 export ECO_SKEW_BUFFERS  = 3
 export ECO_SKEW_CELL     = sg13g2_buf_1
+export ECO_SKEW_LAST_CELL = sg13g2_buf_2
 export RC_CORNER_SCALE   = slow 1.12 fast 0.88
-export ECO_HOLD_MARGIN   = 0.08
+# 0.08 left a table SRAM data input 4 ps short at sign-off in run backend-4
+export ECO_HOLD_MARGIN   = 0.12
+export ECO_BUFFER_MARGIN = 0.05
 # The ECO routes its changed nets in the four fast passes only
 export ECO_ROUTE_END_ITER = 3
 export GDS_INPUTS        = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_DIR)/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds \

@@ -45,13 +45,19 @@ read_corner_parasitics $spef
 # Delay the clocks that the level names for useful skew
 add_useful_skew
 
-# Shorten the packed chains of repair buffers that earlier stages left, and
-# repair setup by sizing and swapping only. With buffering, the repair here
-# strung a chain of twenty buffers on a multiplier path, and unbuffering stopped
-# it with RSZ-0074, since the merged net has no global route.
+# Shorten the packed chains of repair buffers that earlier stages left. Repair
+# setup by sizing and swapping first, and only then with buffering too, to a
+# smaller margin: buffering from the start strung a chain of twenty buffers on a
+# multiplier path in run backend-3, while after the sizing it gained 0.14 ns on
+# the layout of run backend-4. Unbuffering stopped the repair with RSZ-0074,
+# since a merged net has no global route. A packed chain that the repair leaves
+# is reported, not removed, for the same reason.
 remove_packed_buffer_chains
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence sizeup,swap -verbose
+repair_timing -setup -setup_margin $::env(ECO_BUFFER_MARGIN) -sequence sizeup,swap,buffer -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+set packed [packed_buffer_chains 25.0]
+puts "chains: [llength $packed] packed chains of repair buffers left by the repair"
 
 # Mend the endpoints that the repair leaves with a delay cell at the pin
 set mended 0

@@ -1,8 +1,11 @@
 # Useful skew on the routed level
 
 # Delay the clock of the registers whose clock pins match ECO_SKEW_PINS by
-# ECO_SKEW_BUFFERS buffers of ECO_SKEW_CELL in series, added at each leaf net
-# for the pins on it, and return the number of buffers. The complex unit's
+# ECO_SKEW_BUFFERS buffers in series, added at each leaf net for the pins on it,
+# and return the number of buffers. The buffer next to the registers is
+# ECO_SKEW_LAST_CELL and the others ECO_SKEW_CELL: with buf_1 next to up to seven
+# registers, sign-off read 186 ps of clock slew at the typical corner, over its
+# limit of 150 ps. The complex unit's
 # stage-2 registers are clocked early in the solver's tree (3.47 to 3.69 ns at
 # the slow corner, where the tree reaches 3.99 ns) and their inputs come through
 # the multipliers, while their outputs have 0.7 ns or more to spare.
@@ -29,8 +32,10 @@ proc add_useful_skew {} {
       set ys [expr {$ys + [$box yMin] / double($dbu)}]
     }
     set location [list [expr {$xs / [llength $pins]}] [expr {$ys / [llength $pins]}]]
+    # Each buffer is added next to the registers, so the last one added drives them
     for {set stage 0} {$stage < $::env(ECO_SKEW_BUFFERS)} {incr stage} {
-      insert_buffer -buffer_cell $::env(ECO_SKEW_CELL) -load_pins [get_pins $pins] \
+      set cell [expr {$stage == $::env(ECO_SKEW_BUFFERS) - 1 ? $::env(ECO_SKEW_LAST_CELL) : $::env(ECO_SKEW_CELL)}]
+      insert_buffer -buffer_cell $cell -load_pins [get_pins $pins] \
         -buffer_name clk_skew_[incr added] -net_name clk_skew_net -location $location
     }
   }
