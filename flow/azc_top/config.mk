@@ -118,10 +118,18 @@ export ECO_SKEW_PINS     = u_solver/u_cmac/stage2_k2*/CLK u_solver/u_cmac/stage2
 export ECO_SKEW_BUFFERS  = 3
 export ECO_SKEW_CELL     = sg13g2_buf_1
 export ECO_SKEW_LAST_CELL = sg13g2_buf_2
+# Clock one tree level earlier the swap registers that start the worst multiplier
+# paths and the solver's busy register that starts the worst paths into the
+# unit's data operands
+export ECO_EARLY_PINS    = u_solver/u_cmac/stage1_swap*/CLK u_solver/busy*/CLK
 export RC_CORNER_SCALE   = slow 1.12 fast 0.88
-# 0.08 left a table SRAM data input 4 ps short at sign-off in run backend-4
-export ECO_HOLD_MARGIN   = 0.12
-export ECO_BUFFER_MARGIN = 0.05
+# 0.08 left a table SRAM data input 4 ps short at sign-off in run backend-4, and
+# 0.12 gave +0.062 ns with 243 hold buffers
+export ECO_HOLD_MARGIN   = 0.10
+# Setup is repaired by sizing alone: after the sizing, buffering to a 0.05 ns margin
+# ended at -0.120 ns in the repair but -0.225 ns once routed, where sizing alone
+# kept its -0.166 ns.
+export ECO_BUFFER_MARGIN =
 # The ECO routes its changed nets in the four fast passes only
 export ECO_ROUTE_END_ITER = 3
 export GDS_INPUTS        = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_DIR)/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds \

@@ -42,19 +42,23 @@ if {[info exists ::env(ECO_MAX_WIRE_LENGTH)] && $::env(ECO_MAX_WIRE_LENGTH) ne "
 repair_design -slew_margin $::env(ECO_DESIGN_MARGIN) -cap_margin $::env(ECO_DESIGN_MARGIN) {*}$wire_limit
 read_corner_parasitics $spef
 
-# Delay the clocks that the level names for useful skew
+# Delay the clocks that the level names for useful skew, and advance others
 add_useful_skew
+set advanced [advance_clocks]
 
 # Shorten the packed chains of repair buffers that earlier stages left. Repair
 # setup by sizing and swapping first, and only then with buffering too, to a
-# smaller margin: buffering from the start strung a chain of twenty buffers on a
-# multiplier path in run backend-3, while after the sizing it gained 0.14 ns on
-# the layout of run backend-4. Unbuffering stopped the repair with RSZ-0074,
+# smaller margin where ECO_BUFFER_MARGIN is set: buffering from the start strung
+# a chain of twenty buffers on a multiplier path in run backend-3, and after the
+# sizing it gained 0.14 ns on the layout of run backend-4 but lost more once its
+# nets were routed. Unbuffering stopped the repair with RSZ-0074,
 # since a merged net has no global route. A packed chain that the repair leaves
 # is reported, not removed, for the same reason.
 remove_packed_buffer_chains
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence sizeup,swap -verbose
-repair_timing -setup -setup_margin $::env(ECO_BUFFER_MARGIN) -sequence sizeup,swap,buffer -verbose
+if {$::env(ECO_BUFFER_MARGIN) ne ""} {
+  repair_timing -setup -setup_margin $::env(ECO_BUFFER_MARGIN) -sequence sizeup,swap,buffer -verbose
+}
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 set packed [packed_buffer_chains 25.0]
 puts "chains: [llength $packed] packed chains of repair buffers left by the repair"
@@ -91,6 +95,9 @@ foreach inst [$block getInsts] {
       dict set changed [$net getName] $net
     }
   }
+}
+foreach net $advanced {
+  dict set changed [$net getName] $net
 }
 dict for {name net} $changed {
   if {[$net getWire] ne "NULL"} {

@@ -47,3 +47,38 @@ proc add_useful_skew {} {
   puts "skew: $added buffers on [dict size $groups] leaf nets"
   return $added
 }
+
+# Clock the registers whose clock pins match ECO_EARLY_PINS one tree level
+# earlier: move each pin from its leaf net onto the net that feeds the leaf
+# buffer, and return the nets whose pins changed, which the caller routes again.
+# The complex unit's swap registers, which start its worst multiplier paths, sat
+# at 3.68 ns at the slow corner, and the solver's busy register, which starts the
+# worst paths into the unit's data operands, behind a balancing delay at 3.55 ns,
+# both above the earliest registers of the tree.
+proc advance_clocks {} {
+  if {![info exists ::env(ECO_EARLY_PINS)] || $::env(ECO_EARLY_PINS) eq ""} {
+    return {}
+  }
+  set touched {}
+  foreach pattern $::env(ECO_EARLY_PINS) {
+    foreach pin [get_pins $pattern] {
+      set iterm [sta::sta_to_db_pin $pin]
+      set net [$iterm getNet]
+      set driver ""
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          set driver [$other getInst]
+        }
+      }
+      if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+        error "skew: [get_full_name $pin] is not driven by a clock buffer"
+      }
+      set upper [[$driver findITerm A] getNet]
+      $iterm disconnect
+      $iterm connect $upper
+      lappend touched $net $upper
+      puts "skew: [get_full_name $pin] moved from [$net getName] to [$upper getName]"
+    }
+  }
+  return [lsort -unique $touched]
+}
