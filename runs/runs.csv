@@ -11,3 +11,10 @@ backend-2,43fb92b,azc_part,sign-off,0.180,0.000,0.066,0,0,303919,67.3,SIGNOFF PA
 backend-2,96c393a,azc_top,sign-off,-0.275,-0.767,0.076,0,282,,,hold from the flow's extraction; 55 router violations after route and 282 after ECO; ir VDD 1.08% VSS 7.74%
 backend-3,7019086,azc_top,sign-off,-0.526,,-0.012,0,427,,,setup in the complex unit's multipliers; 427 router violations after the ECO; rtl gatesim crossings ir pass
 backend-3,7019086,azc_part,sign-off,0.180,0.000,0.066,0,0,303919,67.3,SIGNOFF PASS with 29 checks on the layout of 43fb92b
+backend-4,0ece009,azc_top,placement and repair,-0.473,-7.483,0.032,,,,47.1,table SRAM in the southeast corner; 25 buffers of packed chains removed
+backend-4,0ece009,azc_top,global route,-1.165,-125.913,0.000,0,,917332,,333 unloaded cells removed; ports and long wires buffered before the route
+backend-4,0ece009,azc_top,detailed route,,,,,10,,,Metal2 spacing in the solver (backend-3: 72 beside the table SRAM)
+backend-4,47210f6,azc_top,sign-off,-0.163,-1.186,-0.004,0,0,919556,,first ECO: three buf_1 of skew; clock slew 186 ps over 150; routing LVS DRC clean
+backend-4,ab0400f,azc_top,sign-off slack and clocks,-0.225,-2.685,0.062,,,,,second ECO: buf_2 next to the registers and buffering after sizing; clocks pass
+backend-4,25943a2,azc_top,ECO,-0.177,-0.714,0.069,,7,,,third ECO: skew with buf_2 next to the registers; swap and busy registers a tree level earlier; sizing alone
+backend-4,25943a2,azc_top,sign-off,-0.177,-0.714,0.062,0,0,921947,84.0,SIGNOFF OPEN with 29 checks; only slack fails; routing LVS DRC clocks IR pass

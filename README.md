@@ -9,43 +9,48 @@ positions and the gap pattern, and four identical partitions apply them. It is b
 four times) and the always-on top `azc_top` with the solver, the table SRAM, the isolation clamps, the
 four-way sum and the APB register file.
 
-![Placed top of run backend-3: the four partitions stacked on the west, the solver (blue) filling the column, the output buffer (red) in its northeast, the snapshot (green), register file (purple) and table SRAM at the south](runs/azc_top_placement.png)
+![Final layout of the top, run backend-4 (commit 25943a2), cells by unit: the four partitions stacked on the west, the solver (red) filling the column, the output buffer (green) in its northeast, the snapshot (purple) and register file (orange) at the south, the table SRAM in the southeast corner; grey is filler and other top-level cells](runs/azc_top_layout.png)
+
+![Final layout of the partition, the layout of commit 43fb92b signed off in runs backend-2 and backend-3, cells by unit: the lane (red) and the reader (green) between the tile banks in the north row and the weight tables in the south row; grey is filler and other partition-level cells](runs/azc_part_layout.png)
 
 ## Targets and results
 
 Each figure names the commit and the run that produced it. The runs are described in [runs/](runs/)
 and listed in [runs/runs.csv](runs/runs.csv); sign-off's own figures are in
 [runs/signoff.csv](runs/signoff.csv). **The partition is signed off (SIGNOFF PASS). The top is not:**
-its sign-off run at commit 7019086 (run backend-3) ends SIGNOFF OPEN, with 26 checks passing; it fails on setup and hold slack, routing, LVS and
-DRC, all in [signoff/pending](signoff/pending), and passes every other check, among them the RTL
-comparison, gate simulation, crossings and IR drop.
+its sign-off run at commit 25943a2 (run backend-4) ends SIGNOFF OPEN, with setup slack as the only
+failing check (-0.177 ns at the slow corner on 9 endpoints, under its row in
+[signoff/pending](signoff/pending)). Routing, LVS, DRC, hold, the clocks, IR drop, the RTL comparison,
+gate simulation and every other check pass.
 
 | target | limit | measured | commit, run |
 |---|---|---|---|
 | setup slack, slow corner, func, partition | 0 at sign-off | +0.180 ns | 7019086, backend-3 (sign-off, layout of 43fb92b) |
 | hold slack, fast corner, partition | 0 at sign-off | +0.066 ns | 7019086, backend-3 (sign-off, layout of 43fb92b) |
-| setup slack after placement, slow corner, func | -0.43 ns (5% of the period) | partition +0.591 ns, top -0.005 ns | 29eddc9, placement-2; 7019086, backend-3 |
-| setup slack, slow corner, func and func_off, top | 0 at sign-off | -0.526 ns, 47 endpoints, all on the complex unit's multiplier paths into its stage-2 registers | 7019086, backend-3 (sign-off) |
-| hold slack, fast corner, top | 0 at sign-off | -0.012 ns, 2 endpoints (scan data inputs of the four-way sum) | 7019086, backend-3 (sign-off) |
-| clock insertion and skew over both levels | at most 5.1 ns and 0.7 ns | func: slow corner 3.964 ns and 0.513 ns, fast 1.707 ns and 0.217 ns over 14,071 clk registers (pass); the other modes and the typical corner were not run on this layout | 7019086, backend-3 (scripts/signoff/clock_tree.tcl) |
-| static IR drop, top | 0.8% at workload power | VDD 0.646%, VSS 0.669%, VDD_SW 0.129% (pass) | 7019086, backend-3 (sign-off) |
-| DRC, LVS, routing, top | clean | 12 shorts and 104 spacing errors and shorts in the router's check, nearly all on TopMetal1 beside the table SRAM; 4 shorts in LVS; 22 DRC markers (21 TopMetal1 spacing beside the SRAM, 1 Metal2 spacing) | 7019086, backend-3 (sign-off) |
-| RTL comparison, gate simulation, crossings, top | pass | pass: 6,434 registers proved equal to the RTL; 24 gate runs; 950 crossings listed | 7019086, backend-3 (sign-off) |
+| setup slack after placement, slow corner, func | -0.43 ns (5% of the period) | partition +0.591 ns (pass); top -0.473 ns after repair in backend-4 (misses by 0.043 ns; -0.005 ns in backend-3, whose floorplan had the table SRAM at mid-height) | 29eddc9, placement-2; 0ece009, backend-4 |
+| setup slack, slow corner, func and func_off, top | 0 at sign-off | -0.177 ns, 9 endpoints, TNS -0.714 ns: the solver's tick counter into the complex unit's stage-1 data registers (-0.177 ns) and the unit's multiplier paths into its stage-2 k2 registers (-0.086 ns); [worst path](runs/reports/azc_top_worst_setup.txt) | 25943a2, backend-4 (sign-off) |
+| hold slack, fast corner, top | 0 at sign-off | +0.062 ns, every mode (pass) | 25943a2, backend-4 (sign-off) |
+| flat timing over both levels, every mode | 0 | slow corner: func and func_off setup -0.177 ns (hold +0.261 ns), shift +5.359 ns; fast corner: func and func_off +2.525 ns setup, +0.069 ns hold, shift +0.062 ns hold (pass) | 25943a2, backend-4 (scripts/signoff/flat_timing.tcl) |
+| clock insertion and skew over both levels | at most 5.1 ns and 0.7 ns | every mode passes; func: slow 4.057 ns and 0.590 ns, typical 2.573 ns and 0.371 ns, fast 1.751 ns and 0.247 ns over 14,071 clk registers | 25943a2, backend-4 (scripts/signoff/clock_tree.tcl) |
+| clock slew at register pins, top | 150 ps at sign-off | 101.7 ps (pass); port skew 0.159 ns (pass) | 25943a2, backend-4 (sign-off) |
+| static IR drop, top | 0.8% at workload power | VDD 0.658%, VSS 0.737%, VDD_SW 0.129% (pass) | 25943a2, backend-4 (sign-off) |
+| DRC, LVS, routing, top | clean | clean: router's check 0 violations, LVS pass, DRC 0 markers | 25943a2, backend-4 (sign-off) |
+| RTL comparison, gate simulation, crossings, top | pass | pass: 6,434 registers proved equal to the RTL; 24 gate runs; 950 crossings listed | 25943a2, backend-4 (sign-off) |
 | clock insertion and skew, partition alone | | 1.75 ns mean at the slow corner, port registers within 0.048 ns | 43fb92b, backend-2 (sign-off) |
 | static IR drop, partition | 0.8% at workload power | VDD 0.260%, VSS 0.219% | 7019086, backend-3 (sign-off) |
 | DRC, LVS, antenna, partition | clean | clean | 7019086, backend-3 (sign-off) |
-| partition utilization | 52% | 51.8% at synthesis (the floorplan is sized on it), 61.1% placed, 67.3% routed | 4a62af5, backend-2 (scripts/signoff/utilization.tcl) |
-| line cycles x lanes | at most 2,048 | 2,048 x 1 | 7019086, backend-3 (bench workload) |
-| solver cycles x lanes | at most 2,048 | 2,008 x 1 | 7019086, backend-3 (bench workload) |
-| latency, corner-turn read to output port | at most 15 cycles | 13 cycles | 22bca8c, tests/latency in CI |
-| coverage, lines and branches | 90% each | both levels pass sign-off's bars; partition 100% and 99.0% | 7019086, backend-3 (sign-off) |
-| mutants, all and control | 85% and 70% | both levels pass sign-off's bars; partition 100% and 75% | 7019086, backend-3 (sign-off) |
+| partition utilization | 52% | 51.8% at synthesis (the floorplan is sized on it), 61.1% placed, 67.3% routed (pass: 51.0% to 68.9%) | 25943a2, backend-4 (scripts/signoff/utilization.tcl, layout of 43fb92b) |
+| line cycles x lanes | at most 2,048 | 2,048 x 1 | 25943a2, backend-4 (bench workload) |
+| solver cycles x lanes | at most 2,048 | 2,008 x 1 | 25943a2, backend-4 (bench workload) |
+| latency, corner-turn read to output port | at most 15 cycles | 13 cycles, on the RTL | 25943a2, backend-4 (tests/latency in scripts/signoff/checks.sh, and in CI) |
+| coverage, lines and branches | 90% each | top 99.3% and 98.0% (25943a2, backend-4, sign-off); partition 100% and 99.0% (7019086, backend-3, sign-off) | as given |
+| mutants, all and control | 85% and 70% | top 93.3% and 90.0% (25943a2, backend-4, sign-off); partition 100% and 75% (7019086, backend-3, sign-off) | as given |
 | partition cells | estimate 15,000 | 15,049 at sign-off (buffers and ties aside), L = 1 | 43fb92b, backend-2 (sign-off) |
-| top cells, own logic | estimate 15,000 (size limit 45,000) | 44,419 at synthesis, buffers and ties aside (30,523 in the solver without ABC buffers) | 7019086, backend-3 (sign-off) |
+| top cells, own logic | estimate 15,000 (size limit 45,000) | 44,419 at synthesis, buffers and ties aside (30,523 in the solver without ABC buffers) | 25943a2, backend-4 (sign-off) |
 | partition outline | rectangular | die 1,610 x 548.10 um, core 1,600.32 x 532.98 um (141 rows) | 43fb92b, backend-2 |
-| top outline | rectangular, channels at most 30 um | die 2,323.76 x 2,366.28 um, core 2,323.68 x 2,305.80 um, channels 26.46 um | 7019086, backend-3 |
+| top outline | rectangular, channels at most 30 um | die 2,323.76 x 2,366.28 um, core 2,323.68 x 2,305.80 um, channels 26.46 um | 25943a2, backend-4 |
 | power, partition at the top's workload | | 25.86 mW (typical corner) | 7019086, backend-3 (sign-off) |
-| power, top and partitions, workload | | 174.4 mW (typical corner) | 7019086, backend-3 (sign-off) |
+| power, top and partitions, workload | | 176.1 mW (typical corner) | 25943a2, backend-4 (sign-off) |
 
 ## RTL freeze
 
@@ -70,29 +75,31 @@ differently, so its layout would differ.
 Closed: the specification, interface and review documents; the reference model and its vectors; the
 RTL of both levels, frozen; a self-checking testbench of twelve runs that passes on the RTL and on both
 levels' netlists, with every output compared against the model; coverage and the mutant bars at both
-levels; placement of both levels within 5% of the period; the partition from placement to GDS and its
-hand-off views, signed off with 29 passing checks; the top's RTL comparison, gate simulation, crossings,
-power grid and IR drop.
+levels; the partition from placement to GDS and its hand-off views, signed off with 29 passing checks;
+at the top, routing, LVS and DRC (the table SRAM now sits in the column's southeast corner, where no
+wire crosses it), hold, clock slew and port skew, IR drop, the RTL comparison, gate simulation and
+crossings at sign-off; and every project check of `scripts/signoff/checks.sh` on the final layouts
+except flat setup timing at the slow corner.
 
 Open:
 
-- Top setup, -0.526 ns at the slow corner on 47 endpoints of the complex unit. The paths run from the
-  swap select through a radix-8 Booth multiplier to the stage-2 registers: the triple and the
-  pre-addition are still ripple chains, because prefix adders for them too took the top over its size
-  limit. The next step is to pipeline the multiply or trade cells elsewhere for those two adders.
-- Top hold, -0.012 ns at the fast corner on two scan data inputs of the four-way sum.
-- Top routing, LVS and DRC. The crossings over the table SRAM now run on TopMetal1, because Metal2 to
-  Metal5 are obstructed over it, and the router leaves spacing errors and shorts where they meet the
-  TopMetal1 supply straps. The ECO's new wires raised the router's count from 72 to 427. The next step
-  is a floorplan in which fewer wires cross the SRAM.
-- Of the project's checks on this layout, only func at the slow and fast corners was run for flat timing
-  (setup -0.526 ns and hold -0.012 ns, the sign-off misses again) and the clock tree (pass), and the
-  four-state power test and scan shift ran on the flow's netlists (pass). The rest of
-  `scripts/signoff/checks.sh` (func_off and shift, the typical corner, latency on the netlists,
-  utilization) was not run on it.
-- Known weaknesses: the top has 64 tie cells and 4 inverters that drive nothing, and each partition has
-  56 prefix-merge inverters that drive nothing, kept by the merges' keep_hierarchy. A ``presetn`` during a
-  START handshake can give the engine a reset or mixed configuration; the interface states the rule.
+- Top setup, -0.177 ns at the slow corner in func and func_off on 9 endpoints (TNS -0.714 ns), run
+  backend-4. Two path groups miss: from the solver's tick counter through its operand selection into
+  the complex unit's stage-1 data registers (-0.177 ns), and from the unit's swap register through a
+  radix-8 Booth multiplier into its stage-2 k2 registers (-0.086 ns). The ECO delays the stage-2
+  clocks by three buffers and clocks the swap and busy registers a tree level earlier; more skew would
+  break the 0.7 ns limit on the skew over every register (0.590 ns now). The logic is deep (about 60
+  gates from the swap register to stage 2, with ripple triple and pre-addition), and the unit's
+  registers are spread over some 500 um of the column. Next steps: a region that keeps the complex unit
+  together at placement, or an RTL change that moves the operand selection or the Booth recoding
+  across a register, which needs the solver's schedule changed.
+- Top setup after placement: -0.473 ns after repair, 0.043 ns beyond the 5% bar, on the same multiplier
+  paths; backend-3's floorplan reached -0.005 ns.
+- Known weaknesses: each partition has 56 prefix-merge inverters that drive nothing, kept by the merges'
+  keep_hierarchy (the top now removes its own unloaded cells, 333 of them, before routing). The
+  partition's layout dates from 43fb92b, and its flow scripts have changed since (timing repair, ECO),
+  so a rebuild would differ from the signed-off layout. A ``presetn`` during a START handshake can give
+  the engine a reset or mixed configuration; the interface states the rule.
 
 ## Using the repository
 
@@ -107,7 +114,7 @@ to judge every level (`signoff help` describes it).
 | `make place-part place-top` | synthesis, floorplan, scan flop swap, power grid, placement and repair of each level |
 | `make final-part gds-part abstract-part` | stitching, clock tree, routing, ECO, fill, GDS and the hand-off views (LEF, Liberty per corner, netlist) of the partition |
 | `make signoff-part`, `make signoff-top` | the whole sign-off run of a level |
-| `make signoff` | every level from its sources to GDS and the hand-off views, the sign-off command at both levels, then the project's checks (`scripts/signoff/checks.sh`: flat timing and clock tree over both levels at each corner and mode, partition utilization, scan shift, latency and the four-state power test on the final netlists); it fails at the end if any step missed |
+| `make signoff` | every level from its sources to GDS and the hand-off views, the sign-off command at both levels, then the project's checks (`scripts/signoff/checks.sh`: flat timing and clock tree over both levels at each corner and mode, partition utilization, scan shift and the four-state power test on the final netlists, latency on the RTL); it fails at the end if any step missed |
 | `make gds-top abstract-top` | the top from stitching to GDS and its own LEF and Liberty views |
 | `python3 model/gen_cases.py` | regenerate the testbench vectors from the reference model (`--check` compares) |
 | `sh tests/power/run.sh` | four-state test of the power sequence (Icarus) |
