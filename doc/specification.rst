@@ -367,3 +367,10 @@ test. At the freeze the partition has 15,062 standard cells after synthesis (216
 1,600.32 x 532.98 um and a die of 1,610 x 548.10 um. The top has 44,444 standard cells of its own after
 synthesis (694,944 um2), a core of 2,323.68 x 2,305.80 um and a die of 2,323.76 x 2,366.28 um.
 
+The planned size is corrected to these counts. A partition has about 15,000 cells and the top about
+45,000 of its own, so the block has about 105,000 cells in all (four partitions and the top's 44,444 at
+synthesis), where the requirements estimate 75,000. The difference is the weight solver, which alone has
+about 30,000 cells: its four multipliers, the factor store and the kernel table, with L = 1. The
+specification's size bar for the top is 90,000 cells, twice the estimate of 45,000. The design is
+neither padded nor cut to meet an estimate.
+
