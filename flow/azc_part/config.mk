@@ -4,10 +4,13 @@ export DESIGN_NAME     = azc_part
 export DESIGN_NICKNAME = azc_part
 export PLATFORM        = ihp-sg13g2
 
+# Threads of every stage, fixed so that a run repeats exactly
+THREADS = 4
+
 # Sources and constraints
 export VERILOG_FILES = $(sort $(wildcard $(PROJECT_DIR)/rtl/azc_part*.sv)) \
                        $(PROJECT_DIR)/rtl/azc_sram_512x64.sv $(PROJECT_DIR)/rtl/azc_sram_64x64.sv
-export SDC_FILE      = $(PROJECT_DIR)/flow/constraints/azc_part_func.sdc
+export SDC_FILE      = $(PROJECT_DIR)/flow/constraints/azc_part_flow.sdc
 
 # SRAM views
 SRAM_DIR    = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram

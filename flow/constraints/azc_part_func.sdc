@@ -11,5 +11,12 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
+# Scan enable
+# scan_en is low in functional operation. Only the flow's own constraints leave
+# it free, so that the shift paths get hold repair.
+if {![info exists scan_en_free]} {
+  set_case_analysis 0 [get_ports scan_en]
+}
+
 # Ports by interface
 source [file join [file dirname [info script]] azc_part_ports.tcl]

@@ -15,6 +15,11 @@ if {$::env(REMOVE_ABC_BUFFERS)} {
   remove_buffers
 }
 
+# Remove the cells that drive nothing. Synthesis keeps the adders' prefix merges
+# whole, so that they are not folded back into a ripple chain, and the merges of
+# the top bits leave inverters and NAND gates with no load.
+remove_unloaded_cells
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set row_height 3.78
