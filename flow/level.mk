@@ -144,7 +144,7 @@ $(OUT)/7_stitch.odb: $(OUT)/hash/stitch.sha
 	$(call openroad_stage,stitch.tcl,$(OUT)/6_repair.odb,$@,$(LATE_ENV) $(if $(STITCH_SETUP_MARGIN),SETUP_SLACK_MARGIN=$(STITCH_SETUP_MARGIN)))
 
 # Clock tree and timing repair on the propagated clock
-TRUNK_SETTINGS = $(foreach var,TRUNK_BUF TRUNK_PITCH TRUNK_DELAY_CELL,$(var)=$($(var)))
+TRUNK_SETTINGS = $(foreach var,TRUNK_BUF TRUNK_PITCH TRUNK_DELAY_CELL LEAF_DELAY_GUARD,$(var)=$($(var)))
 CTS_SETTINGS = $(foreach var,CTS_CLUSTER_SIZE CTS_BUF_DISTANCE CTS_BUF_LIST CTS_ROOT_BUF SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN \
   REPAIR_SETUP_ARGS,$(var)=$($(var)))
 $(OUT)/hash/cts.sha: $(OUT)/7_stitch.odb FORCE

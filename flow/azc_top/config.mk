@@ -4,6 +4,9 @@ export DESIGN_NAME     = azc_top
 export DESIGN_NICKNAME = azc_top
 export PLATFORM        = ihp-sg13g2
 
+# Threads of every stage, fixed so that a run repeats exactly
+THREADS = 8
+
 # Sources and constraints
 export VERILOG_FILES = $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
 export SDC_FILE      = $(PROJECT_DIR)/flow/constraints/azc_top_flow.sdc
@@ -80,6 +83,9 @@ export CTS_ROOT_BUF     = sg13g2_buf_16
 export TRUNK_BUF        = sg13g2_buf_16
 export TRUNK_PITCH      = 350
 export TRUNK_DELAY_CELL = sg13g2_dlygate4sd3_1
+# Leaves up to this many ns early keep their clock where their registers launch
+# paths with less slack than the delay would take
+export LEAF_DELAY_GUARD = 0.25
 # Bound the setup repair on the tree, since the solver's misses need the RTL fix.
 export CTS_REPAIR_SETUP_ARGS = -repair_tns 50 -max_passes 10
 

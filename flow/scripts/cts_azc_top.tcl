@@ -332,10 +332,34 @@ proc leaf_driver {name} {
   return ""
 }
 
+# Worst setup slack of the paths that the registers on a leaf launch
+proc launch_slack {name} {
+  set worst 1e9
+  foreach iterm [[[ord::get_db_block] findNet $name] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    foreach output [[$iterm getInst] getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+        continue
+      }
+      set slack [get_property [sta::db_pin_to_sta $output] slack_max]
+      if {$slack ne "" && abs($slack) < 1e6 && $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  return $worst
+}
+
 # Delay the early leaves of the register trees towards the latest branch, a
 # buffer or a delay cell at a time at the leaf driver's input. The tree builder
 # leaves some 0.7 ns between the leaves of a tree as long as the top column.
+# A leaf less than LEAF_DELAY_GUARD ns early is left alone where its registers
+# launch paths with less slack than the delay would take: such a delay on the
+# solver's tick counter put 0.36 ns of negative skew on its worst path.
 set leaf_added 0
+set leaf_kept 0
 for {set round 0} {$round < 8} {incr round} {
   set leaves [leaf_arrivals]
   set arrivals [branch_arrivals]
@@ -348,6 +372,10 @@ for {set round 0} {$round < 8} {incr round} {
     }
     set driver [leaf_driver $name]
     if {$driver eq ""} {
+      continue
+    }
+    if {$deficit < $::env(LEAF_DELAY_GUARD) && [launch_slack $name] < $deficit} {
+      incr leaf_kept
       continue
     }
     set master [expr {$deficit > 0.45 ? $delay_master : "sg13g2_buf_2"}]
@@ -363,7 +391,7 @@ for {set round 0} {$round < 8} {incr round} {
   }
   estimate_parasitics -placement
 }
-puts "trunk: $leaf_added leaf delay cells"
+puts "trunk: $leaf_added leaf delay cells, $leaf_kept leaves kept early for their launch slack"
 detailed_placement
 check_placement
 

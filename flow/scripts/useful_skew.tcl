@@ -1,5 +1,23 @@
 # Useful skew on the routed level
 
+# Worst setup slack at a register's data inputs (side in) or outputs (side out)
+proc register_slack {pin side} {
+  set worst 1e9
+  foreach iterm [[sta::sta_to_db_pin $pin] getInst] getITerms] {
+    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] eq "CLOCK"} {
+      continue
+    }
+    if {($side eq "in" && ![$iterm isInputSignal]) || ($side eq "out" && ![$iterm isOutputSignal])} {
+      continue
+    }
+    set slack [get_property [sta::db_pin_to_sta $iterm] slack_max]
+    if {$slack ne "" && abs($slack) < 1e6 && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
 # Delay the clock of the registers whose clock pins match ECO_SKEW_PINS by
 # ECO_SKEW_BUFFERS buffers in series, added at each leaf net for the pins on it,
 # and return the number of buffers. The buffer next to the registers is
@@ -8,7 +26,8 @@
 # limit of 150 ps. The complex unit's
 # stage-2 registers are clocked early in the solver's tree (3.47 to 3.69 ns at
 # the slow corner, where the tree reaches 3.99 ns) and their inputs come through
-# the multipliers, while their outputs have 0.7 ns or more to spare.
+# the multipliers, while their outputs have 0.7 ns or more to spare. Only the
+# registers whose inputs still miss setup here are delayed.
 proc add_useful_skew {} {
   if {![info exists ::env(ECO_SKEW_PINS)] || $::env(ECO_SKEW_PINS) eq ""} {
     return 0
@@ -18,6 +37,9 @@ proc add_useful_skew {} {
   set groups {}
   foreach pattern $::env(ECO_SKEW_PINS) {
     foreach pin [get_pins $pattern] {
+      if {[register_slack $pin in] >= 0} {
+        continue
+      }
       dict lappend groups [get_full_name [get_nets -of_objects $pin]] [get_full_name $pin]
     }
   }
@@ -54,7 +76,8 @@ proc add_useful_skew {} {
 # The complex unit's swap registers, which start its worst multiplier paths, sat
 # at 3.68 ns at the slow corner, and the solver's busy register, which starts the
 # worst paths into the unit's data operands, behind a balancing delay at 3.55 ns,
-# both above the earliest registers of the tree.
+# both above the earliest registers of the tree. Only the registers that still
+# launch paths that miss setup here are moved.
 proc advance_clocks {} {
   if {![info exists ::env(ECO_EARLY_PINS)] || $::env(ECO_EARLY_PINS) eq ""} {
     return {}
@@ -62,6 +85,9 @@ proc advance_clocks {} {
   set touched {}
   foreach pattern $::env(ECO_EARLY_PINS) {
     foreach pin [get_pins $pattern] {
+      if {[register_slack $pin out] >= 0} {
+        continue
+      }
       set iterm [sta::sta_to_db_pin $pin]
       set net [$iterm getNet]
       set driver ""
