@@ -4,18 +4,18 @@ azc_part,bench_busy_start_ns,20998
 azc_part,bench_lanes,1
 azc_part,bench_line_cycles,2048
 azc_part,bench_solver_cycles,2008
-azc_part,cell_area_um2,303919
+azc_part,cell_area_um2,302268
 azc_part,core_area_um2,852939
 azc_part,die_area_um2,882441
 azc_part,excepted_endpoints,0
-azc_part,exceptions,2
-azc_part,hold_slack_ns,0.066083
+azc_part,exceptions,3
+azc_part,hold_slack_ns,0.056402
 azc_part,period_ns,8.695
-azc_part,power_mw,25.8612
-azc_part,setup_slack_ns,0.179554
+azc_part,power_mw,25.8088
+azc_part,setup_slack_ns,0.381613
 azc_part,synth_cells,15946
-azc_part,timed_endpoints,11714
-azc_part,wire_length_um,918171
+azc_part,timed_endpoints,9692
+azc_part,wire_length_um,905554
 azc_top,bench_busy_end_ns,448392
 azc_top,bench_busy_start_ns,20998
 azc_top,bench_lanes,1
