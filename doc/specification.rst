@@ -367,6 +367,16 @@ test. At the freeze the partition has 15,062 standard cells after synthesis (216
 1,600.32 x 532.98 um and a die of 1,610 x 548.10 um. The top has 44,444 standard cells of its own after
 synthesis (694,944 um2), a core of 2,323.68 x 2,305.80 um and a die of 2,323.76 x 2,366.28 um.
 
+Two changes were made after the freeze, each for a setup miss of the top's sign-off in run backend-4
+(``runs/reports/azc_top_worst_setup.txt``). The solver's operation for the complex unit is decoded from
+the next cycle's line state into a register, so that its operand selects come from flip-flops: the
+worst path spent 1.9 ns decoding the tick counter before the operand muxes. An assertion compares the
+register with the decode of the current state in every cycle. The complex unit's three multipliers use
+radix-4 Booth recoding, with the sum that forms each multiplier's factor on a prefix adder: the radix-8
+triple of the operand was a ripple chain of 2.2 ns on the paths into the stage-2 products. Neither
+change moves the schedule, which still takes 2,008 cycles a line at P = 8, and the reference model is
+unchanged.
+
 The planned size is corrected to these counts. A partition has about 15,000 cells and the top about
 45,000 of its own, so the block has about 105,000 cells in all (four partitions and the top's 44,444 at
 synthesis), where the requirements estimate 75,000. The difference is the weight solver, which alone has

@@ -232,23 +232,29 @@ module azc_solver #(
   end
 
   // Stream position of the next cycle, for selects that are registered one cycle ahead
-  logic       stream_next;
-  logic [3:0] tau_next;
-  logic [1:0] window_next;
+  logic              stream_next;
+  logic [3:0]        tau_next;
+  logic [1:0]        window_next;
+  logic signed [6:0] phase_next;
 
   always_comb begin
     stream_next = stream_run;
     tau_next    = tau;
     window_next = window;
+    phase_next  = phase;
     if (busy) begin
       if (tick == STREAM_FIRST - 12'sd1) begin
         stream_next = 1'b1;
         tau_next    = '0;
         window_next = '0;
+        phase_next  = -7'sd1;
       end else if (stream_run) begin
         if (tau == 4'd13) begin
           tau_next    = '0;
           window_next = window + 2'd1;
+          if (window == 2'd3) begin
+            phase_next = phase + 7'sd1;
+          end
         end else begin
           tau_next = tau + 4'd1;
         end
@@ -579,142 +585,146 @@ module azc_solver #(
     return {3'b011, slot};
   endfunction
 
-  always_comb begin
-    factor_op          = nop();
-    factor_destination = TO_NONE;
-    case (step)
+  function automatic op_t factor_operation(input logic [4:0] program_step, output logic [4:0] destination);
+    op_t operation;
+    case (program_step)
       5'd0: begin
-        factor_op = make_op(C_SCALE, 4'd0, 1'b0, X_KERNEL, 2'd0, I_ZERO, 2'd0, 1'b0, SHIFT_13);
-        factor_destination = to_complex(U0);
+        operation = make_op(C_SCALE, 4'd0, 1'b0, X_KERNEL, 2'd0, I_ZERO, 2'd0, 1'b0, SHIFT_13);
+        destination = to_complex(U0);
       end
       5'd1: begin
-        factor_op = make_op(C_SCALE, 4'd0, 1'b0, X_KERNEL, 2'd0, I_ZERO, 2'd0, 1'b0, SHIFT_13);
-        factor_destination = to_complex(U1);
+        operation = make_op(C_SCALE, 4'd0, 1'b0, X_KERNEL, 2'd0, I_ZERO, 2'd0, 1'b0, SHIFT_13);
+        destination = to_complex(U1);
       end
       5'd2: begin
-        factor_op = make_op(C_SCALE, 4'd0, 1'b0, X_KERNEL, 2'd0, I_ZERO, 2'd0, 1'b0, SHIFT_13);
-        factor_destination = to_complex(U2);
+        operation = make_op(C_SCALE, 4'd0, 1'b0, X_KERNEL, 2'd0, I_ZERO, 2'd0, 1'b0, SHIFT_13);
+        destination = to_complex(U2);
       end
       5'd3: begin
-        factor_op = make_op(C_PIVOT, 4'd0, 1'b0, X_U, 2'd0, I_ZERO, 2'd0, 1'b0, SHIFT_13);
-        factor_destination = to_complex(L10);
+        operation = make_op(C_PIVOT, 4'd0, 1'b0, X_U, 2'd0, I_ZERO, 2'd0, 1'b0, SHIFT_13);
+        destination = to_complex(L10);
       end
       5'd4: begin
-        factor_op = make_op(C_ENTRY, L10, 1'b1, X_U, 2'd0, I_DIAG, 2'd0, 1'b1, SHIFT_13);
-        factor_destination = to_real(2'd1);
+        operation = make_op(C_ENTRY, L10, 1'b1, X_U, 2'd0, I_DIAG, 2'd0, 1'b1, SHIFT_13);
+        destination = to_real(2'd1);
       end
       5'd5: begin
-        factor_op = make_op(C_PIVOT, 4'd0, 1'b0, X_U, 2'd1, I_ZERO, 2'd0, 1'b0, SHIFT_13);
-        factor_destination = to_complex(M20);
+        operation = make_op(C_PIVOT, 4'd0, 1'b0, X_U, 2'd1, I_ZERO, 2'd0, 1'b0, SHIFT_13);
+        destination = to_complex(M20);
       end
       5'd6: begin
-        factor_op = make_op(C_ENTRY, L10, 1'b1, X_U, 2'd1, I_AENTRY, 2'd0, 1'b1, SHIFT_13);
-        factor_destination = to_complex(U3);
+        operation = make_op(C_ENTRY, L10, 1'b1, X_U, 2'd1, I_AENTRY, 2'd0, 1'b1, SHIFT_13);
+        destination = to_complex(U3);
       end
       5'd7: begin
-        factor_op = make_op(C_PIVOT, 4'd0, 1'b0, X_U, 2'd2, I_ZERO, 2'd0, 1'b0, SHIFT_13);
-        factor_destination = to_complex(M30);
+        operation = make_op(C_PIVOT, 4'd0, 1'b0, X_U, 2'd2, I_ZERO, 2'd0, 1'b0, SHIFT_13);
+        destination = to_complex(M30);
       end
       5'd8: begin
-        factor_op = make_op(C_ENTRY, L10, 1'b1, X_U, 2'd2, I_AENTRY, 2'd0, 1'b1, SHIFT_13);
-        factor_destination = to_complex(U0);
+        operation = make_op(C_ENTRY, L10, 1'b1, X_U, 2'd2, I_AENTRY, 2'd0, 1'b1, SHIFT_13);
+        destination = to_complex(U0);
       end
       5'd9: begin
-        factor_op = make_op(C_PIVOT, 4'd1, 1'b0, X_U, 2'd3, I_ZERO, 2'd0, 1'b0, SHIFT_13);
-        factor_destination = to_complex(L21);
+        operation = make_op(C_PIVOT, 4'd1, 1'b0, X_U, 2'd3, I_ZERO, 2'd0, 1'b0, SHIFT_13);
+        destination = to_complex(L21);
       end
       5'd10: begin
-        factor_op = make_op(C_ENTRY, M20, 1'b1, X_U, 2'd1, I_DIAG, 2'd0, 1'b1, SHIFT_13);
-        factor_destination = to_real(2'd2);
+        operation = make_op(C_ENTRY, M20, 1'b1, X_U, 2'd1, I_DIAG, 2'd0, 1'b1, SHIFT_13);
+        destination = to_real(2'd2);
       end
       5'd11: begin
-        factor_op = make_op(C_ENTRY, L21, 1'b1, X_U, 2'd3, I_PIVOT, 2'd2, 1'b1, SHIFT_13);
-        factor_destination = to_real(2'd2);
+        operation = make_op(C_ENTRY, L21, 1'b1, X_U, 2'd3, I_PIVOT, 2'd2, 1'b1, SHIFT_13);
+        destination = to_real(2'd2);
       end
       5'd12: begin
-        factor_op = make_op(C_PIVOT, 4'd1, 1'b0, X_U, 2'd0, I_ZERO, 2'd0, 1'b0, SHIFT_13);
-        factor_destination = to_complex(M31);
+        operation = make_op(C_PIVOT, 4'd1, 1'b0, X_U, 2'd0, I_ZERO, 2'd0, 1'b0, SHIFT_13);
+        destination = to_complex(M31);
       end
       5'd13: begin
-        factor_op = make_op(C_ENTRY, M20, 1'b1, X_U, 2'd2, I_AENTRY, 2'd0, 1'b1, SHIFT_13);
-        factor_destination = to_complex(U3);
+        operation = make_op(C_ENTRY, M20, 1'b1, X_U, 2'd2, I_AENTRY, 2'd0, 1'b1, SHIFT_13);
+        destination = to_complex(U3);
       end
       5'd14: begin
-        factor_op = make_op(C_ENTRY, L21, 1'b1, X_U, 2'd0, I_U, 2'd3, 1'b1, SHIFT_13);
-        factor_destination = to_complex(U3);
+        operation = make_op(C_ENTRY, L21, 1'b1, X_U, 2'd0, I_U, 2'd3, 1'b1, SHIFT_13);
+        destination = to_complex(U3);
       end
       5'd15: begin
-        factor_op = make_op(C_PIVOT, 4'd2, 1'b0, X_U, 2'd3, I_ZERO, 2'd0, 1'b0, SHIFT_13);
-        factor_destination = to_complex(L32);
+        operation = make_op(C_PIVOT, 4'd2, 1'b0, X_U, 2'd3, I_ZERO, 2'd0, 1'b0, SHIFT_13);
+        destination = to_complex(L32);
       end
       5'd16: begin
-        factor_op = make_op(C_ENTRY, M30, 1'b1, X_U, 2'd2, I_DIAG, 2'd0, 1'b1, SHIFT_13);
-        factor_destination = to_real(2'd3);
+        operation = make_op(C_ENTRY, M30, 1'b1, X_U, 2'd2, I_DIAG, 2'd0, 1'b1, SHIFT_13);
+        destination = to_real(2'd3);
       end
       5'd17: begin
-        factor_op = make_op(C_ENTRY, M31, 1'b1, X_U, 2'd0, I_PIVOT, 2'd3, 1'b1, SHIFT_13);
-        factor_destination = to_real(2'd3);
+        operation = make_op(C_ENTRY, M31, 1'b1, X_U, 2'd0, I_PIVOT, 2'd3, 1'b1, SHIFT_13);
+        destination = to_real(2'd3);
       end
       5'd18: begin
-        factor_op = make_op(C_ENTRY, L32, 1'b1, X_U, 2'd3, I_PIVOT, 2'd3, 1'b1, SHIFT_13);
-        factor_destination = to_real(2'd3);
+        operation = make_op(C_ENTRY, L32, 1'b1, X_U, 2'd3, I_PIVOT, 2'd3, 1'b1, SHIFT_13);
+        destination = to_real(2'd3);
       end
       5'd19: begin
-        factor_op = make_op(C_ENTRY, L21, 1'b0, X_FACTOR, 2'd0, I_FACTOR, 2'd0, 1'b0, SHIFT_13);
-        factor_op.init_negate = 1'b1;
-        factor_destination = to_complex(M20);
+        operation = make_op(C_ENTRY, L21, 1'b0, X_FACTOR, 2'd0, I_FACTOR, 2'd0, 1'b0, SHIFT_13);
+        operation.init_negate = 1'b1;
+        destination = to_complex(M20);
       end
       5'd20: begin
-        factor_op = make_op(C_ENTRY, M31, 1'b0, X_FACTOR, 2'd0, I_FACTOR, 2'd1, 1'b0, SHIFT_13);
-        factor_op.init_negate = 1'b1;
-        factor_destination = to_complex(M30);
+        operation = make_op(C_ENTRY, M31, 1'b0, X_FACTOR, 2'd0, I_FACTOR, 2'd1, 1'b0, SHIFT_13);
+        operation.init_negate = 1'b1;
+        destination = to_complex(M30);
       end
       5'd21: begin
-        factor_op = make_op(C_ENTRY, L32, 1'b0, X_FACTOR, 2'd1, I_FACTOR, 2'd2, 1'b0, SHIFT_13);
-        factor_op.init_negate = 1'b1;
-        factor_destination = to_complex(M31);
+        operation = make_op(C_ENTRY, L32, 1'b0, X_FACTOR, 2'd1, I_FACTOR, 2'd2, 1'b0, SHIFT_13);
+        operation.init_negate = 1'b1;
+        destination = to_complex(M31);
       end
       5'd22: begin
-        factor_op = make_op(C_ENTRY, L32, 1'b0, X_FACTOR, 2'd2, I_FACTOR, 2'd1, 1'b1, SHIFT_13);
-        factor_destination = to_complex(M30);
+        operation = make_op(C_ENTRY, L32, 1'b0, X_FACTOR, 2'd2, I_FACTOR, 2'd1, 1'b1, SHIFT_13);
+        destination = to_complex(M30);
       end
       5'd23: begin
-        factor_op = make_op(C_PIVOT, 4'd1, 1'b0, X_NU, 2'd0, I_ZERO, 2'd0, 1'b0, SHIFT_13);
-        factor_destination = to_complex(U1);
+        operation = make_op(C_PIVOT, 4'd1, 1'b0, X_NU, 2'd0, I_ZERO, 2'd0, 1'b0, SHIFT_13);
+        destination = to_complex(U1);
       end
       5'd24: begin
-        factor_op = make_op(C_PIVOT, 4'd2, 1'b0, X_NU, 2'd1, I_ZERO, 2'd0, 1'b0, SHIFT_13);
-        factor_destination = to_complex(U2);
+        operation = make_op(C_PIVOT, 4'd2, 1'b0, X_NU, 2'd1, I_ZERO, 2'd0, 1'b0, SHIFT_13);
+        destination = to_complex(U2);
       end
       5'd25: begin
-        factor_op = make_op(C_PIVOT, 4'd3, 1'b0, X_NU, 2'd2, I_ZERO, 2'd0, 1'b0, SHIFT_13);
-        factor_destination = to_complex(U3);
+        operation = make_op(C_PIVOT, 4'd3, 1'b0, X_NU, 2'd2, I_ZERO, 2'd0, 1'b0, SHIFT_13);
+        destination = to_complex(U3);
       end
       5'd26: begin
-        factor_op = make_op(C_ENTRY, L10, 1'b1, X_U, 2'd1, I_PIVOT, 2'd0, 1'b1, SHIFT_13);
-        factor_destination = to_complex(U0);
+        operation = make_op(C_ENTRY, L10, 1'b1, X_U, 2'd1, I_PIVOT, 2'd0, 1'b1, SHIFT_13);
+        destination = to_complex(U0);
       end
       5'd27: begin
-        factor_op = make_op(C_ENTRY, L21, 1'b1, X_U, 2'd2, I_U, 2'd1, 1'b1, SHIFT_13);
-        factor_destination = to_complex(U1);
+        operation = make_op(C_ENTRY, L21, 1'b1, X_U, 2'd2, I_U, 2'd1, 1'b1, SHIFT_13);
+        destination = to_complex(U1);
       end
       5'd28: begin
-        factor_op = make_op(C_ENTRY, M20, 1'b1, X_U, 2'd2, I_U, 2'd0, 1'b0, SHIFT_13);
-        factor_destination = to_complex(U0);
+        operation = make_op(C_ENTRY, M20, 1'b1, X_U, 2'd2, I_U, 2'd0, 1'b0, SHIFT_13);
+        destination = to_complex(U0);
       end
       5'd29: begin
-        factor_op = make_op(C_ENTRY, L32, 1'b1, X_U, 2'd3, I_U, 2'd2, 1'b1, SHIFT_13);
-        factor_destination = to_complex(U2);
+        operation = make_op(C_ENTRY, L32, 1'b1, X_U, 2'd3, I_U, 2'd2, 1'b1, SHIFT_13);
+        destination = to_complex(U2);
       end
       5'd30: begin
-        factor_op = make_op(C_ENTRY, M30, 1'b1, X_U, 2'd3, I_U, 2'd0, 1'b0, SHIFT_13);
-        factor_destination = to_complex(U0);
+        operation = make_op(C_ENTRY, M30, 1'b1, X_U, 2'd3, I_U, 2'd0, 1'b0, SHIFT_13);
+        destination = to_complex(U0);
       end
       default: begin
-        factor_op = make_op(C_ENTRY, M31, 1'b1, X_U, 2'd3, I_U, 2'd1, 1'b0, SHIFT_13);
-        factor_destination = to_complex(U1);
+        operation = make_op(C_ENTRY, M31, 1'b1, X_U, 2'd3, I_U, 2'd1, 1'b0, SHIFT_13);
+        destination = to_complex(U1);
       end
     endcase
+    return operation;
+  endfunction
+
+  always_comb begin
+    factor_op = factor_operation(step, factor_destination);
     if (!factor_run) begin
       factor_op          = nop();
       factor_destination = TO_NONE;
@@ -893,51 +903,58 @@ module azc_solver #(
   // chain A in slot 13
   op_t stream_op;
 
+  function automatic op_t stream_operation(input logic [3:0] slot, input logic [1:0] column,
+                                           input logic chain_a, input logic chain_b);
+    op_t operation;
+    case (slot)
+      4'd0:  operation = make_op(C_ENTRY, M30, 1'b0, X_KERNEL, 2'd0, I_KERNEL, 2'd0, 1'b0, SHIFT_14);
+      4'd1:  operation = make_op(C_ENTRY, M31, 1'b0, X_KERNEL, 2'd0, I_ZERO, 2'd0, 1'b0, SHIFT_14);
+      4'd2:  operation = make_op(C_ENTRY, L32, 1'b0, X_KERNEL, 2'd0, I_ZERO, 2'd0, 1'b1, SHIFT_14);
+      4'd3:  operation = make_op(C_ENTRY, L32, 1'b1, X_Z, 2'd3, I_Z, 2'd2, 1'b1, WEIGHT);
+      4'd4:  operation = make_op(C_ENTRY, M20, 1'b0, X_KERNEL, 2'd0, I_KERNEL, 2'd0, 1'b0, SHIFT_14);
+      4'd5:  operation = make_op(C_ENTRY, L21, 1'b0, X_KERNEL, 2'd0, I_ZERO, 2'd0, 1'b1, SHIFT_14);
+      4'd6:  operation = make_op(C_ENTRY, L21, 1'b1, X_Z, 2'd2, I_Z, 2'd1, 1'b1, WEIGHT);
+      4'd7:  operation = make_op(C_ENTRY, M31, 1'b1, X_Z, 2'd3, I_ZERO, 2'd0, 1'b0, WEIGHT);
+      4'd8:  operation = make_op(C_ENTRY, L10, 1'b0, X_KERNEL, 2'd0, I_KERNEL, 2'd0, 1'b1, SHIFT_14);
+      4'd9:  operation = make_op(C_ENTRY, M30, 1'b1, X_Z, 2'd3, I_Z, 2'd0, 1'b0, WEIGHT);
+      4'd10: operation = make_op(C_ENTRY, M20, 1'b1, X_Z, 2'd2, I_ZERO, 2'd0, 1'b0, WEIGHT);
+      4'd11: operation = make_op(C_ENTRY, L10, 1'b1, X_Z, 2'd1, I_ZERO, 2'd0, 1'b1, WEIGHT);
+      4'd12: begin
+        case (column)
+          2'd0: begin
+            // Newton error (2^27 - normal * seed) >> 10: the zero source with select 1 is 2^14, times 2^13
+            operation = make_op(C_SEED, 4'd0, 1'b0, X_NORMAL, 2'd0, I_ZERO, 2'd0, 1'b1, SHIFT_10);
+            operation.init_select = 2'd1;
+            operation.round       = 1'b0;
+          end
+          2'd1: begin
+            operation = make_op(C_GAIN, 4'd0, 1'b1, X_MANT, 2'd0, I_ZERO, 2'd0, 1'b0, SHIFT_13);
+            operation.round = 1'b0;
+          end
+          2'd2:    operation = make_op(C_DINV, 4'd0, 1'b0, X_Q, 2'd0, I_ZERO, 2'd0, 1'b0, SHIFT_13);
+          default: operation = make_op(C_DINV, 4'd1, 1'b0, X_Q, 2'd0, I_ZERO, 2'd0, 1'b0, SHIFT_13);
+        endcase
+        operation.issue = chain_b;
+      end
+      default: begin
+        operation        = make_op(C_U, 4'd0, 1'b1, X_TOTAL, 2'd0, I_ZERO, 2'd0, 1'b0, SHIFT_14);
+        operation.first  = column == 2'd0;
+        operation.second = 1'b1;
+        operation.issue  = chain_a;
+      end
+    endcase
+
+    // Later terms of a dot product accumulate
+    if (slot == 4'd1 || slot == 4'd2 || slot == 4'd5 || slot == 4'd7 || slot == 4'd10 || slot == 4'd11) begin
+      operation.first = 1'b0;
+    end
+    return operation;
+  endfunction
+
   always_comb begin
     stream_op = nop();
     if (stream_run) begin
-      case (tau)
-        4'd0:  stream_op = make_op(C_ENTRY, M30, 1'b0, X_KERNEL, 2'd0, I_KERNEL, 2'd0, 1'b0, SHIFT_14);
-        4'd1:  stream_op = make_op(C_ENTRY, M31, 1'b0, X_KERNEL, 2'd0, I_ZERO, 2'd0, 1'b0, SHIFT_14);
-        4'd2:  stream_op = make_op(C_ENTRY, L32, 1'b0, X_KERNEL, 2'd0, I_ZERO, 2'd0, 1'b1, SHIFT_14);
-        4'd3:  stream_op = make_op(C_ENTRY, L32, 1'b1, X_Z, 2'd3, I_Z, 2'd2, 1'b1, WEIGHT);
-        4'd4:  stream_op = make_op(C_ENTRY, M20, 1'b0, X_KERNEL, 2'd0, I_KERNEL, 2'd0, 1'b0, SHIFT_14);
-        4'd5:  stream_op = make_op(C_ENTRY, L21, 1'b0, X_KERNEL, 2'd0, I_ZERO, 2'd0, 1'b1, SHIFT_14);
-        4'd6:  stream_op = make_op(C_ENTRY, L21, 1'b1, X_Z, 2'd2, I_Z, 2'd1, 1'b1, WEIGHT);
-        4'd7:  stream_op = make_op(C_ENTRY, M31, 1'b1, X_Z, 2'd3, I_ZERO, 2'd0, 1'b0, WEIGHT);
-        4'd8:  stream_op = make_op(C_ENTRY, L10, 1'b0, X_KERNEL, 2'd0, I_KERNEL, 2'd0, 1'b1, SHIFT_14);
-        4'd9:  stream_op = make_op(C_ENTRY, M30, 1'b1, X_Z, 2'd3, I_Z, 2'd0, 1'b0, WEIGHT);
-        4'd10: stream_op = make_op(C_ENTRY, M20, 1'b1, X_Z, 2'd2, I_ZERO, 2'd0, 1'b0, WEIGHT);
-        4'd11: stream_op = make_op(C_ENTRY, L10, 1'b1, X_Z, 2'd1, I_ZERO, 2'd0, 1'b1, WEIGHT);
-        4'd12: begin
-          case (window)
-            2'd0: begin
-              // Newton error (2^27 - normal * seed) >> 10: the zero source with select 1 is 2^14, times 2^13
-              stream_op = make_op(C_SEED, 4'd0, 1'b0, X_NORMAL, 2'd0, I_ZERO, 2'd0, 1'b1, SHIFT_10);
-              stream_op.init_select = 2'd1;
-              stream_op.round       = 1'b0;
-            end
-            2'd1: begin
-              stream_op = make_op(C_GAIN, 4'd0, 1'b1, X_MANT, 2'd0, I_ZERO, 2'd0, 1'b0, SHIFT_13);
-              stream_op.round = 1'b0;
-            end
-            2'd2:    stream_op = make_op(C_DINV, 4'd0, 1'b0, X_Q, 2'd0, I_ZERO, 2'd0, 1'b0, SHIFT_13);
-            default: stream_op = make_op(C_DINV, 4'd1, 1'b0, X_Q, 2'd0, I_ZERO, 2'd0, 1'b0, SHIFT_13);
-          endcase
-          stream_op.issue = chain_b_live;
-        end
-        default: begin
-          stream_op        = make_op(C_U, 4'd0, 1'b1, X_TOTAL, 2'd0, I_ZERO, 2'd0, 1'b0, SHIFT_14);
-          stream_op.first  = window == 2'd0;
-          stream_op.second = 1'b1;
-          stream_op.issue  = chain_a_live;
-        end
-      endcase
-
-      // Later terms of a dot product accumulate
-      if (tau == 4'd1 || tau == 4'd2 || tau == 4'd5 || tau == 4'd7 || tau == 4'd10 || tau == 4'd11) begin
-        stream_op.first = 1'b0;
-      end
+      stream_op = stream_operation(tau, window, chain_a_live, chain_b_live);
     end
   end
 
@@ -945,18 +962,72 @@ module azc_solver #(
   op_t  gain0_op;
   logic gain0_term;
 
+  function automatic op_t gain0_operation(input logic first);
+    op_t operation;
+    operation        = make_op(C_U, 4'd0, 1'b1, X_TOTAL, 2'd0, I_ZERO, 2'd0, 1'b0, SHIFT_14);
+    operation.first  = first;
+    operation.second = 1'b1;
+    return operation;
+  endfunction
+
   assign gain0_term = busy && tick >= GAIN0_FIRST && tick < STREAM_FIRST && tick[1:0] == 2'd0;
 
   always_comb begin
     gain0_op = nop();
     if (gain0_term) begin
-      gain0_op        = make_op(C_U, 4'd0, 1'b1, X_TOTAL, 2'd0, I_ZERO, 2'd0, 1'b0, SHIFT_14);
-      gain0_op.first  = tick == GAIN0_FIRST;
-      gain0_op.second = 1'b1;
+      gain0_op = gain0_operation(tick == GAIN0_FIRST);
     end
   end
 
-  assign op = factor_run ? factor_op : (stream_run ? stream_op : gain0_op);
+  // Operation of this cycle decoded from the line position, for the check of the registered one
+  op_t decoded_op;
+
+  assign decoded_op = factor_run ? factor_op : (stream_run ? stream_op : gain0_op);
+
+  // Operation of the next cycle. A start needs no term here, because a line begins at tick -2 where
+  // nothing issues.
+  logic signed [11:0] tick_next;
+  logic               factor_next;
+  logic               gain0_next;
+  logic               chain_b_next;
+  logic               chain_a_next;
+  op_t                op_next;
+
+  assign tick_next    = tick + 12'sd1;
+  assign factor_next  = busy && !finish && tick_next >= 12'sd0 && tick_next < FACTOR_END;
+  assign gain0_next   = busy && !finish && tick_next >= GAIN0_FIRST && tick_next < STREAM_FIRST &&
+                        tick_next[1:0] == 2'd0;
+  assign chain_b_next = stream_next && phase_next + 7'sd1 < phases;
+  assign chain_a_next = stream_next && phase_next + 7'sd2 < phases;
+
+  always_comb begin
+    logic [4:0] destination;
+    op_next     = nop();
+    destination = TO_NONE;
+    if (factor_next) begin
+      op_next = factor_operation(tick_next[6:2], destination);
+    end else if (stream_next) begin
+      op_next = stream_operation(tau_next, window_next, chain_a_next, chain_b_next);
+    end else if (gain0_next) begin
+      op_next = gain0_operation(tick_next == GAIN0_FIRST);
+    end
+  end
+
+  // Register the operation a cycle ahead, because decoding the tick counter in front of the operand
+  // selects was the slowest path into the complex unit at the slow corner.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      op <= nop();
+    end else begin
+      op <= op_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (op == decoded_op);
+    end
+  end
 
   // Set read for entries: the head in the factor program, else the set of the column being read
   always_comb begin

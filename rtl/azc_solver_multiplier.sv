@@ -1,7 +1,9 @@
 // Booth multiplier
 
-// product = a * (b + addend + carry). Radix-8 Booth rows are summed by a Dadda tree into two rows and one
+// product = a * (b + addend + carry). Booth rows are summed by a Dadda tree into two rows and one
 // carry-propagate adder; the addition of b is kept in this module so that it is timed with the multiply.
+// A fast multiplier recodes in radix 4, which needs no triple of a, and the others in radix 8, which gives
+// fewer rows.
 module azc_solver_multiplier #(
   parameter int A_BITS = 18,
   parameter int B_BITS = 20,
@@ -15,57 +17,98 @@ module azc_solver_multiplier #(
   output logic signed [A_BITS+B_BITS-1:0] product
 );
 
-  localparam int P_BITS = A_BITS + B_BITS;
-  localparam int ROWS   = (B_BITS + 2) / 3;
-  localparam int WIDTH  = A_BITS + 2;
-  localparam int HEIGHT = ROWS + 2;
+  localparam int P_BITS     = A_BITS + B_BITS;
+  localparam int DIGIT_BITS = FAST ? 2 : 3;
+  localparam int ROWS       = (B_BITS + DIGIT_BITS - 1) / DIGIT_BITS;
+  localparam int WIDTH      = A_BITS + DIGIT_BITS - 1;
+  localparam int HEIGHT     = ROWS + 2;
+  localparam int LEVELS     = HEIGHT > 9 ? 5 : 4;
 
   // Sign-extension constant: each row carries an inverted sign bit, and this term removes the offset
   function automatic logic [P_BITS-1:0] sign_constant();
     logic [P_BITS-1:0] value;
     value = '0;
     for (int row = 0; row < ROWS; row++) begin
-      value = value - (P_BITS'(1) << (WIDTH - 1 + 3 * row));
+      value = value - (P_BITS'(1) << (WIDTH - 1 + DIGIT_BITS * row));
     end
     return value;
   endfunction
 
   localparam logic [P_BITS-1:0] SIGN_CONSTANT = sign_constant();
 
-  // Multiples of a, and the recoded factor
+  // Multiple of a, and the recoded factor
   logic signed [WIDTH-1:0]  single;
-  logic signed [WIDTH-1:0]  triple;
   logic signed [B_BITS-1:0] factor;
-  logic [3*ROWS:0]          digits;
+  logic [DIGIT_BITS*ROWS:0] digits;
 
   assign single = WIDTH'(a);
-  assign triple = single + (single <<< 1);
-  assign factor = ADD ? b + addend + B_BITS'(carry) : b;
-  assign digits = {{(3 * ROWS - B_BITS){factor[B_BITS-1]}}, factor, 1'b0};
+  assign digits = {{(DIGIT_BITS * ROWS - B_BITS){factor[B_BITS-1]}}, factor, 1'b0};
+
+  // Form the factor on a prefix adder in a fast multiplier, because a ripple chain there leads the path into
+  // the Booth rows. The carry enters as the low bit of both operands of a sum one bit wider.
+  if (FAST && ADD) begin : g_fast_factor
+    logic [B_BITS:0] factor_sum;
+
+    azc_part_adder #(
+      .WIDTH(B_BITS + 1)
+    ) u_factor (
+      .a  ({b, carry}),
+      .b  ({addend, carry}),
+      .sum(factor_sum)
+    );
+
+    assign factor = factor_sum[B_BITS:1];
+  end else begin : g_small_factor
+    assign factor = ADD ? b + addend + B_BITS'(carry) : b;
+  end
 
   // Booth rows
   logic [WIDTH-1:0] rows [ROWS];
   logic [ROWS-1:0]  negative;
 
-  always_comb begin
-    for (int row = 0; row < ROWS; row++) begin
-      logic [3:0]       digit;
-      logic [WIDTH-1:0] magnitude;
-      digit = digits[3*row +: 4];
-      case (digit)
-        4'b0001, 4'b0010, 4'b1101, 4'b1110: magnitude = single;
-        4'b0011, 4'b0100, 4'b1011, 4'b1100: magnitude = single << 1;
-        4'b0101, 4'b0110, 4'b1001, 4'b1010: magnitude = triple;
-        4'b0111, 4'b1000:                   magnitude = single << 2;
-        default:                            magnitude = '0;
-      endcase
-      negative[row] = digit[3];
-      rows[row] = magnitude ^ {WIDTH{digit[3]}};
-      rows[row][WIDTH-1] = ~rows[row][WIDTH-1];
+  if (FAST) begin : g_radix4
+    always_comb begin
+      for (int row = 0; row < ROWS; row++) begin
+        logic [2:0]       digit;
+        logic [WIDTH-1:0] magnitude;
+        digit = digits[2*row +: 3];
+        case (digit)
+          3'b001, 3'b010, 3'b101, 3'b110: magnitude = single;
+          3'b011, 3'b100:                 magnitude = single << 1;
+          default:                        magnitude = '0;
+        endcase
+        negative[row] = digit[2];
+        rows[row] = magnitude ^ {WIDTH{digit[2]}};
+        rows[row][WIDTH-1] = ~rows[row][WIDTH-1];
+      end
+    end
+  end else begin : g_radix8
+    logic signed [WIDTH-1:0] triple;
+
+    assign triple = single + (single <<< 1);
+
+    always_comb begin
+      for (int row = 0; row < ROWS; row++) begin
+        logic [3:0]       digit;
+        logic [WIDTH-1:0] magnitude;
+        digit = digits[3*row +: 4];
+        case (digit)
+          4'b0001, 4'b0010, 4'b1101, 4'b1110: magnitude = single;
+          4'b0011, 4'b0100, 4'b1011, 4'b1100: magnitude = single << 1;
+          4'b0101, 4'b0110, 4'b1001, 4'b1010: magnitude = triple;
+          4'b0111, 4'b1000:                   magnitude = single << 2;
+          default:                            magnitude = '0;
+        endcase
+        negative[row] = digit[3];
+        rows[row] = magnitude ^ {WIDTH{digit[3]}};
+        rows[row][WIDTH-1] = ~rows[row][WIDTH-1];
+      end
     end
   end
 
   // Dadda reduction of the bit columns to two rows
+  localparam int TARGETS [5] = '{9, 6, 4, 3, 2};
+
   logic [P_BITS-1:0] sum_row;
   logic [P_BITS-1:0] carry_row;
 
@@ -80,19 +123,17 @@ module azc_solver_multiplier #(
     // Place the row bits, the negation bits and the constant
     for (int column = 0; column < P_BITS; column++) begin
       height[column] = 0;
-      for (int k = 0; k < HEIGHT; k++) begin
-        heap[column][k] = 1'b0;
-      end
+      heap[column] = '{default: 1'b0};
     end
     for (int row = 0; row < ROWS; row++) begin
       for (int bit_index = 0; bit_index < WIDTH; bit_index++) begin
-        if (3 * row + bit_index < P_BITS) begin
-          heap[3*row+bit_index][height[3*row+bit_index]] = rows[row][bit_index];
-          height[3*row+bit_index]++;
+        if (DIGIT_BITS * row + bit_index < P_BITS) begin
+          heap[DIGIT_BITS*row+bit_index][height[DIGIT_BITS*row+bit_index]] = rows[row][bit_index];
+          height[DIGIT_BITS*row+bit_index]++;
         end
       end
-      heap[3*row][height[3*row]] = negative[row];
-      height[3*row]++;
+      heap[DIGIT_BITS*row][height[DIGIT_BITS*row]] = negative[row];
+      height[DIGIT_BITS*row]++;
     end
     for (int column = 0; column < P_BITS; column++) begin
       if (SIGN_CONSTANT[column]) begin
@@ -101,14 +142,13 @@ module azc_solver_multiplier #(
       end
     end
 
-    // Reduce to the Dadda heights 6, 4, 3 and 2
-    for (level = 0; level < 4; level++) begin
-      target = level == 0 ? 6 : level == 1 ? 4 : level == 2 ? 3 : 2;
+    // Reduce to the Dadda heights 6, 4, 3 and 2, after 9 for the taller radix-4 heap. Whole columns are
+    // cleared and copied, to keep the elaborated loop count within the front end's unroll limit.
+    for (level = 0; level < LEVELS; level++) begin
+      target = TARGETS[5-LEVELS+level];
       for (int column = 0; column < P_BITS; column++) begin
         next_height[column] = 0;
-        for (int k = 0; k < HEIGHT; k++) begin
-          next[column][k] = 1'b0;
-        end
+        next[column] = '{default: 1'b0};
       end
       for (int column = 0; column < P_BITS; column++) begin
         int remaining;
@@ -145,9 +185,7 @@ module azc_solver_multiplier #(
       end
       for (int column = 0; column < P_BITS; column++) begin
         height[column] = next_height[column];
-        for (int k = 0; k < HEIGHT; k++) begin
-          heap[column][k] = next[column][k];
-        end
+        heap[column] = next[column];
       end
     end
 

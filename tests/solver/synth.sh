@@ -12,6 +12,7 @@ yosys -q -l yosys.log -p "
     $root/rtl/azc_cmac.sv $root/rtl/azc_recip.sv $root/rtl/azc_kernel.sv $root/rtl/azc_part_adder.sv \
     $root/rtl/azc_part_prefix.sv --top azc_solver
   synth -top azc_solver -booth -flatten
+  chformal -remove
   dfflibmap -liberty $lib
   abc -liberty $lib
   opt_clean
