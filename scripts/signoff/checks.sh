@@ -22,6 +22,22 @@ check() {
   fi
 }
 
+# Simulations on the netlists, run beside the timing checks since each takes up
+# to 45 minutes on one core
+# Scan shift through every chain of both levels, and of the partition alone
+check scan_shift_top sh "$root/scripts/signoff/scan_shift.sh" --out "$out/scan_shift_top" \
+  "$top_netlist" "$part_netlist" &
+check scan_shift_part sh "$root/scripts/signoff/scan_shift.sh" --top azc_part --chains 2 \
+  --clocks clk --hold rst_n --out "$out/scan_shift_part" "$part_netlist" &
+
+# Latency on the RTL and on the final netlists
+check latency env OUT_DIR="$out/latency" sh "$root/tests/latency/run.sh" &
+check latency_netlist env NETLIST="$top_netlist $part_netlist" OUT_DIR="$out/latency_netlist" \
+  sh "$root/tests/latency/run.sh" &
+
+# Four-state power test on the final netlists
+check power_netlist env NETLIST="$top_netlist $part_netlist" OUT_DIR="$out/power" sh "$root/tests/power/run.sh" &
+
 # Flat timing and the clock tree over both levels, each corner and mode
 for corner in slow fast; do
   for mode in func func_off shift; do
@@ -43,15 +59,25 @@ check flat_annotation env OUT_DIR="$out/flat_annotation" \
 # Partition utilization
 check utilization openroad -exit -no_init -threads 1 "$root/scripts/signoff/utilization.tcl"
 
-# Scan shift through every chain of both levels, and of the partition alone
-check scan_shift_top sh "$root/scripts/signoff/scan_shift.sh" --out "$out/scan_shift_top" \
-  "$top_netlist" "$part_netlist"
-check scan_shift_part sh "$root/scripts/signoff/scan_shift.sh" --top azc_part --chains 2 \
-  --clocks clk --hold rst_n --out "$out/scan_shift_part" "$part_netlist"
+# Wait for the simulations
+wait
 
-# Latency on the RTL, and the four-state power test on the final netlists
-check latency sh "$root/tests/latency/run.sh"
-check power_netlist env NETLIST="$top_netlist $part_netlist" OUT_DIR="$out/power" sh "$root/tests/power/run.sh"
+# Static IR drop of both levels added up, each rail
+check ir_total python3 "$root/scripts/signoff/ir_total.py" \
+  --top "$signoff_dir/azc_top/report.json" --part "$signoff_dir/azc_part/report.json"
+
+# Fail the IR total on a partition report with 1.5% drops
+ir_fault() {
+  mkdir -p "$out/ir_fault"
+  sed 's/"text": "[0-9.]* % (at most \([0-9.]*\)), [0-9.]* mV/"text": "1.5 % (at most \1), 18 mV/' \
+    "$signoff_dir/azc_part/report.json" > "$out/ir_fault/report.json"
+  grep -q '"text": "1.5 % (at most' "$out/ir_fault/report.json" || { echo "no IR figure to raise"; return 1; }
+  python3 "$root/scripts/signoff/ir_total.py" --top "$signoff_dir/azc_top/report.json" \
+    --part "$out/ir_fault/report.json" > "$out/ir_fault/ir_total.log" 2>&1 || true
+  cat "$out/ir_fault/ir_total.log"
+  grep -q '^FAIL ir_total: .* over 2.0 %' "$out/ir_fault/ir_total.log"
+}
+check ir_total_fault ir_fault
 
 failed=$(grep -c '^FAIL' "$out/checks.txt")
 echo "checks: $(grep -c '^PASS' "$out/checks.txt") passed, $failed failed"

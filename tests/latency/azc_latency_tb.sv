@@ -259,17 +259,47 @@ module azc_latency_tb;
   bit     read_bank [MAX_READS];
   logic [8:0] read_address [MAX_READS];
 
-  wire tile0_read = dut.u_part0.u_tile0.u_macro.A_MEN && dut.u_part0.u_tile0.u_macro.A_REN &&
-                    !dut.u_part0.u_tile0.u_macro.A_WEN;
-  wire tile1_read = dut.u_part0.u_tile1.u_macro.A_MEN && dut.u_part0.u_tile1.u_macro.A_REN &&
-                    !dut.u_part0.u_tile1.u_macro.A_WEN;
+  wire       tile0_enable;
+  wire       tile0_write;
+  wire       tile0_read_enable;
+  wire [8:0] tile0_address;
+  wire       tile1_enable;
+  wire       tile1_write;
+  wire       tile1_read_enable;
+  wire [8:0] tile1_address;
+
+  // The final netlist keeps each macro instance under its flattened name
+`ifdef NETLIST
+  localparam string TILE_PINS = "dut.u_part0.u_tile0/u_macro and u_tile1/u_macro, pins A_MEN, A_REN, A_WEN, A_ADDR";
+  assign tile0_enable = dut.u_part0.\u_tile0/u_macro .A_MEN;
+  assign tile0_write = dut.u_part0.\u_tile0/u_macro .A_WEN;
+  assign tile0_read_enable = dut.u_part0.\u_tile0/u_macro .A_REN;
+  assign tile0_address = dut.u_part0.\u_tile0/u_macro .A_ADDR;
+  assign tile1_enable = dut.u_part0.\u_tile1/u_macro .A_MEN;
+  assign tile1_write = dut.u_part0.\u_tile1/u_macro .A_WEN;
+  assign tile1_read_enable = dut.u_part0.\u_tile1/u_macro .A_REN;
+  assign tile1_address = dut.u_part0.\u_tile1/u_macro .A_ADDR;
+`else
+  localparam string TILE_PINS = "dut.u_part0.u_tile0.u_macro and u_tile1.u_macro, pins A_MEN, A_REN, A_WEN, A_ADDR";
+  assign tile0_enable = dut.u_part0.u_tile0.u_macro.A_MEN;
+  assign tile0_write = dut.u_part0.u_tile0.u_macro.A_WEN;
+  assign tile0_read_enable = dut.u_part0.u_tile0.u_macro.A_REN;
+  assign tile0_address = dut.u_part0.u_tile0.u_macro.A_ADDR;
+  assign tile1_enable = dut.u_part0.u_tile1.u_macro.A_MEN;
+  assign tile1_write = dut.u_part0.u_tile1.u_macro.A_WEN;
+  assign tile1_read_enable = dut.u_part0.u_tile1.u_macro.A_REN;
+  assign tile1_address = dut.u_part0.u_tile1.u_macro.A_ADDR;
+`endif
+
+  wire tile0_read = tile0_enable && tile0_read_enable && !tile0_write;
+  wire tile1_read = tile1_enable && tile1_read_enable && !tile1_write;
 
   always @(posedge clk) begin
     if (rst_n && (tile0_read || tile1_read) && read_count < MAX_READS) begin
       if (tile0_read && tile1_read) fail("both tile banks read in one cycle");
       read_cycle[read_count] = cycle;
       read_bank[read_count] = tile1_read;
-      read_address[read_count] = tile1_read ? dut.u_part0.u_tile1.u_macro.A_ADDR : dut.u_part0.u_tile0.u_macro.A_ADDR;
+      read_address[read_count] = tile1_read ? tile1_address : tile0_address;
       read_count++;
     end
   end
@@ -330,6 +360,7 @@ module azc_latency_tb;
     void'($value$plusargs("case=%s", case_name));
     void'($value$plusargs("limit=%d", limit));
     load_case();
+    $display("tile reads observed at %s", TILE_PINS);
 
     // Take the interval table and period from the setup writes
     foreach (intervals[i]) intervals[i] = 0;

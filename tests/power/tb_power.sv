@@ -179,6 +179,7 @@ module tb_power;
   // Output sink, always ready
   int sink_index = 0;
   int sink_limit = 0;
+  int sink_matched = 0;
 
   always @(posedge clk) begin
     if (out_valid === 1'b1) begin
@@ -186,6 +187,8 @@ module tb_power;
         fail($sformatf("output %012h beyond the %0d expected", out_data, sink_limit));
       end else if (out_data !== expected[sink_index]) begin
         fail($sformatf("output %0d is %012h, expected %012h", sink_index, out_data, expected[sink_index]));
+      end else begin
+        sink_matched++;
       end
       sink_index++;
     end
@@ -268,27 +271,43 @@ module tb_power;
   end
 
   // While the array supply is unknown, every top output and always-on register must be known
+  localparam int OUTPUT_PORTS = 11;
+  localparam int OUTPUT_BITS = $bits(in_ready) + $bits(out_valid) + $bits(out_data) + $bits(apb_prdata) +
+                               $bits(apb_pready) + $bits(apb_pslverr) + $bits(pwr_iso_ack) + $bits(scan_out);
+
   bit supply_unknown = 1'b0;
   int off_checks = 0;
+  int output_misses = 0;
+  int register_misses = 0;
+  int most_newly_unknown = 0;
 
   always @(negedge clk) begin
     if (supply_unknown) begin
       int newly_unknown;
       off_checks++;
-      if (any_unknown({in_ready, out_valid, out_data, apb_prdata, apb_pready, apb_pslverr, pwr_iso_ack, scan_out}))
+      if (any_unknown({in_ready, out_valid, out_data, apb_prdata, apb_pready, apb_pslverr, pwr_iso_ack, scan_out})) begin
+        output_misses++;
         fail($sformatf("top output unknown with the array off: in_ready %b out_valid %b out_data %h apb_prdata %h apb_pready %b apb_pslverr %b pwr_iso_ack %b scan_out %b",
                        in_ready, out_valid, out_data, apb_prdata, apb_pready, apb_pslverr, pwr_iso_ack, scan_out));
+      end
       newly_unknown = unknown_always_on(1'b0, errors < 20);
-      if (newly_unknown != 0) fail($sformatf("%0d always-on registers became unknown with the array off", newly_unknown));
+      if (newly_unknown != 0) begin
+        register_misses++;
+        if (newly_unknown > most_newly_unknown) most_newly_unknown = newly_unknown;
+        fail($sformatf("%0d always-on registers became unknown with the array off", newly_unknown));
+      end
     end
   end
 
   initial begin
     logic [31:0] status;
+    int          baseline_unknown;
 
     load_case();
     $display("%0d partition registers, %0d always-on registers and %0d always-on memories", PARTITION_REGISTERS,
              ALWAYS_ON_REGISTERS, ALWAYS_ON_MEMORIES);
+    $display("%0d top output ports (%0d bits) and the always-on registers are watched while VDD_SW is unknown",
+             OUTPUT_PORTS, OUTPUT_BITS);
 
     // Reset both domains
     repeat (4) @(negedge clk);
@@ -320,13 +339,15 @@ module tb_power;
     // Power down, after which the tile's outputs must have drained
     pwr_iso_req = 1'b1;
     wait_ack(1'b1);
-    $display("power-down acknowledged at clk cycle %0d, %0d of %0d outputs", cycle, sink_index, TILE_OUTPUTS);
+    $display("power-down acknowledged at clk cycle %0d, %0d of %0d outputs, %0d matched the reference model", cycle,
+             sink_index, TILE_OUTPUTS, sink_matched);
     if (sink_index != TILE_OUTPUTS) fail($sformatf("%0d outputs before the acknowledge, expected %0d", sink_index, TILE_OUTPUTS));
 
     // Remove the array supply
     repeat (4) @(negedge clk);
-    $display("%0d always-on registers already hold unknown words, and must gain no more",
-             unknown_always_on(1'b1, 1'b1));
+    baseline_unknown = unknown_always_on(1'b1, 1'b1);
+    $display("%0d always-on registers already hold unknown words, and must gain no more:", baseline_unknown);
+    show_unknown_units();
     $display("array supply unknown from clk cycle %0d", cycle);
     supply_off();
     supply_unknown = 1'b1;
@@ -342,17 +363,31 @@ module tb_power;
     supply_unknown = 1'b0;
     supply_on();
     $display("array supply restored at clk cycle %0d after %0d checks", cycle, off_checks);
+    $display("power: %0d clk cycles with VDD_SW unknown (%0d registers, %0d SRAMs and %0d output bits of %0d partitions driven to X)",
+             off_checks, PARTITION_REGISTERS, PARTITION_SRAMS, PARTITION_OUTPUT_BITS, PARTITIONS);
+    $display("power: %0d top output ports (%0d bits) watched in each of those cycles, unknown in %0d cycles",
+             OUTPUT_PORTS, OUTPUT_BITS, output_misses);
+    $display("power: %0d always-on registers watched in each of those cycles, %0d of them known at power-down, up to %0d became unknown, in %0d cycles",
+             ALWAYS_ON_REGISTERS + ALWAYS_ON_MEMORIES, ALWAYS_ON_REGISTERS + ALWAYS_ON_MEMORIES - baseline_unknown,
+             most_newly_unknown, register_misses);
+
+    // Stop here when the supply-off phase failed
+    if (errors != 0) finish();
 
     // Wake the array and check the first line of the new take
     sink_index = 0;
+    sink_matched = 0;
+    $display("power-up requested on pwr_iso_req at clk cycle %0d", cycle);
     pwr_iso_req = 1'b0;
     wait_ack(1'b0);
-    $display("array powered up at clk cycle %0d", cycle);
+    $display("array powered up at clk cycle %0d, pwr_iso_ack low", cycle);
     stream_tile();
     for (int i = 0; i < 40000 && sink_index < LINE_OUTPUTS; i++) @(negedge clk);
     if (sink_index < LINE_OUTPUTS) fail($sformatf("%0d of %0d outputs of the first line after power-up", sink_index, LINE_OUTPUTS));
     else $display("first line after power-up checked at clk cycle %0d", cycle);
     repeat (20) @(negedge clk);
+    $display("power: %0d output samples after power-up compared with the reference model, %0d matched (range line of %0d)",
+             sink_index, sink_matched, LINE_OUTPUTS);
     finish();
   end
 
