@@ -101,23 +101,38 @@ signoff-early-top: place-top
 
 # Sign-off of the finished levels. The project's checks read the netlists and
 # parasitics of these runs.
+# SIGNOFF_ARGS passes options such as --record, after a change that moves the
+# recorded figures
+SIGNOFF_ARGS ?=
 signoff-part: gds-part abstract-part
-	signoff run signoff/azc_part.toml --out build/signoff/azc_part
+	signoff run signoff/azc_part.toml --out build/signoff/azc_part $(SIGNOFF_ARGS)
 signoff-top: gds-top
-	signoff run signoff/azc_top.toml --out build/signoff/azc_top
+	signoff run signoff/azc_top.toml --out build/signoff/azc_top $(SIGNOFF_ARGS)
 
 # Every level from its sources to GDS and the hand-off views, the sign-off
-# command at each level and the project's checks on the final layouts. Every
-# step runs, and the target fails at the end if any of them missed.
+# command at both levels side by side, and the project's checks on the final
+# layouts. Every step runs, and the target fails at the end if any of them
+# missed. With -j2 the top is synthesized and placed while the partition is
+# routed.
 .PHONY: signoff views
 views: gds-part abstract-part gds-top abstract-top
 signoff: views
 	@mkdir -p build/signoff
 	@rm -f build/signoff/misses.txt
-	@$(MAKE) --no-print-directory signoff-part || echo "signoff azc_part" >> build/signoff/misses.txt
-	@$(MAKE) --no-print-directory signoff-top || echo "signoff azc_top" >> build/signoff/misses.txt
+	@{ $(MAKE) --no-print-directory signoff-part || echo "signoff azc_part" >> build/signoff/misses.txt; } & \
+	  { $(MAKE) --no-print-directory signoff-top || echo "signoff azc_top" >> build/signoff/misses.txt; } & \
+	  wait
 	@sh scripts/signoff/checks.sh || echo "project checks, see build/scripts/checks.txt" >> build/signoff/misses.txt
 	@if [ -s build/signoff/misses.txt ]; then echo "signoff: misses in"; cat build/signoff/misses.txt; exit 1; fi
+
+# Hand-off views of both levels, taken from the final databases and the sign-off
+# runs that make signoff leaves. The target never runs the flow, and it stops if a view
+# is missing or is not the file that sign-off checked.
+HANDOFF        ?= build/handoff
+HANDOFF_LEVELS ?= azc_part azc_top
+.PHONY: handoff
+handoff:
+	LEVELS="$(HANDOFF_LEVELS)" sh scripts/handoff/handoff.sh $(HANDOFF)
 
 # Continuous integration, the README's test command
 .PHONY: ci ci-model ci-units ci-signoff ci-flow

@@ -1,0 +1,374 @@
+Morbihan-AZC integration
+========================
+
+You integrate Morbihan-AZC as one hard block, ``azc_top``, in IHP SG13G2. The block is always on (VDD)
+and contains the four channel partitions ``u_part0`` to ``u_part3``, one hardened ``azc_part`` placed
+four times, which form the switched domain on VDD_SW. VSS is shared. The partitions are inside the top's
+layout and netlist, so you place and route only the top. The partition's own views are handed over for
+flat analysis.
+
+Each figure below names the run that it comes from. The top's figures are those of run backend-4
+(commit 25943a2), whose sign-off ended SIGNOFF OPEN on setup slack alone (see `Open items and
+estimates`_). The partition's figures are those of its signed-off layout (commit 43fb92b, runs backend-2
+and backend-3).
+
+Outline and pins
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - die (um)
+     - layers used
+     - signal pins
+     - run
+   * - ``azc_top``
+     - 2,323.76 x 2,366.28
+     - Metal1 to TopMetal2
+     - west 136, south 113, east 50, north none
+     - backend-4
+   * - ``azc_part``
+     - 1,610 x 548.10
+     - Metal1 to TopMetal1
+     - west 34 (``in_``), east 121 (all others)
+     - backend-2
+
+The abstract blocks every layer that the block uses, so you cannot route across the top on any layer up
+to TopMetal2. Every signal pin touches the die edge. Pins on the west and east edges are on Metal3, and
+pins on the south edge on Metal2. The ports and their clocks are listed in *Morbihan-AZC interface*,
+section Top ports. The pins of the top lie as follows (run backend-4, position along the edge from the
+southwest corner):
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - edge
+     - position (um)
+   * - ``inC_valid``, ``inC_data``, ``inC_ready`` (C = 0 to 3)
+     - west, beside ``u_partC``
+     - 314 to 356, 889 to 931, 1,463 to 1,505, 2,038 to 2,080
+   * - ``out_valid``, ``out_data``, ``out_ready``
+     - east
+     - 1,152 to 1,214
+   * - ``clk``
+     - south, southwest corner
+     - 19.68
+   * - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``, ``rst_n``
+     - south, below the partitions
+     - 846 to 1,629
+   * - APB, ``pclk``, ``presetn``, ``pwr_iso_req``, ``pwr_iso_ack``
+     - south, below the column
+     - 1,671 to 1,792
+
+The exact order, layer and centre of every pin shape are in ``pins/azc_top_pins.csv`` of the hand-off
+folder, numbered west to east on the south and north edges and south to north on the west and east
+edges.
+
+Supply taps
+-----------
+
+Each rail enters the top at six TopMetal2 taps, three on the south edge and three on the north edge. A
+tap is an 8 x 8 um square, set back 4 to 16 um from the die edge. The centres are those of run
+backend-4, and the sign-off IR analysis used exactly these points as sources.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - serves
+     - x of the taps (um)
+     - y south, north (um)
+   * - VDD
+     - top logic, table SRAM, clamps, clock tree
+     - 1,775.51, 1,986.80, 2,198.09
+     - 20.00, 2,358.28
+   * - VDD_SW
+     - the four partitions
+     - 291.69, 834.92, 1,378.15
+     - 20.00, 2,358.28
+   * - VSS
+     - both domains
+     - 834.92, 1,828.32, 2,145.28
+     - 8.00, 2,346.28
+
+The VDD and VSS grid also reaches the die edge elsewhere (Metal1, Metal5 and TopMetal2 on the west edge,
+TopMetal1 on the north and south edges), and those shapes appear as supply pins in the LEF and the pin
+table. Connect the rails at the taps only, since the IR drop was analysed for that case. Both supplies
+are 1.2 V nominal, so no level shifters are needed. VDD_SW is switched outside the block.
+
+The static drop at workload power was 0.658% on VDD, 0.737% on VSS and 0.129% on VDD_SW in the top
+(run backend-4), and 0.260% on VDD and 0.219% on VSS inside the partition (run backend-3). The drops of
+the two levels add, so a partition cell sees at most 0.389% on VDD_SW and 0.956% on VSS, against the
+specification's 1.6% at workload power. The top and partitions draw 176.1 mW at the typical corner on
+the workload (run backend-4).
+
+Power sequence
+--------------
+
+The power controller runs on ``clk``. Its states and the rules for requests that arrive during a
+transition are given in *Morbihan-AZC specification*, section Power sequence, and what a power request
+does to traffic in *Morbihan-AZC interface*, section Where requests meet. ``pwr_iso_req`` is a level
+that enters ``clk`` through a two-stage synchronizer, and ``pwr_iso_ack`` leaves through a two-stage
+``pclk`` synchronizer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - delay
+   * - ``pwr_iso_req`` rises, ``inC_ready`` falls
+     - 2 to 3 clk cycles
+   * - drain (full tiles finished, buffer emptied)
+     - at least 8 clk cycles, and up to the 16 range lines of two full tiles (2,048 clk cycles each)
+       while ``out_ready`` is high
+   * - clamps close and partitions enter reset, ``pwr_iso_ack`` rises
+     - 2 to 3 pclk cycles after the drain
+   * - ``pwr_iso_req`` falls, controller wakes
+     - 2 to 3 clk cycles
+   * - partition reset released
+     - 16 clk cycles after the wake
+   * - clamps and channel inputs open
+     - 2 clk cycles later
+   * - ``pwr_iso_ack`` falls
+     - 2 to 3 pclk cycles after the clamps open
+
+You must follow two rules. Switch VDD_SW off only while ``pwr_iso_ack`` is high. Switch it on, and wait
+until it has settled, before you lower ``pwr_iso_req``, because the partition reset is released 16 clk
+cycles after the request is seen low. The controller resets to the isolated state, and if
+``pwr_iso_req`` is low when ``rst_n`` is released it wakes the array at once, so VDD_SW must be on
+by then. If you keep the array off across a reset, hold ``pwr_iso_req`` high.
+
+The clamps are AND gates on the always-on side that hold every partition output at 0: ``in_ready``
+(shown as ``inC_ready`` at the port), ``psum_valid``, ``psum_data``, ``tile_full`` and ``scan_out``.
+``inC_ready`` closes with the input enable at the start of the drain, the others with the clamp enable
+when the array is isolated. Every top output stays at a known level while VDD_SW is off. With
+``test_mode`` high the clamps are forced open, so VDD_SW must be on during any test.
+
+A partition keeps nothing across a power-down. Its tile banks, weight tables, history and registers are
+lost, and a tile that was full in only some channels is discarded in the drain. The top keeps its
+configuration registers, the engine's snapshot, the table SRAM and the running state. The sequencer,
+the solver's line state and the credits are reset when the array is isolated. After the wake, a running
+engine starts a new take, whose first line waits for a newly solved table and a full tile.
+
+Clocks
+------
+
+``clk`` (115 MHz) enters at the southwest corner and ``pclk`` (50 MHz) on the south edge. They are
+asynchronous to each other. In scan shift both run at 25 MHz. The figures below were measured over
+both levels with their extracted parasitics (run backend-4, ``scripts/signoff/clock_tree.tcl``), and
+are the same in every mode. Insertion is the latest arrival at a register, and skew is taken over
+every register of the clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - registers
+     - slow insertion, skew (ns)
+     - typical insertion, skew (ns)
+     - fast insertion, skew (ns)
+   * - ``clk``
+     - 14,071
+     - 4.057, 0.590
+     - 2.573, 0.371
+     - 1.751, 0.247
+   * - ``pclk``
+     - 414
+     - 0.838, 0.143
+     - 0.526, 0.093
+     - 0.351, 0.065
+
+The port budgets count from the mean arrival of the clock at the top's own registers, not from the
+clock pin, and the SDC refers them to the register whose clock is nearest that mean. That arrival was 3.399 ns (slow), 2.155 ns (typical) and 1.471 ns (fast) on ``clk``, and
+0.784 ns, 0.490 ns and 0.326 ns on ``pclk``, with the port registers within 0.072 ns of it on ``clk``
+and 0.128 ns on ``pclk`` in the functional modes (run backend-4, sign-off). To use the budgets as they
+stand, balance your clock so that the neighbouring registers see the clock at that mean arrival. The
+specification's limits are 5.1 ns insertion and 0.7 ns skew.
+
+Port budgets
+------------
+
+A budget is the part of the period that the chip uses outside the block. For an input it is the time
+from the clock edge to the data at the port, and for an output the time from the port to the capturing
+edge. The minimum is 0 ns on every port, for hold. Every port is driven by a ``sg13g2_buf_4`` and
+loaded with 20 fF. The constraints add 0.25 ns setup and 0.05 ns hold uncertainty and 5% on-chip
+variation. The SDC of each mode is in the hand-off folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - func and func_off (ns)
+     - shift (ns)
+   * - ``inC_valid``, ``inC_data`` in, ``inC_ready`` out
+     - clk
+     - 3.9
+     - 8.0
+   * - ``out_ready`` in, ``out_valid``, ``out_data`` out
+     - clk
+     - 4.35
+     - 8.0
+   * - APB inputs and outputs, ``pwr_iso_ack``
+     - pclk
+     - 8.0
+     - 8.0
+   * - ``scan_in[10:0]``, ``scan_out[10:0]``
+     - clk
+     - 4.35 (half period)
+     - 8.0
+   * - ``scan_in[11]``, ``scan_out[11]``
+     - pclk
+     - 10.0 (half period)
+     - 8.0
+   * - ``scan_en``, ``test_mode``
+     - clk
+     - held at 0
+     - held at 1
+   * - ``rst_n``, ``presetn``
+     - none
+     - 8.0 maximum delay, no hold
+     - 8.0 on clk and pclk
+   * - ``pwr_iso_req``
+     - none
+     - 8.0 maximum delay, no hold
+     - 8.0 maximum delay, no hold
+
+In func_off the clamp enables are held at 0, which is the isolated array. The clock periods are 8.695 ns
+(clk) and 20 ns (pclk) in the functional modes and 40 ns in shift.
+
+Resets
+------
+
+``rst_n`` resets the clk domain and the power controller, which isolates the array. ``presetn`` resets
+the APB register file. Both are asserted asynchronously and released through a two-stage synchronizer
+of their own clock. What each reset clears is given in *Morbihan-AZC specification*, section Clocks and
+resets, and what a reset does to an access in progress in *Morbihan-AZC interface*, section Where
+requests meet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+   * - ``rst_n``
+     - 8 clk cycles and 3 pclk cycles
+   * - ``presetn``
+     - 4 pclk cycles
+
+With ``test_mode`` high, both reset ports reach the registers directly.
+
+Scan
+----
+
+Twelve chains are stitched by location after placement, each inside one power domain and on one clock.
+During shift, hold ``test_mode``, ``scan_en`` and both resets high, and run ``clk`` and ``pclk`` at
+25 MHz.
+``test_mode`` bypasses the reset synchronizers, enables the clock gates and opens the clamps.
+``scan_out`` stays low while ``scan_en`` is low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain (``scan_in``, ``scan_out`` bit)
+     - domain
+     - clock
+     - flip-flops
+     - run
+   * - 0, 1
+     - ``u_part0``, VDD_SW
+     - clk
+     - 1,010 each
+     - backend-2
+   * - 2, 3
+     - ``u_part1``, VDD_SW
+     - clk
+     - 1,010 each
+     - backend-2
+   * - 4, 5
+     - ``u_part2``, VDD_SW
+     - clk
+     - 1,010 each
+     - backend-2
+   * - 6, 7
+     - ``u_part3``, VDD_SW
+     - clk
+     - 1,010 each
+     - backend-2
+   * - 8, 9, 10
+     - top, VDD
+     - clk
+     - 2,000, 1,996, 1,995
+     - backend-4
+   * - 11
+     - top, VDD
+     - pclk
+     - 414
+     - backend-4
+
+A shift through all twelve chains on the final netlists passed in run backend-4
+(``scripts/signoff/scan_shift.sh``).
+
+Hand-off views
+--------------
+
+``make handoff`` collects the views into ``build/handoff`` from the final databases and the sign-off
+runs. It never runs the flow, and it stops if a view is missing or if a database, layout or partition
+view is not the file that sign-off checked. Its ``MANIFEST`` lists every file with its source and
+marks the estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - task
+     - view
+   * - floorplan and routing of the chip
+     - ``lef/azc_top.lef``, ``pins/azc_top_pins.csv``
+   * - timing of the chip with the block as a cell
+     - ``lib/azc_top_{slow,typ,fast}.lib``, an estimate (see below)
+   * - flat timing
+     - ``netlist/azc_top.v`` and ``netlist/azc_part.v``, ``spef/`` of both levels at each corner, and the
+       SDC of the mode, from ``sdc/`` or the resolved one from ``sdc/effective/``
+   * - merge and DRC of the chip layout
+     - ``gds/azc_top.gds``, which contains the partitions and SRAMs
+   * - LVS
+     - ``netlist/azc_top.pg.v`` and ``netlist/azc_part.pg.v``
+   * - gate-level simulation
+     - ``netlist/azc_top.v`` and ``netlist/azc_part.v`` with the kit's cell and SRAM models
+   * - power intent
+     - ``upf/azc_top.upf``
+   * - sign-off results
+     - ``reports/``
+
+The plain netlists leave out the fill cells and antenna diodes, and the ``.pg.v`` netlists contain every
+cell with its supply pins. A timer that reads the SPEF with the plain netlists warns about the missing
+diode pins and leaves out their load, about 1.1 fF on each of 622 nets of the top and 15 of the
+partition. The SDC files in ``sdc/`` source ``/opt/signoff/sdc.tcl``, which computes
+the clock's mean arrival on the layout, while the files in ``sdc/effective/`` are self-contained with
+that arrival resolved for one corner. The three SPEF files of a level are one extraction with the
+capacitance scaled by 1.12 (slow), 1 (typical) and 0.88 (fast).
+
+Open items and estimates
+------------------------
+
+The top is not signed off. Its setup slack at the slow corner is -0.177 ns in func and func_off on 9
+endpoints (TNS -0.714 ns), inside the solver's complex multiply unit, and the flat timing over both
+levels finds the same figure (run backend-4). Every other sign-off check of the top passes, and hold
+passes at every corner in every mode (+0.062 ns, run backend-4). The partition is signed off (SIGNOFF
+PASS, run backend-3).
+
+The following rest on estimates or were not checked:
+
+* The top's Liberty views, timing reports and sign-off timing figures rest on the partition's abstract
+  LEF and its Liberty timing model. The flat timing with the partition's netlist and parasitics does
+  not.
+* The top's extraction sees the partitions as abstracts, so its wires over the partitions are
+  extracted without the partitions' own wires, and the top's IR analysis counts each partition as one
+  load at its supply pins.
+* The SRAMs are black boxes in DRC and LVS, and density was not checked. The antenna rules were not
+  checked at the partition inputs in the top, because the partition's LEF gives no gate area.
+* The kit has slow, typical and fast views of every SRAM used, but its fast views are at -55 C while
+  the fast corner is at -40 C.
+* Each partition holds 56 prefix-merge inverters that drive nothing.
