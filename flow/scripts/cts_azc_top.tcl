@@ -332,20 +332,22 @@ proc leaf_driver {name} {
   return ""
 }
 
-# Worst setup slack of the paths that the registers on a leaf launch
-proc launch_slack {name} {
-  set worst 1e9
-  foreach iterm [[[ord::get_db_block] findNet $name] getITerms] {
-    if {![$iterm isInputSignal]} {
+# Worst setup slack of the paths that the registers on each leaf launch
+proc launch_slacks {} {
+  set worst {}
+  foreach pin [get_pins -of_objects [all_registers -clock clk -edge_triggered] -filter "is_clock==1"] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] isBlock]} {
       continue
     }
-    foreach output [[$iterm getInst] getITerms] {
-      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+    set name [[$iterm getNet] getName]
+    foreach output [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction==output"] {
+      set slack [get_property $output slack_max]
+      if {$slack eq "" || abs($slack) > 1e6} {
         continue
       }
-      set slack [get_property [sta::db_pin_to_sta $output] slack_max]
-      if {$slack ne "" && abs($slack) < 1e6 && $slack < $worst} {
-        set worst $slack
+      if {![dict exists $worst $name] || $slack < [dict get $worst $name]} {
+        dict set worst $name $slack
       }
     }
   }
@@ -365,6 +367,7 @@ for {set round 0} {$round < 8} {incr round} {
   set arrivals [branch_arrivals]
   set target [tcl::mathfunc::max {*}[lmap {name value} $arrivals {lindex $value 0}]]
   set early 0
+  set launch [launch_slacks]
   dict for {name arrival} $leaves {
     set deficit [expr {$target - $arrival}]
     if {$deficit <= 0.1} {
@@ -374,7 +377,7 @@ for {set round 0} {$round < 8} {incr round} {
     if {$driver eq ""} {
       continue
     }
-    if {$deficit < $::env(LEAF_DELAY_GUARD) && [launch_slack $name] < $deficit} {
+    if {$deficit < $::env(LEAF_DELAY_GUARD) && [dict exists $launch $name] && [dict get $launch $name] < $deficit} {
       incr leaf_kept
       continue
     }

@@ -2,15 +2,13 @@
 
 # Worst setup slack at a register's data inputs (side in) or outputs (side out)
 proc register_slack {pin side} {
+  set direction [expr {$side eq "in" ? "input" : "output"}]
   set worst 1e9
-  foreach iterm [[sta::sta_to_db_pin $pin] getInst] getITerms] {
-    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] eq "CLOCK"} {
+  foreach other [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction==$direction"] {
+    if {[get_property $other is_clock]} {
       continue
     }
-    if {($side eq "in" && ![$iterm isInputSignal]) || ($side eq "out" && ![$iterm isOutputSignal])} {
-      continue
-    }
-    set slack [get_property [sta::db_pin_to_sta $iterm] slack_max]
+    set slack [get_property $other slack_max]
     if {$slack ne "" && abs($slack) < 1e6 && $slack < $worst} {
       set worst $slack
     }
