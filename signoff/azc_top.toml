@@ -50,9 +50,9 @@ from_ns = "busy_start_ns"
 to_ns = "busy_end_ns"
 # Supply taps of the top, three on each of the north and south edges a rail, as the
 # power grid stage records them in build/azc_top/power_taps.txt
-sources.VSS = [["TopMetal2", 834.92, 8.00], ["TopMetal2", 1828.32, 8.00], ["TopMetal2", 2145.28, 8.00], ["TopMetal2", 834.92, 2346.28], ["TopMetal2", 1828.32, 2346.28], ["TopMetal2", 2145.28, 2346.28]]
+sources.VSS = [["TopMetal2", 834.92, 8.00], ["TopMetal2", 1831.80, 8.00], ["TopMetal2", 2155.72, 8.00], ["TopMetal2", 834.92, 2346.28], ["TopMetal2", 1831.80, 2346.28], ["TopMetal2", 2155.72, 2346.28]]
 sources.VDD_SW = [["TopMetal2", 291.69, 20.00], ["TopMetal2", 834.92, 20.00], ["TopMetal2", 1378.15, 20.00], ["TopMetal2", 291.69, 2358.28], ["TopMetal2", 834.92, 2358.28], ["TopMetal2", 1378.15, 2358.28]]
-sources.VDD = [["TopMetal2", 1775.51, 20.00], ["TopMetal2", 1986.80, 20.00], ["TopMetal2", 2198.09, 20.00], ["TopMetal2", 1775.51, 2358.28], ["TopMetal2", 1986.80, 2358.28], ["TopMetal2", 2198.09, 2358.28]]
+sources.VDD = [["TopMetal2", 1777.83, 20.00], ["TopMetal2", 1993.76, 20.00], ["TopMetal2", 2209.69, 20.00], ["TopMetal2", 1777.83, 2358.28], ["TopMetal2", 1993.76, 2358.28], ["TopMetal2", 2209.69, 2358.28]]
 
 # Coverage points that no input reaches
 [[coverage.exclude]]

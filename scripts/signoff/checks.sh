@@ -59,6 +59,19 @@ check flat_annotation env OUT_DIR="$out/flat_annotation" \
 # Partition utilization
 check utilization openroad -exit -no_init -threads 1 "$root/scripts/signoff/utilization.tcl"
 
+# IR sources of the top's configuration on the layout's supply taps, and a
+# fault run with one tap moved by 10 um
+check power_taps python3 "$root/scripts/signoff/power_taps.py" --config "$root/signoff/azc_top.toml" \
+  --taps "$root/build/azc_top/power_taps.txt"
+taps_fault() {
+  mkdir -p "$out/power_taps_fault"
+  awk '!/^#/ && !done { $3 = sprintf("%.2f", $3 + 10); done = 1 } { print }' \
+    "$root/build/azc_top/power_taps.txt" > "$out/power_taps_fault/power_taps.txt"
+  ! python3 "$root/scripts/signoff/power_taps.py" --config "$root/signoff/azc_top.toml" \
+    --taps "$out/power_taps_fault/power_taps.txt"
+}
+check power_taps_fault taps_fault
+
 # Wait for the simulations
 wait
 
