@@ -125,6 +125,16 @@ signoff: views
 	@sh scripts/signoff/checks.sh || echo "project checks, see build/scripts/checks.txt" >> build/signoff/misses.txt
 	@if [ -s build/signoff/misses.txt ]; then echo "signoff: misses in"; cat build/signoff/misses.txt; exit 1; fi
 
+# Pictures of the finished levels for the run records, cells colored by unit
+.PHONY: pictures
+pictures:
+	@for level in azc_part azc_top; do \
+	  DB=build/$$level/final.odb BOXES=build/$$level/reports/final.boxes \
+	    openroad -exit -no_init -threads 1 flow/scripts/layout_boxes.tcl > build/$$level/logs/layout_boxes.log 2>&1 \
+	    || { tail -5 build/$$level/logs/layout_boxes.log; exit 1; }; \
+	  $(PYTHON_EXE) flow/scripts/picture.py build/$$level/reports/final.boxes runs/$${level}_layout.png || exit 1; \
+	done
+
 # Hand-off views of both levels, taken from the final databases and the sign-off
 # runs that make signoff leaves. The target never runs the flow, and it stops if a view
 # is missing or is not the file that sign-off checked.
