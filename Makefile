@@ -110,18 +110,19 @@ signoff-top: gds-top
 	signoff run signoff/azc_top.toml --out build/signoff/azc_top $(SIGNOFF_ARGS)
 
 # Every level from its sources to GDS and the hand-off views, the sign-off
-# command at both levels side by side, and the project's checks on the final
-# layouts. Every step runs, and the target fails at the end if any of them
-# missed. With -j2 the top is synthesized and placed while the partition is
-# routed.
+# command at each level and the project's checks on the final layouts. Every
+# step runs, and the target fails at the end if any of them missed. With -j2
+# the top is synthesized and placed while the partition is routed. The top's
+# sign-off must follow the partition's, since it reads the partition's report
+# for its power, LVS and levels checks: run side by side, the top counted the
+# partitions at 0 mW and failed LVS and levels.
 .PHONY: signoff views
 views: gds-part abstract-part gds-top abstract-top
 signoff: views
 	@mkdir -p build/signoff
 	@rm -f build/signoff/misses.txt
-	@{ $(MAKE) --no-print-directory signoff-part || echo "signoff azc_part" >> build/signoff/misses.txt; } & \
-	  { $(MAKE) --no-print-directory signoff-top || echo "signoff azc_top" >> build/signoff/misses.txt; } & \
-	  wait
+	@$(MAKE) --no-print-directory signoff-part || echo "signoff azc_part" >> build/signoff/misses.txt
+	@$(MAKE) --no-print-directory signoff-top || echo "signoff azc_top" >> build/signoff/misses.txt
 	@sh scripts/signoff/checks.sh || echo "project checks, see build/scripts/checks.txt" >> build/signoff/misses.txt
 	@if [ -s build/signoff/misses.txt ]; then echo "signoff: misses in"; cat build/signoff/misses.txt; exit 1; fi
 
