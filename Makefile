@@ -141,9 +141,11 @@ pictures:
 # is missing or is not the file that sign-off checked.
 HANDOFF        ?= build/handoff
 HANDOFF_LEVELS ?= azc_part azc_top
+# Folder under build/ of the sign-off runs to hand over
+HANDOFF_SIGNOFF ?= signoff
 .PHONY: handoff
 handoff:
-	LEVELS="$(HANDOFF_LEVELS)" sh scripts/handoff/handoff.sh $(HANDOFF)
+	LEVELS="$(HANDOFF_LEVELS)" SIGNOFF_NAME=$(HANDOFF_SIGNOFF) sh scripts/handoff/handoff.sh $(HANDOFF)
 
 # Continuous integration, the README's test command
 .PHONY: ci ci-model ci-units ci-signoff ci-flow

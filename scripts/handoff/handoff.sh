@@ -5,6 +5,7 @@ set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 here=$root/scripts/handoff
 build=${BUILD_DIR:-$root/build}
+signoff_name=${SIGNOFF_NAME:-signoff}
 out=${1:-$build/handoff}
 levels=${LEVELS:-azc_part azc_top}
 sram_lib=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/lib
@@ -62,7 +63,7 @@ sourced_by() {
 # Find every source view
 for level in $levels; do
   [ -s "$root/signoff/$level.toml" ] || fail "signoff/$level.toml is missing"
-  signoff=$build/signoff/$level
+  signoff=$build/$signoff_name/$level
   for file in final.odb final.gds $level.lef ${level}_slow.lib ${level}_typ.lib ${level}_fast.lib; do
     need "$build/$level/$file"
   done
@@ -102,8 +103,8 @@ echo "handoff: every source view is present"
 # the partition views that the top was signed off with, must be the files that
 # sign-off hashed
 for level in $levels; do
-  tclsh "$here/signoff_record.tcl" inputs "$build/signoff/$level/report.json" > "$work/${level}_inputs.txt" \
-    || fail "cannot read $build/signoff/$level/report.json"
+  tclsh "$here/signoff_record.tcl" inputs "$build/$signoff_name/$level/report.json" > "$work/${level}_inputs.txt" \
+    || fail "cannot read $build/$signoff_name/$level/report.json"
   while read -r path digest; do
     case $path in
       build/*) ;;
@@ -160,7 +161,7 @@ copy() {
 }
 
 for level in $levels; do
-  signoff=$build/signoff/$level
+  signoff=$build/$signoff_name/$level
   report=$signoff/report.json
   abstracts=$(abstracts_of $level | tr '\n' ' ')
   estimate=""
@@ -234,7 +235,7 @@ for level in $levels; do
     copy "$spef" spef/${level}_$corner.spef
     scale=$(sed -n 's/^\*C_UNIT \([0-9.]*\) PF.*/\1/p;/^\*C_UNIT/q' "$spef")
     entry spef/${level}_$corner.spef "parasitics of $level at $corner, capacitance unit $scale pF" \
-      "build/signoff/$level/parasitics/$corner.spef" "$( [ -z "$abstracts" ] || echo "wires over ${abstracts% } are extracted against its abstract, not its wires")"
+      "build/$signoff_name/$level/parasitics/$corner.spef" "$( [ -z "$abstracts" ] || echo "wires over ${abstracts% } are extracted against its abstract, not its wires")"
   done
 
   # Constraints by mode, with the files that they source
@@ -253,7 +254,7 @@ for level in $levels; do
       [ -s "$corner_dir/effective.sdc" ] || continue
       copy "$corner_dir/effective.sdc" sdc/effective/${level}_${mode}_$corner.sdc
       entry sdc/effective/${level}_${mode}_$corner.sdc "constraints of $level as sign-off applied them, $mode mode at $corner, written out in full" \
-        "build/signoff/$level/timing/$mode/$corner/effective.sdc"
+        "build/$signoff_name/$level/timing/$mode/$corner/effective.sdc"
     done
   done < "$work/${level}_modes.txt"
 
@@ -261,7 +262,7 @@ for level in $levels; do
   mkdir -p "$stage/reports/$level/timing" "$stage/reports/$level/ir"
   copy "$report" reports/$level/report.json
   entry reports/$level/report.json "sign-off record of $level, verdict $(sed -n 's/.*"verdict": *"\([A-Z]*\)".*/\1/p' "$report" | head -1)" \
-    "build/signoff/$level/report.json" "$estimate"
+    "build/$signoff_name/$level/report.json" "$estimate"
   while read -r mode sdc; do
     for prefix in slow fast; do
       set -- "$signoff"/timing/$mode/${prefix}_*
@@ -269,14 +270,14 @@ for level in $levels; do
       for check in setup hold; do
         copy "$1/$check.rpt" reports/$level/timing/${mode}_${corner}_$check.rpt
         entry reports/$level/timing/${mode}_${corner}_$check.rpt "worst $check path of each path group of $level, $mode mode at $corner" \
-          "build/signoff/$level/timing/$mode/$corner/$check.rpt" "$estimate"
+          "build/$signoff_name/$level/timing/$mode/$corner/$check.rpt" "$estimate"
       done
     done
   done < "$work/${level}_modes.txt"
   for log in "$signoff"/ir/*.log; do
     copy "$log" reports/$level/ir/$(basename "$log")
     entry reports/$level/ir/$(basename "$log") "static IR drop of $level on $(basename "$log" .log) at workload power" \
-      "build/signoff/$level/ir/$(basename "$log")" "$( [ -z "$abstracts" ] || echo "every ${abstracts% } instance is one load at its supply pins")"
+      "build/$signoff_name/$level/ir/$(basename "$log")" "$( [ -z "$abstracts" ] || echo "every ${abstracts% } instance is one load at its supply pins")"
   done
   summary=$stage/reports/$level/summary.txt
   tclsh "$here/signoff_record.tcl" summary "$report" > "$summary" || fail "cannot summarize $report"
@@ -286,7 +287,7 @@ for level in $levels; do
   done
   echo "handoff: reports/$level/summary.txt"
   entry reports/$level/summary.txt "verdict, worst setup and hold slack per mode and corner, IR, DRC, LVS, antenna and routing results of $level" \
-    "build/signoff/$level/report.json and drc/*.lyrdb" "$estimate"
+    "build/$signoff_name/$level/report.json and drc/*.lyrdb" "$estimate"
 done
 
 # Power intent
@@ -300,7 +301,7 @@ entry upf/$(basename "$upf") "power intent: PD_TOP on VDD, PD_ARRAY (the partiti
   echo ""
   echo "Written $(date -u '+%Y-%m-%d %H:%M UTC') from checkout $(git -C "$root" rev-parse --short HEAD)$( [ -z "$(git -C "$root" status --porcelain --untracked-files=no)" ] || echo ', with uncommitted changes')."
   for level in $levels; do
-    echo "Sign-off of $level: $(sed -n 's/.*"verdict": *"\([A-Z]*\)".*/\1/p' "$build/signoff/$level/report.json" | head -1)."
+    echo "Sign-off of $level: $(sed -n 's/.*"verdict": *"\([A-Z]*\)".*/\1/p' "$build/$signoff_name/$level/report.json" | head -1)."
   done
   echo "Every database, layout and partition view handed over here is the file that its sign-off run hashed."
   echo ""
