@@ -7,10 +7,9 @@ four times, which form the switched domain on VDD_SW. VSS is shared. The partiti
 layout and netlist, so you place and route only the top. The partition's own views are handed over for
 flat analysis.
 
-Each figure below names the run that it comes from. The top's figures are those of run backend-4
-(commit 25943a2), whose sign-off ended SIGNOFF OPEN on setup slack alone (see `Open items and
-estimates`_). The partition's figures are those of its signed-off layout (commit 43fb92b, runs backend-2
-and backend-3).
+Each figure below names the run that it comes from. Every figure is from run release-1, the clean
+build of release 1.0 (commit 4a9424b), in which both levels passed ``signoff run --release``, unless
+another run is named.
 
 Outline and pins
 ----------------
@@ -24,20 +23,20 @@ Outline and pins
      - signal pins
      - run
    * - ``azc_top``
-     - 2,323.76 x 2,366.28
+     - 2,337.68 x 2,366.28
      - Metal1 to TopMetal2
      - west 136, south 113, east 50, north none
-     - backend-4
+     - release-1
    * - ``azc_part``
      - 1,610 x 548.10
      - Metal1 to TopMetal1
      - west 34 (``in_``), east 121 (all others)
-     - backend-2
+     - release-1
 
 The abstract blocks every layer that the block uses, so you cannot route across the top on any layer up
 to TopMetal2. Every signal pin touches the die edge. Pins on the west and east edges are on Metal3, and
 pins on the south edge on Metal2. The ports and their clocks are listed in *Morbihan-AZC interface*,
-section Top ports. The pins of the top lie as follows (run backend-4, position along the edge from the
+section Top ports. The pins of the top lie as follows (run release-1, position along the edge from the
 southwest corner):
 
 .. list-table::
@@ -60,7 +59,7 @@ southwest corner):
      - 846 to 1,629
    * - APB, ``pclk``, ``presetn``, ``pwr_iso_req``, ``pwr_iso_ack``
      - south, below the column
-     - 1,671 to 1,792
+     - 1,672 to 1,792
 
 The exact order, layer and centre of every pin shape are in ``pins/azc_top_pins.csv`` of the hand-off
 folder, numbered west to east on the south and north edges and south to north on the west and east
@@ -71,7 +70,8 @@ Supply taps
 
 Each rail enters the top at six TopMetal2 taps, three on the south edge and three on the north edge. A
 tap is an 8 x 8 um square, set back 4 to 16 um from the die edge. The centres are those of run
-backend-4, and the sign-off IR analysis used exactly these points as sources.
+release-1, and the sign-off IR analysis used exactly these points as sources (a project check,
+``scripts/signoff/power_taps.py``, holds the sign-off configuration to the taps of the layout).
 
 .. list-table::
    :header-rows: 1
@@ -82,7 +82,7 @@ backend-4, and the sign-off IR analysis used exactly these points as sources.
      - y south, north (um)
    * - VDD
      - top logic, table SRAM, clamps, clock tree
-     - 1,775.51, 1,986.80, 2,198.09
+     - 1,777.83, 1,993.76, 2,209.69
      - 20.00, 2,358.28
    * - VDD_SW
      - the four partitions
@@ -90,7 +90,7 @@ backend-4, and the sign-off IR analysis used exactly these points as sources.
      - 20.00, 2,358.28
    * - VSS
      - both domains
-     - 834.92, 1,828.32, 2,145.28
+     - 834.92, 1,831.80, 2,155.72
      - 8.00, 2,346.28
 
 The VDD and VSS grid also reaches the die edge elsewhere (Metal1, Metal5 and TopMetal2 on the west edge,
@@ -98,11 +98,40 @@ TopMetal1 on the north and south edges), and those shapes appear as supply pins 
 table. Connect the rails at the taps only, since the IR drop was analysed for that case. Both supplies
 are 1.2 V nominal, so no level shifters are needed. VDD_SW is switched outside the block.
 
-The static drop at workload power was 0.658% on VDD, 0.737% on VSS and 0.129% on VDD_SW in the top
-(run backend-4), and 0.260% on VDD and 0.219% on VSS inside the partition (run backend-3). The drops of
-the two levels add, so a partition cell sees at most 0.389% on VDD_SW and 0.956% on VSS, against the
-specification's 1.6% at workload power. The top and partitions draw 176.1 mW at the typical corner on
-the workload (run backend-4).
+The top and partitions draw 176.26 mW at the typical corner on the workload with the solver busy
+(20,998 to 448,392 ns of the bench's workload run). The static drops add over the two levels:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - top (%)
+     - partition (%)
+     - sum (%)
+     - at 1.25 times the power (%)
+     - limit (%)
+   * - VDD
+     - 0.682
+     -
+     - 0.682
+     - 0.852
+     - 2.0
+   * - VDD_SW
+     - 0.139
+     - 0.250
+     - 0.389
+     - 0.486
+     - 2.0
+   * - VSS
+     - 0.756
+     - 0.228
+     - 0.984
+     - 1.230
+     - 2.0
+
+The partition's VDD is VDD_SW at the top. Its power comes from its own bench run, averaged over the
+whole run, so ``scripts/signoff/ir_total.py`` scales its drops, and the top's VDD_SW and VSS drops that
+carry its current, by 1.080 to the busy window, which bounds them from above.
 
 Power sequence
 --------------
@@ -157,8 +186,8 @@ Clocks
 
 ``clk`` (115 MHz) enters at the southwest corner and ``pclk`` (50 MHz) on the south edge. They are
 asynchronous to each other. In scan shift both run at 25 MHz. The figures below were measured over
-both levels with their extracted parasitics (run backend-4, ``scripts/signoff/clock_tree.tcl``), and
-are the same in every mode. Insertion is the latest arrival at a register, and skew is taken over
+both levels with their extracted parasitics (``scripts/signoff/clock_tree.tcl``), and are the same in
+every mode. Insertion is the latest arrival at a register, and skew is taken over
 every register of the clock.
 
 .. list-table::
@@ -170,20 +199,21 @@ every register of the clock.
      - typical insertion, skew (ns)
      - fast insertion, skew (ns)
    * - ``clk``
-     - 14,071
-     - 4.057, 0.590
-     - 2.573, 0.371
-     - 1.751, 0.247
+     - 14,097
+     - 3.891, 0.351
+     - 2.469, 0.224
+     - 1.714, 0.181
    * - ``pclk``
      - 414
-     - 0.838, 0.143
-     - 0.526, 0.093
-     - 0.351, 0.065
+     - 0.852, 0.132
+     - 0.534, 0.084
+     - 0.354, 0.058
 
 The port budgets count from the mean arrival of the clock at the top's own registers, not from the
-clock pin, and the SDC refers them to the register whose clock is nearest that mean. That arrival was 3.399 ns (slow), 2.155 ns (typical) and 1.471 ns (fast) on ``clk``, and
-0.784 ns, 0.490 ns and 0.326 ns on ``pclk``, with the port registers within 0.072 ns of it on ``clk``
-and 0.128 ns on ``pclk`` in the functional modes (run backend-4, sign-off). To use the budgets as they
+clock pin, and the SDC refers them to the register whose clock is nearest that mean. That arrival was
+3.424 ns (slow), 2.169 ns (typical) and 1.481 ns (fast) on ``clk``, and 0.799 ns, 0.499 ns and
+0.330 ns on ``pclk``, with the port registers within 0.077 ns of it on ``clk`` and 0.115 ns on
+``pclk`` in the functional modes (sign-off). To use the budgets as they
 stand, balance your clock so that the neighbouring registers see the clock at that mean arrival. The
 specification's limits are 5.1 ns insertion and 0.7 ns skew.
 
@@ -281,34 +311,34 @@ During shift, hold ``test_mode``, ``scan_en`` and both resets high, and run ``cl
      - ``u_part0``, VDD_SW
      - clk
      - 1,010 each
-     - backend-2
+     - release-1
    * - 2, 3
      - ``u_part1``, VDD_SW
      - clk
      - 1,010 each
-     - backend-2
+     - release-1
    * - 4, 5
      - ``u_part2``, VDD_SW
      - clk
      - 1,010 each
-     - backend-2
+     - release-1
    * - 6, 7
      - ``u_part3``, VDD_SW
      - clk
      - 1,010 each
-     - backend-2
+     - release-1
    * - 8, 9, 10
      - top, VDD
      - clk
-     - 2,000, 1,996, 1,995
-     - backend-4
+     - 2,009, 2,005, 2,003
+     - release-1
    * - 11
      - top, VDD
      - pclk
      - 414
-     - backend-4
+     - release-1
 
-A shift through all twelve chains on the final netlists passed in run backend-4
+A shift through all twelve chains on the final netlists passed in run release-1
 (``scripts/signoff/scan_shift.sh``).
 
 Hand-off views
@@ -353,11 +383,10 @@ capacitance scaled by 1.12 (slow), 1 (typical) and 0.88 (fast).
 Open items and estimates
 ------------------------
 
-The top is not signed off. Its setup slack at the slow corner is -0.177 ns in func and func_off on 9
-endpoints (TNS -0.714 ns), inside the solver's complex multiply unit, and the flat timing over both
-levels finds the same figure (run backend-4). Every other sign-off check of the top passes, and hold
-passes at every corner in every mode (+0.062 ns, run backend-4). The partition is signed off (SIGNOFF
-PASS, run backend-3).
+Both levels are signed off: ``signoff run --release`` passed at the partition and at the top on the
+build of run release-1. The tightest path is the flat one from ``out_ready`` to the output buffer,
++0.008 ns at the slow corner over both levels (the top alone: +0.115 ns). Hold is +0.058 ns at the
+fast corner.
 
 The following rest on estimates or were not checked:
 
@@ -371,4 +400,5 @@ The following rest on estimates or were not checked:
   checked at the partition inputs in the top, because the partition's LEF gives no gate area.
 * The kit has slow, typical and fast views of every SRAM used, but its fast views are at -55 C while
   the fast corner is at -40 C.
-* Each partition holds 56 prefix-merge inverters that drive nothing.
+* The kit's stricter antenna deck, which counts a driver that only a higher metal joins, was not run
+  on the top's GDS.

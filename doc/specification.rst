@@ -351,10 +351,11 @@ the writer and reader at the west end, the lane in the middle and the partial su
 
 The top stacks the four partitions on the west, ``u_part0`` at the south, with channels of 26.46 um (25 um
 rounded up to whole rows, under the 30 um limit), and holds its own logic in a column on the east. The
-column is 673.92 um wide rather than the planned 460 um, because the top's 695,000 um2 of cells need that
+column is 687.84 um wide rather than the planned 460 um, because the top's 710,000 um2 of cells need that
 width at 45% utilization after synthesis, which leaves room for the scan flops, ties, buffers and clock
 tree that come later. With a west margin of 39.84 um, a south margin of 60.48 um for the clock trunk
-and a north margin of 34.02 um, the die is 2,323.76 x 2,366.28 um. The clk pin is at the southwest corner,
+and a north margin of 34.02 um, the die is 2,337.68 x 2,366.28 um (2,323.76 um wide at the freeze,
+before the solver's multipliers were recoded). The clk pin is at the southwest corner,
 and the trunk runs east in the south margin and north along the west side of the column, with a tap to
 each partition's east-edge clock pin. The grid structure and the taps are given with the floorplan
 scripts in the flow (*Floorplan and flow*).

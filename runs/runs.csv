@@ -18,3 +18,16 @@ backend-4,47210f6,azc_top,sign-off,-0.163,-1.186,-0.004,0,0,919556,,first ECO: t
 backend-4,ab0400f,azc_top,sign-off slack and clocks,-0.225,-2.685,0.062,,,,,second ECO: buf_2 next to the registers and buffering after sizing; clocks pass
 backend-4,25943a2,azc_top,ECO,-0.177,-0.714,0.069,,7,,,third ECO: skew with buf_2 next to the registers; swap and busy registers a tree level earlier; sizing alone
 backend-4,25943a2,azc_top,sign-off,-0.177,-0.714,0.062,0,0,921947,84.0,SIGNOFF OPEN with 29 checks; only slack fails; routing LVS DRC clocks IR pass
+backend-5,5c1779f,azc_part,sign-off,0.382,0.000,0.056,0,0,302268,,SIGNOFF PASS with 29 checks on the current flow; scan_en cut to scan_out in the flow; 132 unloaded cells removed at the floorplan
+backend-5,73d927b,azc_top,placement and repair,0.006,0.000,0.032,,,851081,47.0,operation register and radix-4 multipliers; placed on the partition's earlier placed views
+backend-5,539e5f8,azc_top,global route,-0.713,-117.549,0.037,0,,930978,,serial unit path into z_i
+backend-5,539e5f8,azc_top,ECO,0.133,0.000,0.088,,1,,,no useful skew needed
+backend-5,539e5f8,azc_top,sign-off,0.133,,0.068,0,0,932645,,preview on the working build: every check but the stale pending row; record and levels
+release-1,539e5f8,azc_part,placement and repair,0.359,0.000,0.031,,,274715,60.8,clean clone and empty build
+release-1,539e5f8,azc_part,ECO,0.191,0.000,0.065,,0,,,the same layout as backend-5
+release-1,4a9424b,azc_part,sign-off,0.382,0.000,0.056,0,0,302268,,SIGNOFF PASS with 29 checks; release run PASS with 30
+release-1,539e5f8,azc_top,placement and repair,-0.462,-8.171,0.031,,,851411,47.0,k2 multiplier paths; misses the 5% bar by 0.032 ns
+release-1,539e5f8,azc_top,clock tree,-0.018,-0.018,0.030,,,898380,49.6,skew 0.387 ns over both levels in the flow's estimate
+release-1,539e5f8,azc_top,global route,-0.733,-123.710,0.042,0,,930784,,
+release-1,539e5f8,azc_top,ECO,0.127,0.000,0.098,,2,,,no useful skew needed; 873 nets routed again
+release-1,4a9424b,azc_top,sign-off,0.115,,0.058,0,0,933179,,release run SIGNOFF PASS with 31 checks; the side-by-side run of the make failed LVS and levels and lost DRC to memory

@@ -21,18 +21,18 @@ azc_top,bench_busy_start_ns,20998
 azc_top,bench_lanes,1
 azc_top,bench_line_cycles,2048
 azc_top,bench_solver_cycles,2008
-azc_top,cell_area_um2,921947
-azc_top,core_area_um2,5.35794e+06
-azc_top,die_area_um2,5.49867e+06
+azc_top,cell_area_um2,933179
+azc_top,core_area_um2,5.39004e+06
+azc_top,die_area_um2,5.53161e+06
 azc_top,excepted_endpoints,2308
 azc_top,exceptions,25
-azc_top,hold_slack_ns,0.062164
+azc_top,hold_slack_ns,0.057727
 azc_top,line_cycles_times_lanes,2048
 azc_top,max_delays_ns,8
 azc_top,period_ns,8.695
-azc_top,power_mw,176.082
-azc_top,setup_slack_ns,-0.176758
+azc_top,power_mw,176.257
+azc_top,setup_slack_ns,0.115416
 azc_top,solver_cycles_times_lanes,2008
-azc_top,synth_cells,47747
-azc_top,timed_endpoints,44314
-azc_top,wire_length_um,2.76954e+06
+azc_top,synth_cells,49664
+azc_top,timed_endpoints,44548
+azc_top,wire_length_um,2.82904e+06
