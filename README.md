@@ -42,7 +42,7 @@ them off at commit 4a9424b, which changes no input of the flow.
 | mutants, all and control | 85% and 70% | top 93.3% and 90.0%; partition 100% and 75% (pass) | 4a9424b, release-1 (sign-off) |
 | partition cells | about 15,000 | 15,062 at synthesis without ABC's buffers, 15,049 at sign-off (buffers and ties aside), L = 1 | 4a9424b, release-1 |
 | top cells, own logic | about 45,000 (size bar 90,000) | 46,260 at synthesis without ABC's buffers (31,626 in the solver), 46,232 at sign-off | 4a9424b, release-1 |
-| cells in all | about 105,000 planned (the requirements estimate 75,000) | 106,508 at synthesis without ABC's buffers; 63,073 placed cells in the top and 20,427 in each partition, with scan, repair, clock tree, diodes and fill | 4a9424b, release-1 |
+| cells in all | about 105,000 planned (the requirements estimate 75,000) | 106,508 at synthesis without ABC's buffers; 63,073 placed cells in the top and 20,427 in each partition after scan, repair and the clock tree, fill aside | 4a9424b, release-1 |
 | partition outline | rectangular, at most 882,500 um2 | die 1,610 x 548.10 um (882,441 um2), core 1,600.32 x 532.98 um (pass) | 4a9424b, release-1 |
 | top outline | rectangular, channels at most 30 um | die 2,337.68 x 2,366.28 um, core 2,337.60 x 2,305.80 um, channels 26.46 um | 4a9424b, release-1 |
 | power, workload with the solver busy, typical corner | | 176.26 mW, top and four partitions (25.81 mW each, from the partition's own bench run) | 4a9424b, release-1 (sign-off) |
