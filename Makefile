@@ -78,6 +78,25 @@ gds-top: final-top gds-part
 abstract-top: final-top
 	@$(TOP) abstract
 
+# Release 1.1, a functional ECO on the routed top of release 1.0. The patches in
+# eco/ are applied to a copy of the RTL and bench, whose synthesis the netlist
+# patch must equal.
+ECO = $(LEVEL_MAKE) LEVEL=azc_top_eco
+ECO_SOURCE = build/azc_top_eco/src
+.PHONY: eco-source synth-eco final-eco gds-eco abstract-eco
+eco-source:
+	@rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)
+	@cp -r rtl tb $(ECO_SOURCE)/
+	@for patch in eco/*.patch; do patch -s -d $(ECO_SOURCE) -p1 < $$patch || exit 1; done
+synth-eco: eco-source
+	@$(ECO) synth
+final-eco: final-top
+	@$(ECO) final
+gds-eco: final-eco gds-part
+	@$(ECO) gds
+abstract-eco: final-eco
+	@$(ECO) abstract
+
 # Floorplan and scan targets of the placed partition
 check-floorplan: place-part
 	openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl

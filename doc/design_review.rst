@@ -135,3 +135,56 @@ Second review
        synchronized running state, which reads as running until it has passed the synchronizer after the
        reset.
      - bench ``resets``
+
+Review of release 1.1
+---------------------
+
+The change of release 1.1, which drops a START whose request falls before the engine starts, was
+reviewed before its RTL was written by one reviewer who had the specification, the interface and the
+change. The reviewer swept ``presetn`` over a START write in steps of 0.25 to 0.5 ns, on the register
+file, handshake and table RTL with the solver and sequencer replaced by stubs. At its minimum length
+the reset started the 1.0 RTL on reset values at 49 of 841 offsets, and the changed RTL at none, with 443
+starts and 398 drops. Shorter resets and a new START at once after the reset gave no fault either.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - E1
+     - A ``presetn`` about 28 ns after the START write lowers the configuration and the request together.
+       The capture one clk edge later still sees the request high and takes PERIOD 4, and 1.0 starts the
+       engine on it. The 1.1 change drops the START while the table words are read, since the request
+       falls at most two edges after such a capture and the reads last at least 15 cycles. The existing
+       bench test of resets during START accepted either outcome and never checked the configuration
+       that ran.
+     - not a fault of the change
+     - None. A new bench test sweeps the reset over the handshake and checks the output of every start
+       against the model.
+     - bench ``presetn_handshake``
+   * - E2
+     - After a dropped START, GEOM_ERROR, SNAP_UPSET and SOLVER_CYCLES depend on the cycle of the drop,
+       so STATUS can look like a refused table with RUNNING at 0.
+     - minor
+     - The interface says that only RUNNING, read once CLK_READY is 1, gives the outcome, and that the
+       other fields are valid again after the next START, which software writes anyway after writing the
+       configuration again. No RTL change.
+     - bench ``presetn_handshake`` (RUNNING and the restart)
+   * - E3
+     - A STOP cut by ``presetn`` and a STOP being served both leave RUNNING at 1 for up to a tile, so
+       software cannot tell them apart.
+     - minor
+     - The interface tells software to write STOP again when RUNNING reads 1 after such a reset. A second
+       STOP has no effect on an engine that is stopping or stopped.
+     - bench ``presetn_handshake`` (STOP handshake)
+   * - E4
+     - With the array isolated, ``presetn`` resets the acknowledge synchronizer and ``pwr_iso_ack`` falls
+       for the reset and two pclk cycles. This is 1.0 behaviour that the integration notes did not give.
+     - minor
+     - Documented in the interface and the integration notes. The reset value stays 0, since 1 could let
+       a supply be switched off under a running array.
+     - none yet

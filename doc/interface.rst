@@ -300,9 +300,8 @@ Where requests meet
      - register file and handshakes reset; a running engine continues from its snapshot; a TABLE access is
        refused until RUNNING has been synchronized after the reset. A table write whose request was raised
        before the reset either completes or is dropped, so the word holds the old or the new value.
-       A START whose request has reached the clk side is not withdrawn: the engine may start with the
-       configuration as the reset leaves it, or with a mix of old and reset values if the reset falls within
-       the capture cycle. To avoid this, assert ``presetn`` only while BUSY is 0, or assert ``rst_n`` with it.
+       A START is either served on a snapshot taken wholly before the reset or dropped, and a STOP is
+       either served or lost (see Resets during a handshake).
    * - weight write against read
      - the solver writes only the idle table of each partition; the lanes read the other
    * - tile banks
@@ -311,6 +310,45 @@ Where requests meet
    * - power request during traffic
      - inputs blocked at once; full tiles are finished, the rest discarded; acknowledge after the buffer
        drains
+
+Resets during a handshake
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.1 a ``presetn`` pulse at any pclk cycle of a START handshake, the capture cycle
+included, never lets the engine run on a configuration that was not wholly the one in force before the
+reset. The clk side drops a START whose synchronized request falls before the engine has started,
+because before its acknowledge the pclk side lowers a request only on a reset. The capture of the
+configuration also needs the request. A capture that meets a falling configuration is always followed
+by the request falling while the 12 table words are read, so that START is dropped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``presetn`` falls
+     - outcome
+   * - before the request has passed the clk synchronizer
+     - the command is lost, and the engine keeps its state
+   * - from then until the engine starts (about 160 ns with the solver idle, up to one line time while
+       the solver finishes a discarded line)
+     - the START is dropped, and the engine does not start
+   * - after the engine has started
+     - the engine runs on the snapshot, which was taken before the reset
+   * - during a STOP handshake
+     - the STOP is served or lost
+
+After the reset, read STATUS once CLK_READY is 1. RUNNING then says whether the engine runs. The
+configuration registers hold their reset values, so write them again before the next START. After a
+dropped START, GEOM_ERROR, SNAP_UPSET and SOLVER_CYCLES can describe the dropped START in part, and
+they are valid again after the next START. A STOP that was lost leaves RUNNING at 1 until the tile in
+progress would have ended, so if RUNNING reads 1 after a reset that may have cut a STOP, write STOP
+again. A second STOP to an engine that is stopping or stopped has no effect.
+
+In release 1.0 a START whose request had reached the clk side was not withdrawn, and the engine could
+start with the configuration as the reset left it, or with a mix of old and reset values. Firmware for
+1.0 must assert ``presetn`` only while BUSY is 0, or assert ``rst_n`` with it.
+
+``presetn`` also resets the synchronizer of ``pwr_iso_ack``, so the acknowledge is low during the
+reset and for 2 pclk cycles after it, even with the array isolated.
 
 Partition ports
 ---------------

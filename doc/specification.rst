@@ -302,6 +302,12 @@ through a two-stage synchronizer (3 pclk cycles, 60 ns, about 7 clk cycles), and
 a table handshake whose acknowledge is in a clk-domain synchronizer (4 pclk cycles covers the clk
 side's two stages with margin).
 
+A ``presetn`` pulse during a START handshake never starts the engine on a configuration that was not
+wholly the one in force before the reset (release 1.1). The clk side of the handshake drops a START whose
+synchronized request falls before the engine has started, since the pclk side lowers a request before
+its acknowledge only on a reset, and it captures the configuration only while the request is high. What
+software sees is given in *Morbihan-AZC interface*, section Resets during a handshake.
+
 Power sequence
 --------------
 
@@ -369,7 +375,7 @@ test. At the freeze the partition has 15,062 standard cells after synthesis (216
 synthesis (694,944 um2), a core of 2,323.68 x 2,305.80 um and a die of 2,323.76 x 2,366.28 um.
 
 Two changes were made after the freeze, each for a setup miss of the top's sign-off in run backend-4
-(``runs/reports/azc_top_worst_setup.txt``). The solver's operation for the complex unit is decoded from
+(``runs/backend-4/azc_top_worst_setup.txt``). The solver's operation for the complex unit is decoded from
 the next cycle's line state into a register, so that its operand selects come from flip-flops: the
 worst path spent 1.9 ns decoding the tick counter before the operand muxes. An assertion compares the
 register with the decode of the current state in every cycle. The complex unit's three multipliers use
@@ -377,6 +383,13 @@ radix-4 Booth recoding, with the sum that forms each multiplier's factor on a pr
 triple of the operand was a ripple chain of 2.2 ns on the paths into the stage-2 products. Neither
 change moves the schedule, which still takes 2,008 cycles a line at P = 8, and the reference model is
 unchanged.
+
+Release 1.1 changes one behaviour of the released layout, as a functional ECO on the routed top of
+release 1.0. The START handshake drops a START whose request falls before the engine has started (section
+Resets), where 1.0 could start the engine on the configuration that ``presetn`` left, or on a mix of old
+and reset values. The RTL of 1.0 stays in ``rtl/``, and the change is the patch ``eco/rtl.patch``, which
+the build applies to a copy. The layout takes 17 added cells and no other change to its cells
+(``eco/netlist_patch.tcl``).
 
 The planned size is corrected to these counts. A partition has about 15,000 cells and the top about
 45,000 of its own, so the block has about 105,000 cells in all (four partitions and the top's 44,444 at

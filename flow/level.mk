@@ -66,6 +66,7 @@ abstract: $(OUT)/$(DESIGN_NAME).lef $(foreach corner,slow typ fast,$(OUT)/$(DESI
 # Synthesis
 SYNTH_SETTINGS = $(foreach var,DESIGN_NAME SYNTH_CANONICALIZE_TCL SYNTH_HDL_FRONTEND SYNTH_HIERARCHICAL SYNTH_MINIMUM_KEEP_SIZE \
   SYNTH_BLACKBOXES ABC_AREA ABC_CLOCK_PERIOD_IN_PS,$(var)=$($(var)))
+ifeq ($(ECO_BASE),)
 $(OUT)/hash/synth.sha: FORCE
 	@$(HASH) $@ "$(SYNTH_SETTINGS)" $(VERILOG_FILES) $(SDC_FILE) $(LIB_FILES) $(SYNTH_CANONICALIZE_TCL)
 
@@ -78,6 +79,15 @@ $(OUT)/1_synth.v: $(OUT)/hash/synth.sha
 	  do-yosys-canonicalize do-yosys > $(LOGS)/1_synth.log 2>&1 || { tail -30 $(LOGS)/1_synth.log; exit 1; }
 	cp $(WORK)/reports/ihp-sg13g2/$(DESIGN_NICKNAME)/base/synth_stat.txt $(REPORTS)/synth_stat.txt
 	cp $(WORK)/results/ihp-sg13g2/$(DESIGN_NICKNAME)/base/1_2_yosys.v $@
+else
+# A functional ECO's netlist is the patched synthesis of the level that it
+# starts from
+$(OUT)/hash/synth.sha: $(ECO_SYNTH_BASE) FORCE
+	@$(HASH) $@ "" $(ECO_SYNTH_BASE) $(ECO_PATCH) $(SCRIPTS)/eco_netlist.tcl $(SCRIPTS)/eco_patch.tcl $(COMMON)
+
+$(OUT)/1_synth.v: $(OUT)/hash/synth.sha
+	$(call openroad_stage,eco_netlist.tcl,$(ECO_SYNTH_BASE),$@)
+endif
 
 # Cell count per unit at the first synthesis
 $(OUT)/hash/cells.sha: $(OUT)/1_synth.v FORCE
@@ -179,12 +189,23 @@ $(OUT)/hash/eco.sha: $(OUT)/10_route.odb FORCE
 $(OUT)/11_eco.odb: $(OUT)/hash/eco.sha
 	$(call openroad_stage,eco.tcl,$(OUT)/10_route.odb,$@,$(LATE_ENV))
 
+ifeq ($(ECO_BASE),)
 # Fill, final database, netlist and reports
 $(OUT)/hash/final.sha: $(OUT)/11_eco.odb FORCE
 	@$(HASH) $@ "FILL_CELLS=$(FILL_CELLS)$(if $(RC_CORNER_SCALE), RC_CORNER_SCALE=$(RC_CORNER_SCALE))" $(OUT)/11_eco.odb $(SCRIPTS)/final.tcl $(COMMON) $(SDC_FILES) $(LATE_LIBERTY)
 
 $(OUT)/final.odb: $(OUT)/hash/final.sha
 	$(call openroad_stage,final.tcl,$(OUT)/11_eco.odb,$@,$(LATE_ENV))
+else
+# Functional ECO on the final database of another level, a release whose
+# layout stays as it is outside the patch
+$(OUT)/hash/final.sha: $(ECO_BASE) FORCE
+	@$(HASH) $@ "FILL_CELLS=$(FILL_CELLS)$(if $(RC_CORNER_SCALE), RC_CORNER_SCALE=$(RC_CORNER_SCALE))" $(ECO_BASE) $(ECO_BASE_SPEF) \
+	  $(ECO_PATCH) $(ECO_PIN_ANTENNA) $(SCRIPTS)/eco_function.tcl $(SCRIPTS)/eco_patch.tcl $(COMMON) $(SDC_FILES) $(LATE_LIBERTY)
+
+$(OUT)/final.odb: $(OUT)/hash/final.sha
+	$(call openroad_stage,eco_function.tcl,$(ECO_BASE),$@,$(LATE_ENV))
+endif
 
 # Layout stream through the platform's KLayout script, from a DEF beside the
 # run-time technology file so that its LEF paths resolve

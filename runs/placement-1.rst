@@ -35,7 +35,7 @@ endpoints are in the solver's multiply-accumulate unit::
 The conditional negate of the product drives 0.1 pF from one XOR gate and is followed by the carry
 chain of the accumulate adder in the same cycle. The second group starts at ``stage1_conj`` and runs
 through the conjugate and pre-add into the multiplier. The fix is in the RTL: register the negate and
-the pre-add a stage earlier. The full paths are in ``runs/reports/azc_top_worst_setup.txt``.
+the pre-add a stage earlier. The excerpt of the full paths was later replaced by run backend-4's and is not kept.
 
 During the top's repair, ``repair_timing`` strung chains of up to 24 buffers on one side path, which had
 taken the top to -4.67 ns. The repair stage now removes chains of four or more of its own buffers and

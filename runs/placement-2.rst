@@ -25,8 +25,8 @@ in, 5% derates, 0.25 ns of setup uncertainty). The figures are from ``build/<lev
      - 47.0%
 
 Both levels now meet the target of -0.43 ns. The top's worst path is in the solver's
-multiply-accumulate unit, from the conjugate swap copy into a multiplier
-(``runs/reports/azc_top_worst_setup.txt``).
+multiply-accumulate unit, from the conjugate swap copy into a multiplier. Its excerpt was later
+replaced by run backend-4's and is not kept.
 
 Solver
 ------
