@@ -10,7 +10,7 @@ PART       = $(LEVEL_MAKE) LEVEL=azc_part
 TOP        = $(LEVEL_MAKE) LEVEL=azc_top
 
 .PHONY: all synth-part floorplan-part scan-part pdn-part place-part stitch-part cts-part groute-part route-part \
-  eco-part final-part gds-part early-part abstract-part \
+  eco-part final-part gds-part early-part abstract-part antenna-part \
   synth-top floorplan-top scan-top pdn-top place-top stitch-top cts-top groute-top route-top eco-top final-top gds-top abstract-top \
   check-floorplan check-floorplan-fault signoff-early-part signoff-early-top signoff-part signoff-top
 
@@ -50,6 +50,11 @@ early-part: place-part
 abstract-part: final-part
 	@$(PART) abstract
 
+# Abstract with the pins' antenna areas from the partition's layout, which
+# release 1.1's top reads
+antenna-part: abstract-part
+	@$(PART) antenna
+
 # Top level, placed on the early partition views and finished on the routed ones
 synth-top:
 	@$(TOP) synth
@@ -88,9 +93,9 @@ eco-source:
 	@rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)
 	@cp -r rtl tb $(ECO_SOURCE)/
 	@for patch in eco/*.patch; do patch -s -d $(ECO_SOURCE) -p1 < $$patch || exit 1; done
-synth-eco: eco-source
-	@$(ECO) synth
-final-eco: final-top
+synth-eco: eco-source synth-top early-part
+	@$(ECO) $(CURDIR)/build/azc_top_eco/1_synth.v
+final-eco: final-top antenna-part
 	@$(ECO) final
 gds-eco: final-eco gds-part
 	@$(ECO) gds
@@ -118,31 +123,44 @@ signoff-early-part: place-part
 signoff-early-top: place-top
 	signoff run signoff/azc_top.toml --early build/azc_top/6_repair.odb --out build/signoff_early_top
 
-# Sign-off of the finished levels. The project's checks read the netlists and
-# parasitics of these runs.
-# SIGNOFF_ARGS passes options such as --record, after a change that moves the
-# recorded figures
+# Sign-off of the finished levels. The project's checks read the parasitics of
+# these runs. SIGNOFF_ARGS passes options such as --record, after a change that
+# moves the recorded figures, or --release.
 SIGNOFF_ARGS ?=
 signoff-part: gds-part abstract-part
 	signoff run signoff/azc_part.toml --out build/signoff/azc_part $(SIGNOFF_ARGS)
+# Release 1.0's top, which rebuilds the start of the ECO
 signoff-top: gds-top
 	signoff run signoff/azc_top.toml --out build/signoff/azc_top $(SIGNOFF_ARGS)
+# Release 1.1's top. It reads the partition's report for its power, LVS and
+# levels checks, so the partition's sign-off must have ended.
+signoff-eco: gds-eco abstract-eco synth-eco antenna-part
+	signoff run signoff/azc_top_eco.toml --out build/signoff/azc_top_eco $(SIGNOFF_ARGS)
 
-# Every level from its sources to GDS and the hand-off views, the sign-off
-# command at each level and the project's checks on the final layouts. Every
-# step runs, and the target fails at the end if any of them missed. With -j2
-# the top is synthesized and placed while the partition is routed. The top's
-# sign-off must follow the partition's, since it reads the partition's report
-# for its power, LVS and levels checks: run side by side, the top counted the
-# partitions at 0 mW and failed LVS and levels.
+# Every level of release 1.1 from its sources to GDS and the hand-off views,
+# the sign-off command at each level and the project's checks on the final
+# layouts. Every step runs, and the target fails at the end if any of them
+# missed. The top is placed while the partition is routed, the partition's
+# sign-off runs beside the top's back end, and the project's simulations and
+# layout decks beside the top's sign-off. Only one top sign-off runs at a time,
+# because two side by side ran the machine out of memory.
 .PHONY: signoff views
-views: gds-part abstract-part gds-top abstract-top
-signoff: views
+views: gds-part abstract-part antenna-part gds-eco abstract-eco synth-eco
+signoff:
 	@mkdir -p build/signoff
 	@rm -f build/signoff/misses.txt
-	@$(MAKE) --no-print-directory signoff-part || echo "signoff azc_part" >> build/signoff/misses.txt
-	@$(MAKE) --no-print-directory signoff-top || echo "signoff azc_top" >> build/signoff/misses.txt
-	@sh scripts/signoff/checks.sh || echo "project checks, see build/scripts/checks.txt" >> build/signoff/misses.txt
+	@$(MAKE) --no-print-directory -j2 gds-part abstract-part antenna-part place-top \
+	  || echo "partition views" >> build/signoff/misses.txt
+	@{ $(MAKE) --no-print-directory signoff-part > build/signoff/azc_part.log 2>&1 \
+	    || echo "signoff azc_part, see build/signoff/azc_part.log" >> build/signoff/misses.txt; } & \
+	  $(MAKE) --no-print-directory views || echo "views of azc_top" >> build/signoff/misses.txt; \
+	  wait; tail -3 build/signoff/azc_part.log
+	@{ CHECKS=early sh scripts/signoff/checks.sh > build/signoff/checks_early.log 2>&1 \
+	    || echo "project checks on the netlists and layouts, see build/scripts/checks.txt" >> build/signoff/misses.txt; } & \
+	  $(MAKE) --no-print-directory signoff-eco || echo "signoff azc_top-eco" >> build/signoff/misses.txt; \
+	  wait; tail -3 build/signoff/checks_early.log
+	@CHECKS=late sh scripts/signoff/checks.sh || echo "project checks on the sign-off runs, see build/scripts/checks.txt" \
+	  >> build/signoff/misses.txt
 	@if [ -s build/signoff/misses.txt ]; then echo "signoff: misses in"; cat build/signoff/misses.txt; exit 1; fi
 
 # Pictures of the finished levels for the run records, cells colored by unit
@@ -158,13 +176,15 @@ pictures:
 # Hand-off views of both levels, taken from the final databases and the sign-off
 # runs that make signoff leaves. The target never runs the flow, and it stops if a view
 # is missing or is not the file that sign-off checked.
-HANDOFF        ?= build/handoff
-HANDOFF_LEVELS ?= azc_part azc_top
+HANDOFF         ?= build/handoff
+# Release 1.1 takes its top from build/azc_top_eco. HANDOFF_RELEASE=1.0 hands over
+# build/azc_top instead, and needs that top's own sign-off run (make signoff-top).
+HANDOFF_RELEASE ?= 1.1
 # Folder under build/ of the sign-off runs to hand over
 HANDOFF_SIGNOFF ?= signoff
 .PHONY: handoff
 handoff:
-	LEVELS="$(HANDOFF_LEVELS)" SIGNOFF_NAME=$(HANDOFF_SIGNOFF) sh scripts/handoff/handoff.sh $(HANDOFF)
+	RELEASE=$(HANDOFF_RELEASE) SIGNOFF_NAME=$(HANDOFF_SIGNOFF) sh scripts/handoff/handoff.sh $(HANDOFF)
 
 # Continuous integration, the README's test command
 .PHONY: ci ci-model ci-units ci-signoff ci-flow
@@ -180,11 +200,13 @@ ci-units:
 	sh tests/part/run.sh
 	sh tests/latency/run.sh
 
-ci-signoff:
+ci-signoff: eco-source
 	signoff run signoff/azc_part.toml --only lock,design,bench,coverage,mutants --out build/ci/part
 	signoff run signoff/azc_top.toml --only lock,design,bench,coverage,mutants --out build/ci/top
+	signoff run signoff/azc_top_eco.toml --only lock,design,bench,coverage,mutants --out build/ci/top_eco
 
-ci-flow: place-part synth-top
+ci-flow: place-part synth-top synth-eco
 	$(MAKE) --no-print-directory check-floorplan check-floorplan-fault
 	signoff run signoff/azc_part.toml --early build/azc_part/6_repair.odb --out build/ci/part_early
 	signoff run signoff/azc_top.toml --early build/azc_top/1_synth.v --out build/ci/top_early
+	signoff run signoff/azc_top_eco.toml --early build/azc_top_eco/1_synth.v --out build/ci/top_eco_early

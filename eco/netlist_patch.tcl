@@ -9,10 +9,12 @@
 add_gate eco_waiting sg13g2_or3_1 {A u_snapshot/cstate[1] B u_snapshot/cstate[2] C u_snapshot/cstate[5] X eco_state_waiting}
 add_gate eco_drop sg13g2_nor2b_1 {A u_snapshot/request_sync B_N eco_state_waiting Y eco_start_dropped}
 add_gate eco_keep sg13g2_inv_1 {A eco_start_dropped Y eco_start_kept}
-add_gate eco_drop_wait sg13g2_nor2b_1 {A u_snapshot/request_sync B_N u_snapshot/cstate[2] Y eco_wait_dropped}
+add_gate eco_drop_wait sg13g2_and2_1 {A eco_start_dropped B u_snapshot/cstate[2] X eco_wait_dropped}
 
-# Capture the configuration only under the request
-insert_after_driver u_snapshot/_372_ Y eco_capture sg13g2_and2_1 A {B u_snapshot/request_sync}
+# Capture the configuration only under the request. The synchronizer's output
+# drives six loads already, so the gate takes the request from the drop in
+# C_WAIT_SOLVER, where the capture can happen.
+insert_after_driver u_snapshot/_372_ Y eco_capture sg13g2_nor2b_1 B_N {A eco_wait_dropped}
 
 # Return to C_IDLE and leave every other state
 insert_before_pin {u_snapshot/cstate[3]$_DFF_PN0_} D eco_idle sg13g2_or2_1 A {B eco_start_dropped}

@@ -45,7 +45,7 @@ define openroad_stage
 	@grep -h "^report:" $(LOGS)/$(notdir $(basename $(3))).log || true
 endef
 
-.PHONY: synth floorplan scan pdn place stitch cts groute route eco final gds abstract early FORCE
+.PHONY: synth floorplan scan pdn place stitch cts groute route eco final gds abstract antenna early FORCE
 FORCE:
 
 synth: $(OUT)/1_synth.v $(OUT)/cells.txt
@@ -62,6 +62,7 @@ final: $(OUT)/final.odb
 gds: $(OUT)/final.gds
 early: $(OUT)/early/$(DESIGN_NAME).lef $(foreach corner,slow typ fast,$(OUT)/early/$(DESIGN_NAME)_$(corner).lib)
 abstract: $(OUT)/$(DESIGN_NAME).lef $(foreach corner,slow typ fast,$(OUT)/$(DESIGN_NAME)_$(corner).lib) $(OUT)/$(DESIGN_NAME).v
+antenna: $(OUT)/$(DESIGN_NAME)_antenna.lef
 
 # Synthesis
 SYNTH_SETTINGS = $(foreach var,DESIGN_NAME SYNTH_CANONICALIZE_TCL SYNTH_HDL_FRONTEND SYNTH_HIERARCHICAL SYNTH_MINIMUM_KEEP_SIZE \
@@ -201,7 +202,7 @@ else
 # layout stays as it is outside the patch
 $(OUT)/hash/final.sha: $(ECO_BASE) FORCE
 	@$(HASH) $@ "FILL_CELLS=$(FILL_CELLS)$(if $(RC_CORNER_SCALE), RC_CORNER_SCALE=$(RC_CORNER_SCALE))" $(ECO_BASE) $(ECO_BASE_SPEF) \
-	  $(ECO_PATCH) $(ECO_PIN_ANTENNA) $(SCRIPTS)/eco_function.tcl $(SCRIPTS)/eco_patch.tcl $(COMMON) $(SDC_FILES) $(LATE_LIBERTY)
+	  $(ECO_PATCH) $(ECO_PIN_ANTENNA) $(SCRIPTS)/eco_function.tcl $(SCRIPTS)/eco_patch.tcl $(SCRIPTS)/apply_pin_antenna.tcl $(COMMON) $(SDC_FILES) $(LATE_LIBERTY)
 
 $(OUT)/final.odb: $(OUT)/hash/final.sha
 	$(call openroad_stage,eco_function.tcl,$(ECO_BASE),$@,$(LATE_ENV))
@@ -234,6 +235,14 @@ $(OUT)/$(DESIGN_NAME)_%.lib: $(OUT)/hash/abstract.sha
 	VIEW_CORNER=$* INPUT=$(VIEW_SOURCE) OUTPUT=$@.tmp $(OPENROAD) $(SCRIPTS)/timing_model.tcl \
 	  > $(LOGS)/timing_model_$*.log 2>&1 || { tail -20 $(LOGS)/timing_model_$*.log; exit 1; }
 	@mv $@.tmp $@
+
+# Abstract with each pin's antenna areas from the level's own layout, for a
+# parent that checks the nets into the level
+$(OUT)/hash/antenna.sha: $(OUT)/$(DESIGN_NAME).lef FORCE
+	@$(HASH) $@ "" $(VIEW_SOURCE) $(OUT)/$(DESIGN_NAME).lef $(SCRIPTS)/pin_antenna.tcl $(SCRIPTS)/apply_pin_antenna.tcl $(COMMON)
+
+$(OUT)/$(DESIGN_NAME)_antenna.lef: $(OUT)/hash/antenna.sha
+	$(call openroad_stage,pin_antenna.tcl,$(VIEW_SOURCE),$@,ABSTRACT=$(OUT)/$(DESIGN_NAME).lef)
 
 # Early views of the placed level, on which the top is floorplanned and placed.
 # They are written once and kept, so that a routed partition does not move the

@@ -12,7 +12,7 @@ gds = "build/azc_top_eco/final.gds"
 # Hardened partition of release 1.0, its abstract with the pins' antenna areas
 [[macro]]
 name = "azc_part"
-lef = "build/azc_part/azc_part.lef"
+lef = "build/azc_part/azc_part_antenna.lef"
 gds = "build/azc_part/final.gds"
 lib = { slow = "build/azc_part/azc_part_slow.lib", fast = "build/azc_part/azc_part_fast.lib", typical = "build/azc_part/azc_part_typ.lib" }
 

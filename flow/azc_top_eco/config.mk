@@ -10,3 +10,5 @@ export ECO_BASE        = $(PROJECT_DIR)/build/azc_top/final.odb
 export ECO_BASE_SPEF   = $(PROJECT_DIR)/build/azc_top/final.spef
 export ECO_PATCH       = $(PROJECT_DIR)/eco/netlist_patch.tcl
 export ECO_SYNTH_BASE  = $(PROJECT_DIR)/build/azc_top/1_synth.v
+# Antenna areas of the partition's pins, which the 1.0 abstract leaves out
+export ECO_PIN_ANTENNA = $(PART_DIR)/azc_part_antenna.lef

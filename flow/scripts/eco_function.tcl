@@ -50,6 +50,14 @@ timing_line "before"
 
 source $::env(SCRIPTS)/eco_patch.tcl
 
+# Give the partition's pins their antenna areas, so that the nets into the
+# partitions are checked too
+if {[info exists ::env(ECO_PIN_ANTENNA)] && $::env(ECO_PIN_ANTENNA) ne ""} {
+  source $::env(SCRIPTS)/apply_pin_antenna.tcl
+  apply_pin_antenna $::env(ECO_PIN_ANTENNA)
+  note "antenna areas: $::env(ECO_PIN_ANTENNA), [check_antennas] nets over the ratio before the patch"
+}
+
 # Free the rows of fill, and apply the patch
 set fill_before 0
 foreach inst [$block getInsts] {

@@ -4,10 +4,21 @@
 root=$(cd "$(dirname "$0")/../.." && pwd)
 signoff_dir=${SIGNOFF_DIR:-$root/build/signoff}
 out=${OUT_DIR:-$root/build/scripts}
-top_netlist=$signoff_dir/azc_top/layout/final.v
-part_netlist=$signoff_dir/azc_part/layout/final.v
-mkdir -p "$out"
-: > "$out/checks.txt"
+
+# The top's build and sign-off folder: azc_top_eco for release 1.1, azc_top for 1.0
+top_run=${TOP_RUN:-azc_top_eco}
+export TOP_RUN=$top_run
+
+# CHECKS=early runs the checks that need only the final layouts and netlists,
+# beside the top's sign-off, and CHECKS=late those that read the sign-off runs
+phase=${CHECKS:-all}
+case $phase in
+  early|all) mkdir -p "$out" && : > "$out/checks.txt" ;;
+  late) mkdir -p "$out" && touch "$out/checks.txt" ;;
+  *) echo "checks: CHECKS must be early, late or all, not '$phase'"; exit 1 ;;
+esac
+top_netlist=$root/build/$top_run/azc_top.v
+part_netlist=$root/build/azc_part/azc_part.v
 
 # Run one check, log it and note its result
 check() {
@@ -22,8 +33,10 @@ check() {
   fi
 }
 
-# Simulations on the netlists, run beside the timing checks since each takes up
-# to 45 minutes on one core
+if [ "$phase" != late ]; then
+
+# Simulations on the netlists, run in the background since each takes up to 45
+# minutes on one core
 # Scan shift through every chain of both levels, and of the partition alone
 check scan_shift_top sh "$root/scripts/signoff/scan_shift.sh" --out "$out/scan_shift_top" \
   "$top_netlist" "$part_netlist" &
@@ -37,6 +50,54 @@ check latency_netlist env NETLIST="$top_netlist $part_netlist" OUT_DIR="$out/lat
 
 # Four-state power test on the final netlists
 check power_netlist env NETLIST="$top_netlist $part_netlist" OUT_DIR="$out/power" sh "$root/tests/power/run.sh" &
+
+# Partition utilization
+check utilization openroad -exit -no_init -threads 1 "$root/scripts/signoff/utilization.tcl"
+
+# IR sources of the top's configuration on the layout's supply taps, and a
+# fault run with one tap moved by 10 um
+check power_taps python3 "$root/scripts/signoff/power_taps.py" --config "$root/signoff/azc_top_checks.toml" \
+  --taps "$root/build/azc_top/power_taps.txt"
+taps_fault() {
+  mkdir -p "$out/power_taps_fault"
+  awk '!/^#/ && !done { $3 = sprintf("%.2f", $3 + 10); done = 1 } { print }' \
+    "$root/build/azc_top/power_taps.txt" > "$out/power_taps_fault/power_taps.txt"
+  ! python3 "$root/scripts/signoff/power_taps.py" --config "$root/signoff/azc_top_checks.toml" \
+    --taps "$out/power_taps_fault/power_taps.txt"
+}
+check power_taps_fault taps_fault
+
+# Kit antenna deck on both final layouts, beside the simulations since the
+# top takes about 20 minutes. Sign-off's antenna check sees the partitions
+# only through their abstracts.
+part_gds=${PART_GDS:-$root/build/azc_part/final.gds}
+top_gds=${TOP_GDS:-$root/build/$top_run/final.gds}
+antenna_python=${PYTHON_EXE:-python3}
+
+# Fail the deck on one inverter of the partition with 1000 um of Metal2 on its input
+antenna_fault() {
+  fault_dir=$out/antenna_deck/fault
+  mkdir -p "$fault_dir"
+  "$antenna_python" "$root/scripts/signoff/antenna_fault.py" --gds "$part_gds" --out "$fault_dir/antenna_fault.gds" \
+    || return 1
+  "$antenna_python" "$root/scripts/signoff/antenna_deck.py" --gds "$fault_dir/antenna_fault.gds" --top antenna_fault \
+    --out "$fault_dir" > "$fault_dir/result.txt" 2>&1
+  cat "$fault_dir/result.txt"
+  grep -q '^antenna_deck: Ant.b_Metal2 [1-9]' "$fault_dir/result.txt" && grep -q '^FAIL antenna_deck: ' "$fault_dir/result.txt"
+}
+check antenna_deck_fault antenna_fault
+
+# Run the deck on both levels
+check antenna_deck_part "$antenna_python" "$root/scripts/signoff/antenna_deck.py" --gds "$part_gds" --top azc_part \
+  --out "$out/antenna_deck/azc_part" &
+check antenna_deck_top "$antenna_python" "$root/scripts/signoff/antenna_deck.py" --gds "$top_gds" --top azc_top \
+  --out "$out/antenna_deck/azc_top" &
+
+# Wait for the simulations and decks
+wait
+fi
+
+if [ "$phase" != early ]; then
 
 # Flat timing and the clock tree over both levels, each corner and mode
 for corner in slow fast; do
@@ -56,28 +117,10 @@ done
 check flat_annotation env OUT_DIR="$out/flat_annotation" \
   PART_SPEF="$signoff_dir/azc_part/parasitics/slow_1p08V_125C.spef" sh "$root/tests/flat_annotation/run.sh"
 
-# Partition utilization
-check utilization openroad -exit -no_init -threads 1 "$root/scripts/signoff/utilization.tcl"
-
-# IR sources of the top's configuration on the layout's supply taps, and a
-# fault run with one tap moved by 10 um
-check power_taps python3 "$root/scripts/signoff/power_taps.py" --config "$root/signoff/azc_top.toml" \
-  --taps "$root/build/azc_top/power_taps.txt"
-taps_fault() {
-  mkdir -p "$out/power_taps_fault"
-  awk '!/^#/ && !done { $3 = sprintf("%.2f", $3 + 10); done = 1 } { print }' \
-    "$root/build/azc_top/power_taps.txt" > "$out/power_taps_fault/power_taps.txt"
-  ! python3 "$root/scripts/signoff/power_taps.py" --config "$root/signoff/azc_top.toml" \
-    --taps "$out/power_taps_fault/power_taps.txt"
-}
-check power_taps_fault taps_fault
-
-# Wait for the simulations
-wait
 
 # Static IR drop of both levels added up, each rail
 check ir_total python3 "$root/scripts/signoff/ir_total.py" \
-  --top "$signoff_dir/azc_top/report.json" --part "$signoff_dir/azc_part/report.json"
+  --top "$signoff_dir/$top_run/report.json" --part "$signoff_dir/azc_part/report.json"
 
 # Fail the IR total on a partition report with 1.5% drops
 ir_fault() {
@@ -85,12 +128,13 @@ ir_fault() {
   sed 's/"text": "[0-9.]* % (at most \([0-9.]*\)), [0-9.]* mV/"text": "1.5 % (at most \1), 18 mV/' \
     "$signoff_dir/azc_part/report.json" > "$out/ir_fault/report.json"
   grep -q '"text": "1.5 % (at most' "$out/ir_fault/report.json" || { echo "no IR figure to raise"; return 1; }
-  python3 "$root/scripts/signoff/ir_total.py" --top "$signoff_dir/azc_top/report.json" \
+  python3 "$root/scripts/signoff/ir_total.py" --top "$signoff_dir/$top_run/report.json" \
     --part "$out/ir_fault/report.json" > "$out/ir_fault/ir_total.log" 2>&1 || true
   cat "$out/ir_fault/ir_total.log"
   grep -q '^FAIL ir_total: .* over 2.0 %' "$out/ir_fault/ir_total.log"
 }
 check ir_total_fault ir_fault
+fi
 
 failed=$(grep -c '^FAIL' "$out/checks.txt")
 echo "checks: $(grep -c '^PASS' "$out/checks.txt") passed, $failed failed"

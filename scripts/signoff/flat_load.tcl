@@ -77,9 +77,11 @@ if {![dict exists $corner_names $corner]} {
   fail_check "CORNER must be one of [dict keys $corner_names], not '$corner'"
 }
 
-# Netlists and parasitics, by default from the sign-off runs of both levels
+# Netlists and parasitics, by default from the sign-off runs of both levels.
+# TOP_RUN names the top's sign-off folder where it differs from the design.
 set signoff_dir [file join $project_root build signoff]
-set top_netlist [required_file TOP_NETLIST [file join $signoff_dir $top layout final.v]]
+set top_run [setting TOP_RUN $top]
+set top_netlist [required_file TOP_NETLIST [file join $signoff_dir $top_run layout final.v]]
 set part_netlist ""
 if {[llength $part_instances]} {
   set part_netlist [required_file PART_NETLIST [file join $signoff_dir $part layout final.v]]
@@ -96,7 +98,7 @@ if {$parasitics ni {spef none}} {
   fail_check "PARASITICS must be spef or none, not '$parasitics'"
 }
 if {$parasitics eq "spef"} {
-  set top_spef [required_file TOP_SPEF [file join $signoff_dir $top parasitics [dict get $corner_names $corner].spef]]
+  set top_spef [required_file TOP_SPEF [file join $signoff_dir $top_run parasitics [dict get $corner_names $corner].spef]]
   if {[llength $part_instances]} {
     set part_spef [required_file PART_SPEF [file join $signoff_dir $part parasitics [dict get $corner_names $corner].spef]]
   }
