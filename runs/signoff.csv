@@ -36,3 +36,23 @@ azc_top,solver_cycles_times_lanes,2008
 azc_top,synth_cells,49664
 azc_top,timed_endpoints,44548
 azc_top,wire_length_um,2.82904e+06
+azc_top-eco,bench_busy_end_ns,448392
+azc_top-eco,bench_busy_start_ns,20998
+azc_top-eco,bench_lanes,1
+azc_top-eco,bench_line_cycles,2048
+azc_top-eco,bench_solver_cycles,2008
+azc_top-eco,cell_area_um2,933378
+azc_top-eco,core_area_um2,5.39004e+06
+azc_top-eco,die_area_um2,5.53161e+06
+azc_top-eco,excepted_endpoints,2308
+azc_top-eco,exceptions,25
+azc_top-eco,hold_slack_ns,0.057709
+azc_top-eco,line_cycles_times_lanes,2048
+azc_top-eco,max_delays_ns,8
+azc_top-eco,period_ns,8.695
+azc_top-eco,power_mw,176.257
+azc_top-eco,setup_slack_ns,0.115395
+azc_top-eco,solver_cycles_times_lanes,2008
+azc_top-eco,synth_cells,49681
+azc_top-eco,timed_endpoints,44548
+azc_top-eco,wire_length_um,2.83088e+06
