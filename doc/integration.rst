@@ -348,10 +348,18 @@ A shift through all twelve chains on the final netlists passed in run release-1
 Hand-off views
 --------------
 
-``make handoff`` collects the views into ``build/handoff`` from the final databases and the sign-off
-runs. It never runs the flow, and it stops if a view is missing or if a database, layout or partition
-view is not the file that sign-off checked. Its ``MANIFEST`` lists every file with its source and
-marks the estimates.
+``make handoff`` collects the views of release 1.1 into ``build/handoff`` from the final databases and
+the sign-off runs. It never runs the flow, and it stops if a view is missing or if a database, layout,
+mode SDC or partition view is not the file that sign-off checked. Its ``MANIFEST`` names the release,
+lists every file with its source and marks the estimates.
+
+The top of release 1.1 is a functional ECO on the routed top of release 1.0. Its views are taken from
+``build/azc_top_eco`` and its sign-off run ``build/signoff/azc_top_eco``, and are handed over under the
+design's name ``azc_top``, as in release 1.0. The partition is that of release 1.0, but its
+``lef/azc_part.lef`` is the abstract with the antenna areas of its pins
+(``build/azc_part/azc_part_antenna.lef``), which the top's sign-off read. To hand over release 1.0, run
+``make handoff HANDOFF_RELEASE=1.0``, which needs the sign-off run of release 1.0's top
+(``make signoff-top``). ``HANDOFF_SIGNOFF`` selects another folder of sign-off runs under ``build/``.
 
 .. list-table::
    :header-rows: 1
