@@ -47,7 +47,8 @@ def read_level(name, path):
         fail(f"{name}: {path} can't be read ({error.strerror})")
     except json.JSONDecodeError as error:
         fail(f"{name}: {path} is not JSON ({error})")
-    if report.get("name") != name:
+    # A variant of a level, such as azc_top-eco, is named NAME-VARIANT
+    if str(report.get("name")).split("-")[0] != name:
         fail(f"{path} is the report of {report.get('name')}, not {name}")
     print(f"ir_total: {name} from {path}, verdict {report.get('verdict')}")
 
