@@ -46,7 +46,7 @@
       "+test=power",
       "+test=power_partial",
       "+test=resets",
-      "+test=resets_min +seed=7",
+      "+test=resets_min +seed=7 +presetn_handshake",
       "+test=tiles",
       "+test=uneven",
       "+test=registers",

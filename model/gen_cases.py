@@ -30,6 +30,9 @@ END_MARKER = "f" * 11
 FULL_SCALE = 32767
 TILE = azc.TILE_SAMPLES
 
+RESET_VALUES = {"period": 4, "loading": 0x00800, "delay0": 0, "bin_step": 0, "block_step": 0, "pulse_len": 0,
+                "block_tiles": 1}
+
 WORKLOAD = azc.Config(period=8, intervals=(56, 72, 60, 68, 52, 76, 64, 64), positions=(-84, -28, 28, 84),
                       delay0=80, bin_step=5, block_step=160, pulse_len=12, block_tiles=3)
 
@@ -40,6 +43,7 @@ class Case:
     config: azc.Config
     takes: list
     summary: str
+    spare: tuple = ()
 
 
 # Input data
@@ -228,6 +232,44 @@ def wide():
                 f"{kernel.kernel_index(span)}, where the kernel is zero.")
 
 
+def presetn_handshake():
+    config = azc.Config(period=2, intervals=(48, 80), positions=(-72, -24, 24, 72), loading=0x1400,
+                        delay0=82, bin_step=84, block_step=150, pulse_len=9, block_tiles=2)
+    spare = (60, 68)
+    samples = take_data(config, 1201, constant_lengths(TILE))
+    changes = reset_effect(config, spare, samples, azc.LINE_OUTPUTS + 64)
+    counts = ", ".join(f"{name} {count}" for name, count in changes.items())
+    return Case("presetn_handshake", config, [samples],
+                f"{config_text(config)}, LOADING = {config.loading}, {mask_text(config, 1)}, one take of 1 tile, "
+                "for ``presetn`` during START and STOP. Table words 2 and 3 hold "
+                f"{spare[0]} and {spare[1]}, so the reset PERIOD of 4 also passes the geometry check. Each field "
+                "at its reset value changes the first 576 outputs (line 0 and the start of line 1) in this many "
+                f"places: {counts}. BLOCK_STEP and BLOCK_TILES act only from tile 1 on.",
+                spare)
+
+
+def reset_effect(config, spare, samples, outputs):
+    # Count the checked outputs that change with one field, or every field, at its reset value
+    table = list(config.intervals) + list(spare)
+    variants = {}
+    for name in ("period", "loading", "delay0", "bin_step", "pulse_len"):
+        value = RESET_VALUES[name]
+        if name == "period":
+            variants["PERIOD"] = replace(config, period=value, intervals=tuple(table[:value]))
+        else:
+            variants[name.upper()] = replace(config, **{name: value})
+    variants["all five"] = replace(variants["PERIOD"], **{name: value for name, value in RESET_VALUES.items()
+                                                     if name != "period"})
+    expected = azc.take_outputs(config, samples)[:outputs]
+    changes = {}
+    for name, variant in variants.items():
+        actual = azc.take_outputs(variant, samples)[:outputs]
+        changes[name] = sum(1 for a, b in zip(expected, actual) if a != b)
+        if changes[name] == 0:
+            raise SystemExit(f"presetn_handshake: {name} at its reset value leaves the first {outputs} outputs")
+    return changes
+
+
 def overflow_data(config, seed):
     rng = random.Random(seed)
     weights = azc.solve(config, azc.line_delay(config, 0, 0))
@@ -285,7 +327,7 @@ def history_effect(config, samples):
     return len(edges), max(edges)
 
 
-CASES = (workload, stalls, power, power_partial, resets, tiles, uneven, p1, p4, overflow, wide)
+CASES = (workload, stalls, power, power_partial, resets, tiles, uneven, p1, p4, overflow, wide, presetn_handshake)
 
 
 # Files
@@ -294,8 +336,9 @@ def hex_lines(values, digits):
     return "".join(f"{value:0{digits}x}\n" for value in values)
 
 
-def setup_lines(config):
-    words = list(config.intervals) + [0] * (8 - config.period) + [d & 0xFFFF for d in config.positions]
+def setup_lines(config, spare=()):
+    words = list(config.intervals) + list(spare) + [0] * (8 - config.period - len(spare))
+    words += [d & 0xFFFF for d in config.positions]
     writes = [((TABLE + 4 * w) << 32) | value for w, value in enumerate(words)]
     writes += [(address << 32) | getattr(config, name) for name, address in REGISTERS]
     return hex_lines(writes, 11) + END_MARKER + "\n"
@@ -304,7 +347,7 @@ def setup_lines(config):
 def write_case(case, folder):
     folder.mkdir(parents=True, exist_ok=True)
     info = [len(case.takes)]
-    (folder / "setup.hex").write_text(setup_lines(case.config))
+    (folder / "setup.hex").write_text(setup_lines(case.config, case.spare))
     for k, samples in enumerate(case.takes):
         for c, channel in enumerate(samples):
             (folder / f"take{k}_in{c}.hex").write_text(hex_lines(channel, 8))
