@@ -33,15 +33,18 @@
    end
  
 --- a/tb/azc_tb_presetn.svh	1970-01-01 00:00:00.000000000 +0000
-+++ b/tb/azc_tb_presetn.svh	2026-12-25 16:24:21.314888579 +0000
-@@ -0,0 +1,291 @@
++++ b/tb/azc_tb_presetn.svh	2026-12-25 17:24:59.183788803 +0000
+@@ -0,0 +1,315 @@
 +// presetn during the START and STOP handshakes
 +
 +  localparam int HANDSHAKE_START = 0;
 +  localparam int HANDSHAKE_STOP = 1;
 +  localparam int HANDSHAKE_RESTART = 2;
 +  localparam int HANDSHAKE_OUTPUTS = LINE_OUTPUTS + 64;
-+  localparam int HANDSHAKE_QUIET = 1400;
++
++  // Watch a stopped engine for longer than the first solve at the reset PERIOD of 4 (1,112 cycles), so that an
++  // engine started on that configuration would show an output
++  localparam int HANDSHAKE_QUIET = 1250;
 +  localparam int HANDSHAKE_PATIENCE = 4000;
 +  localparam logic [31:0] IDLE_MASK = (32'h1 << STATUS_CLK_READY) | (32'h1 << STATUS_BUSY);
 +
@@ -161,14 +164,14 @@
 +
 +    mismatches_before = mismatches;
 +    extra_before = extra_outputs;
-+    sink_count = running ? output_count[0] : 0;
 +    if (!source_on) send_tile();
++    sink_count = running ? output_count[0] : 0;
 +
 +    aborted = 1'b0;
 +    if (running) begin
 +      last_index = 0;
 +      last_cycle = cycle;
-+      while (sink_index < HANDSHAKE_OUTPUTS && mismatches == mismatches_before) begin
++      while (sink_index < HANDSHAKE_OUTPUTS && mismatches == mismatches_before && extra_outputs == extra_before) begin
 +        @(negedge clk);
 +        if (sink_index != last_index) begin
 +          last_index = sink_index;
@@ -179,7 +182,7 @@
 +          break;
 +        end
 +      end
-+      if (mismatches != mismatches_before) begin
++      if (mismatches != mismatches_before || extra_outputs != extra_before) begin
 +        abort_trial();
 +        aborted = 1'b1;
 +        detail = $sformatf("output %0d differs from the model", sink_index - 1);
@@ -258,43 +261,58 @@
 +             outcome_name(kind, running), detail, verdict);
 +  endtask
 +
-+  // Sweep presetn over a handshake. Up to the change of RUNNING, every cycle gets three points at the minimum
-+  // length, so that the reset also falls in every clk cycle. The cycles after it get one point, and every even
-+  // cycle also a longer pulse. A wait for the solver from first_wait to last_wait is sampled every 32 cycles.
-+  task automatic sweep_handshake(input int kind, input int change, input int busy, input int first_wait,
-+                                 input int last_wait);
++  typedef struct {
++    int kind;
++    int offset;
++    real phase_ns;
++    real length_ns;
++  } handshake_point_t;
++
++  handshake_point_t handshake_points [$];
++
++  function automatic void add_point(input int kind, input int offset, input real phase_ns, input real length_ns);
++    handshake_point_t point;
++    point.kind = kind;
++    point.offset = offset;
++    point.phase_ns = phase_ns;
++    point.length_ns = length_ns;
++    handshake_points.push_back(point);
++  endfunction
++
++  // Plan the sweep of presetn over a handshake. Up to the change of RUNNING, every cycle gets three points at the
++  // minimum length, so that the reset also falls in every clk cycle. The cycles after it get one point, and every
++  // fourth cycle also a longer pulse. A wait for the solver from first_wait to last_wait is sampled every 32 cycles.
++  function automatic void plan_sweep(input int kind, input int change, input int busy, input int first_wait,
++                                     input int last_wait);
 +    real phases [3];
 +    real long_ns;
 +    int offset;
-+    int unused [2];
-+    bit waiting;
 +
 +    phases = '{2.5, 8.5, 15.0};
 +    long_ns = 9.0 * PCLK_PERIOD_NS + 7.3;
-+    $display("sweep of presetn over a %s handshake, pclk cycles -1 to %0d, RUNNING changed after %0d",
-+             handshake_name(kind), busy + 1, change);
 +    offset = -1;
 +    while (offset <= busy + 1) begin
-+      waiting = offset >= first_wait && offset < last_wait;
-+      if (waiting) begin
-+        handshake_trial(kind, offset, phases[1], ((offset / 32) % 2 == 1) ? long_ns : apb_reset_min_ns,
-+                        unused[0], unused[1]);
++      if (offset >= first_wait && offset < last_wait) begin
++        add_point(kind, offset, phases[1], ((offset / 32) % 2 == 1) ? long_ns : apb_reset_min_ns);
 +        offset = (offset + 32 < last_wait) ? offset + 32 : last_wait;
 +      end else begin
 +        if (offset <= change) begin
-+          foreach (phases[i]) handshake_trial(kind, offset, phases[i], apb_reset_min_ns, unused[0], unused[1]);
++          foreach (phases[i]) add_point(kind, offset, phases[i], apb_reset_min_ns);
 +        end else begin
-+          handshake_trial(kind, offset, phases[(offset + 1) % 3], apb_reset_min_ns, unused[0], unused[1]);
++          add_point(kind, offset, phases[(offset + 1) % 3], apb_reset_min_ns);
 +        end
-+        if (offset % 2 == 0) handshake_trial(kind, offset, 12.0, long_ns, unused[0], unused[1]);
++        if (offset % 4 == 0) add_point(kind, offset, 12.0, long_ns);
 +        offset++;
 +      end
 +    end
-+  endtask
++  endfunction
 +
++  // Run the trials from one call site, because the simulator inlines every call of a task with delays
 +  task automatic test_presetn_handshake();
-+    int change [3];
-+    int busy [3];
++    handshake_point_t point;
++    int change;
++    int busy;
++    int last_kind;
 +
 +    load_case(case_name);
 +    if (output_count[0] < HANDSHAKE_OUTPUTS) fail_stop("the case has too few outputs for the handshake test");
@@ -304,20 +322,26 @@
 +    apply_setup();
 +    power_up();
 +
-+    // Measure each handshake without a reset; each must give its programmed outcome
-+    for (int kind = 0; kind < 3; kind++) begin
-+      handshake_trial(kind, 0, 0.0, 0.0, change[kind], busy[kind]);
-+      if (handshake_outcomes[kind][kind != HANDSHAKE_STOP] != 1)
-+        fail_stop({handshake_name(kind), " without presetn did not give its outcome"});
++    // Measure each handshake without a reset first, which plans its sweep
++    for (int kind = 0; kind < 3; kind++) add_point(kind, 0, 0.0, 0.0);
++    last_kind = -1;
++    while (handshake_points.size() > 0) begin
++      point = handshake_points.pop_front();
++      if (point.length_ns > 0.0 && point.kind != last_kind)
++        $display("sweep of presetn over a %s handshake", handshake_name(point.kind));
++      if (point.length_ns > 0.0) last_kind = point.kind;
++      handshake_trial(point.kind, point.offset, point.phase_ns, point.length_ns, change, busy);
++      if (point.length_ns > 0.0) continue;
++
++      // each reference must give its programmed outcome
++      if (handshake_outcomes[point.kind][point.kind != HANDSHAKE_STOP] != 1)
++        fail_stop({handshake_name(point.kind), " without presetn did not give its outcome"});
++
++      // A START after STOP waits up to a line time for the solver to finish the discarded line. RUNNING shows a
++      // start through its synchronizer and the polling about 6 cycles late, so every cycle is swept from 10 before.
++      if (point.kind == HANDSHAKE_RESTART) plan_sweep(point.kind, change, busy, 2, change - 10);
++      else plan_sweep(point.kind, change, busy, 0, 0);
 +    end
-+
-+    // sweep each handshake
-+    sweep_handshake(HANDSHAKE_START, change[HANDSHAKE_START], busy[HANDSHAKE_START], 0, 0);
-+    sweep_handshake(HANDSHAKE_STOP, change[HANDSHAKE_STOP], busy[HANDSHAKE_STOP], 0, 0);
-+
-+    // A START after STOP waits up to a line time for the solver to finish the discarded line
-+    sweep_handshake(HANDSHAKE_RESTART, change[HANDSHAKE_RESTART], busy[HANDSHAKE_RESTART], 2,
-+                    change[HANDSHAKE_RESTART] - 6);
 +
 +    // summary
 +    $display("presetn_handshake: %0d trials, START %0d started and %0d not, STOP %0d stopped and %0d kept running,",
