@@ -18,6 +18,12 @@ case $phase in
   *) echo "checks: CHECKS must be early, late or all, not '$phase'"; exit 1 ;;
 esac
 top_netlist=$root/build/$top_run/azc_top.v
+
+# The RTL of the release, which for 1.1 is the patched copy that the build makes
+case $top_run in
+  azc_top_eco) rtl_dir=$root/build/azc_top_eco/src/rtl ;;
+  *) rtl_dir=$root/rtl ;;
+esac
 part_netlist=$root/build/azc_part/azc_part.v
 
 # Run one check, log it and note its result
@@ -44,7 +50,7 @@ check scan_shift_part sh "$root/scripts/signoff/scan_shift.sh" --top azc_part --
   --clocks clk --hold rst_n --out "$out/scan_shift_part" "$part_netlist" &
 
 # Latency on the RTL and on the final netlists
-check latency env OUT_DIR="$out/latency" sh "$root/tests/latency/run.sh" &
+check latency env OUT_DIR="$out/latency" RTL_DIR="$rtl_dir" sh "$root/tests/latency/run.sh" &
 check latency_netlist env NETLIST="$top_netlist $part_netlist" OUT_DIR="$out/latency_netlist" \
   sh "$root/tests/latency/run.sh" &
 

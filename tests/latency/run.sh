@@ -28,9 +28,10 @@ module sg13g2_and2_1 (output X, input A, input B);
   assign X = A & B;
 endmodule
 MODELS
-  design="$out/kit_cells.sv $root/rtl/*.sv"
+  rtl_dir=${RTL_DIR:-$root/rtl}
+  design="$out/kit_cells.sv $rtl_dir/*.sv"
   defines=""
-  echo "latency: RTL from $root/rtl"
+  echo "latency: RTL from $rtl_dir"
 else
   mode=netlist
   for file in $NETLIST; do
