@@ -165,7 +165,7 @@ starts and 398 drops. Shorter resets and a new START at once after the reset gav
      - not a fault of the change
      - None. A new bench test sweeps the reset over the handshake and checks the output of every start
        against the model.
-     - bench ``presetn_handshake``
+     - bench ``presetn_handshake``, which runs after ``resets_min``
    * - E2
      - After a dropped START, GEOM_ERROR, SNAP_UPSET and SOLVER_CYCLES depend on the cycle of the drop,
        so STATUS can look like a refused table with RUNNING at 0.
@@ -173,18 +173,20 @@ starts and 398 drops. Shorter resets and a new START at once after the reset gav
      - The interface says that only RUNNING, read once CLK_READY is 1, gives the outcome, and that the
        other fields are valid again after the next START, which software writes anyway after writing the
        configuration again. No RTL change.
-     - bench ``presetn_handshake`` (RUNNING and the restart)
+     - bench ``presetn_handshake``: RUNNING decides each trial, and a dropped START is followed by a new
+       one. The case where a refused table is fixed before the START is not run.
    * - E3
      - A STOP cut by ``presetn`` and a STOP being served both leave RUNNING at 1 for up to a tile, so
        software cannot tell them apart.
      - minor
      - The interface tells software to write STOP again when RUNNING reads 1 after such a reset. A second
        STOP has no effect on an engine that is stopping or stopped.
-     - bench ``presetn_handshake`` (STOP handshake)
+     - bench ``presetn_handshake``: a STOP sweep that accepts either outcome and checks the output of an
+       engine that keeps running. The second STOP is not written.
    * - E4
      - With the array isolated, ``presetn`` resets the acknowledge synchronizer and ``pwr_iso_ack`` falls
        for the reset and two pclk cycles. This is 1.0 behaviour that the integration notes did not give.
      - minor
      - Documented in the interface and the integration notes. The reset value stays 0, since 1 could let
        a supply be switched off under a running array.
-     - none yet
+     - not tested: no bench run checks ``pwr_iso_ack`` while ``presetn`` is low

@@ -59,6 +59,28 @@ with the same patch applied (``flow/scripts/eco_netlist.tcl``), and the proof th
 1.1 RTL is sign-off's ``rtl`` check, which compares the final netlist with the patched RTL register by
 register. Both pass.
 
+Bench
+-----
+
+The bench test of release 1.1 (``presetn_handshake``, in ``eco/bench.patch``) sweeps ``presetn`` over
+every pclk cycle of a START, a STOP and a START that follows a STOP, with three minimum-length pulses in
+each cycle up to the change of RUNNING and longer pulses beside them. Each start's first 576 outputs are
+compared with the model of the programmed configuration, whose every field at its reset value changes
+them. The sign-off bench takes twelve runs at most and already had twelve, so the test follows the
+``resets_min`` run, from a new reset. On the 1.0 RTL that run fails, and the wrong output is the model's
+for the whole reset configuration::
+
+    FAIL bench: run/test=resets_min,seed=7,presetn_handshake: BENCH FAIL: 21 errors in test resets_min,
+      after: MISMATCH [clk cycle 141719] take 0 index 0 line 0 n 0 expected 00083cffb952 got 000182ffda79
+
+On the 1.1 RTL all 16 bench items pass (``signoff run signoff/azc_top_eco.toml --only design,bench``).
+The test alone on 1.1 ran 154 trials in 4.5 s: 30 STARTs started and 29 were dropped, 29 STOPs stopped
+the engine and 4 were lost with the engine running on, and of the STARTs after a STOP 23 started and
+39 were dropped, with no trial failing. After ``resets_min`` in the sign-off bench it ran 152 trials,
+none failing. It checks only the first tile, so a mix in BLOCK_STEP or
+BLOCK_TILES, which act from the second tile on, shows only through SNAP_UPSET. The sign-off run below
+used the bench before this test; the release run uses it.
+
 Sign-off
 --------
 

@@ -31,3 +31,5 @@ release-1,539e5f8,azc_top,clock tree,-0.018,-0.018,0.030,,,898380,49.6,skew 0.38
 release-1,539e5f8,azc_top,global route,-0.733,-123.710,0.042,0,,930784,,
 release-1,539e5f8,azc_top,ECO,0.127,0.000,0.098,,2,,,no useful skew needed; 873 nets routed again
 release-1,4a9424b,azc_top,sign-off,0.115,,0.058,0,0,933179,,release run SIGNOFF PASS with 31 checks; the side-by-side run of the make failed LVS and levels and lost DRC to memory
+eco-1,e5cf627,azc_top,functional ECO,0.127,0.000,0.098,,0,,,release 1.1 on the release-1 top: 17 cells added; 46 nets routed again (10 beside the patch); 0 moved
+eco-1,e5cf627,azc_top,sign-off,0.115,,0.058,0,0,933378,,azc_top-eco SIGNOFF PASS with 31 checks; frozen to release-1 outside the patch
