@@ -9,7 +9,10 @@ flat analysis.
 
 Each figure below names the run that it comes from. Every figure is from run release-1, the clean
 build of release 1.0 (commit 4a9424b), in which both levels passed ``signoff run --release``, unless
-another run is named.
+another run is named. Release 1.1 is a functional ECO of 17 cells on that top, which leaves its outline,
+pins, clock tree, grid and timing figures as they were (run eco-1). It changes one rule of the register
+interface (*Morbihan-AZC interface*, section Resets during a handshake): firmware no longer has to keep
+``presetn`` away from a START or STOP handshake.
 
 Outline and pins
 ----------------
@@ -408,9 +411,14 @@ The following rest on estimates or were not checked:
 * The top's extraction sees the partitions as abstracts, so its wires over the partitions are
   extracted without the partitions' own wires, and the top's IR analysis counts each partition as one
   load at its supply pins.
-* The SRAMs are black boxes in DRC and LVS, and density was not checked. The antenna rules were not
-  checked at the partition inputs in the top, because the partition's LEF gives no gate area.
+* The SRAMs are black boxes in DRC and LVS, and density was not checked. In release 1.0 the antenna
+  rules were not checked at the partition inputs in the top, because the partition's LEF gave no gate
+  area. Release 1.1's abstract gives the pins' antenna areas, and sign-off's check at the top covers
+  those nets.
 * The kit has slow, typical and fast views of every SRAM used, but its fast views are at -55 C while
   the fast corner is at -40 C.
-* The kit's stricter antenna deck, which counts a driver that only a higher metal joins, was not run
-  on the top's GDS.
+* The kit's antenna deck finds nothing on the top's GDS and 14 markers on the partition's GDS alone,
+  on the inputs ``wt_data[17]`` and ``in_data[26]`` (ratios 201.0 and 202.6 against 200). It does not
+  find them in the top's GDS, where the top's drivers join them. A stricter copy of the deck, which
+  counts a driver only from the layer at which it joins, finds two top nets at 200.8 and 200.7 (run
+  eco-1).
