@@ -33,3 +33,5 @@ release-1,539e5f8,azc_top,ECO,0.127,0.000,0.098,,2,,,no useful skew needed; 873 
 release-1,4a9424b,azc_top,sign-off,0.115,,0.058,0,0,933179,,release run SIGNOFF PASS with 31 checks; the side-by-side run of the make failed LVS and levels and lost DRC to memory
 eco-1,e5cf627,azc_top,functional ECO,0.127,0.000,0.098,,0,,,release 1.1 on the release-1 top: 17 cells added; 46 nets routed again (10 beside the patch); 0 moved
 eco-1,e5cf627,azc_top,sign-off,0.115,,0.058,0,0,933378,,azc_top-eco SIGNOFF PASS with 31 checks; frozen to release-1 outside the patch
+release-1.1,c77ef49,azc_part,sign-off,0.382,,0.056,0,0,,,clean make signoff; release run SIGNOFF PASS with 30 checks; the partition of release-1 bit for bit but the GDS date stamps
+release-1.1,52c0f5c,azc_top,sign-off,0.115,,0.058,0,0,933378,,clean make signoff; azc_top-eco release run SIGNOFF PASS with 32 checks; rebuilt 1.0 top equal to release-1; 17 cells added by the ECO

@@ -28,7 +28,7 @@ NOR2 with an inverted input, an OR2, an OR3 and an inverter, on the one-hot stat
 table port and the capture enable (the stage is `flow/scripts/eco_function.tcl`). No other cell moves,
 is removed or is resized, the clock tree, the grid, the pins and the outline are those of 1.0, and
 setup and hold are the same before and after (+0.127 ns and +0.098 ns in the flow's timing). The router
-took 46 nets up again, 36 of the patch and 10 beside it. The partitions are the 1.0 files, and their
+took 46 nets up again, 36 of the patch and 10 beside it (sign-off's frozen check counts 50). The partitions are the 1.0 files, and their
 abstract adds only the pins' antenna areas. Sign-off judges release 1.1's top as `azc_top-eco`
 ([signoff/azc_top_eco.toml](signoff/azc_top_eco.toml)), with a frozen table that holds it to 1.0 and
 goals of no moved, removed or resized cell. Its `rtl` check proves that the patched layout is the 1.1
@@ -44,49 +44,54 @@ RTL and passes on 1.1 (see [runs/eco-1.rst](runs/eco-1.rst)).
 Each figure names the commit and the run that produced it. The runs are described in [runs/](runs/)
 and listed in [runs/runs.csv](runs/runs.csv); sign-off's own figures are in
 [runs/signoff.csv](runs/signoff.csv). Run release-1 built both levels of release 1.0 at commit 539e5f8
-and signed them off at 4a9424b. Run eco-1 applied the ECO of release 1.1 to that build's top at commit
-e5cf627 and signed it off; the partition of release 1.1 is that of release-1.
+and signed them off at 4a9424b. Run release-1.1 built release 1.1 in one piece: `make signoff
+SIGNOFF_ARGS=--release` from a clean checkout with an empty `build/`, at commit c77ef49 for the flow and
+the partition's sign-off and 52c0f5c for the top's sign-off and the project's checks (see
+[runs/release-1.1.rst](runs/release-1.1.rst)). It rebuilt the top of release-1 bit for bit and gave
+the figures of run eco-1, the same ECO on the release-1 build.
 
 | target | limit | measured | commit, run |
 |---|---|---|---|
-| setup slack, slow corner, partition | 0 at sign-off | +0.382 ns, func and shift (pass) | 4a9424b, release-1 (sign-off) |
-| hold slack, fast corner, partition | 0 at sign-off | +0.056 ns (pass) | 4a9424b, release-1 (sign-off) |
-| setup slack, slow corner, top | 0 at sign-off | +0.115 ns in func and func_off, +5.623 ns in shift (pass); [worst paths](runs/reports/azc_top_signoff_worst_paths.txt), and the [partition's](runs/reports/azc_part_signoff_worst_paths.txt) | e5cf627, eco-1 (sign-off) |
-| hold slack, fast corner, top | 0 at sign-off | +0.058 ns, every mode (pass) | e5cf627, eco-1 (sign-off) |
+| setup slack, slow corner, partition | 0 at sign-off | +0.382 ns, func and shift (pass) | c77ef49, release-1.1 (sign-off) |
+| hold slack, fast corner, partition | 0 at sign-off | +0.056 ns (pass) | c77ef49, release-1.1 (sign-off) |
+| setup slack, slow corner, top | 0 at sign-off | +0.115 ns in func and func_off, +5.623 ns in shift (pass); [worst paths](runs/reports/azc_top_signoff_worst_paths.txt), and the [partition's](runs/reports/azc_part_signoff_worst_paths.txt) | 52c0f5c, release-1.1 (sign-off) |
+| hold slack, fast corner, top | 0 at sign-off | +0.058 ns, every mode (pass) | 52c0f5c, release-1.1 (sign-off) |
 | setup slack after placement, slow corner, func | -0.43 ns (5% of the period) | partition +0.359 ns (pass); top -0.462 ns after repair (misses by 0.032 ns, on the complex unit's k2 multiplier paths); the same sources with the partition's earlier placed views reached +0.006 ns in run backend-5. Release 1.1 keeps this placement | 539e5f8, release-1; 73d927b, backend-5 |
-| flat timing over both levels, every mode | 0 | slow corner: setup +0.008 ns in func and func_off (from `out_ready` into the output buffer), +5.623 ns in shift, hold +0.212 ns; fast corner: setup +2.496 ns, hold +0.070 ns in func and +0.058 ns in shift (pass) | e5cf627, eco-1 (scripts/signoff/flat_timing.tcl) |
-| clock insertion and skew over both levels | at most 5.1 ns and 0.7 ns | every mode passes; clk over 14,097 registers of both levels: slow 3.891 ns and 0.351 ns, typical 2.469 ns and 0.224 ns, fast 1.714 ns and 0.181 ns; pclk 0.852 ns and 0.132 ns at slow | e5cf627, eco-1 (scripts/signoff/clock_tree.tcl) |
-| clock slew at register pins, top | 150 ps at sign-off | 73.3 ps (pass); port skew 0.115 ns on pclk and 0.077 ns on clk at the slow corner (pass) | e5cf627, eco-1 (sign-off) |
-| static IR drop, each level | 0.8% at workload power | top VDD 0.682%, VSS 0.700%, VDD_SW 0.129% (pass); partition VDD 0.231%, VSS 0.211% (pass) | e5cf627, eco-1; 4a9424b, release-1 (sign-off) |
-| static IR drop, both levels added, at 1.25 times the workload power | 2% a rail | VDD 0.852%, VDD_SW 0.486%, VSS 1.230% (pass), the sums of both levels scaled to the busy window and by 1.25 | e5cf627, eco-1 (scripts/signoff/ir_total.py) |
-| DRC, LVS, routing | clean | partition: DRC 0, LVS pass, router's check 0; top: DRC 0 (with the kit's extra rules), LVS pass, router's check 0 (pass) | 4a9424b, release-1; e5cf627, eco-1 (sign-off) |
-| antennas | no violation | top: sign-off's check passes, with the partition pins' antenna areas (400 partition inputs judged); the kit's KLayout deck finds none on the top's GDS; the partition's GDS alone has 14 markers on two inputs (open, see below) | e5cf627, eco-1 (sign-off, scripts/signoff/antenna_deck.py) |
-| RTL comparison, equivalence, gate simulation, crossings | pass | pass at both levels; the top's final netlist equals the 1.1 RTL (`rtl`) and the 1.0 synthesis with the patch (`equiv`) | e5cf627, eco-1; 4a9424b, release-1 (sign-off) |
-| layout outside the ECO | unchanged | ports, pins, pin order, outline, clock tree and placement of 1.0 (frozen check); 17 cells added, none moved, removed or resized | e5cf627, eco-1 (sign-off) |
-| partition utilization | 52% | 51.6% at synthesis (the floorplan is sized on it), 60.8% placed, 66.9% routed (pass: 51.0% to 68.9%) | e5cf627, eco-1 (scripts/signoff/utilization.tcl) |
-| line cycles x lanes | at most 2,048 | 2,048 x 1 (pass) | e5cf627, eco-1 (bench workload) |
-| solver cycles x lanes | at most 2,048 | 2,008 x 1 (pass) | e5cf627, eco-1 (bench workload) |
-| latency, corner-turn read to output port | at most 15 cycles | 13 cycles on the RTL and on the final netlists (pass) | e5cf627, eco-1 (scripts/signoff/checks.sh) |
-| four-state power-up on the final netlists | outputs and always-on registers known with VDD_SW unknown, a correct line after power-up | with VDD_SW unknown for 304 clk cycles (8,080 registers, 16 SRAMs and 216 output bits of the partitions at X), none of 100 top output bits and 6,431 always-on registers became unknown (5,627 of the registers are known at power-down); after power-up 517 output samples matched the reference model; a netlist with one clamp removed fails (pass) | e5cf627, eco-1 (tests/power) |
-| scan shift through every chain | pass | 12 chains of both levels (1,010 registers in each partition chain, 2,009, 2,005 and 2,003 on clk and 414 on pclk in the top) shift a 1010 and a random pattern with no mismatch, and the partition's 2 chains alone (pass) | e5cf627, eco-1 (scripts/signoff/scan_shift.sh) |
-| coverage, lines and branches | 90% each | top 99.4% and 98.0%; partition 100% and 99.0% (pass) | e5cf627, eco-1; 4a9424b, release-1 (sign-off) |
-| mutants, all and control | 85% and 70% | top 93.3% and 85.0% (the 1.1 RTL draws other mutants than 1.0's 93.3% and 90.0%); partition 100% and 75% (pass) | e5cf627, eco-1; 4a9424b, release-1 (sign-off) |
-| partition cells | about 15,000 | 15,062 at synthesis without ABC's buffers, 15,049 at sign-off (buffers and ties aside), L = 1 | 4a9424b, release-1 |
-| top cells, own logic | about 45,000 (size bar 90,000) | 46,260 at synthesis without ABC's buffers (31,626 in the solver), 46,249 at sign-off with the ECO's 17 | e5cf627, eco-1 |
-| cells in all | about 105,000 planned (the requirements estimate 75,000) | 106,508 at synthesis without ABC's buffers; 63,090 placed cells in the top and 20,427 in each partition after scan, repair, the clock tree and the ECO, fill aside | e5cf627, eco-1 |
-| partition outline | rectangular, at most 882,500 um2 | die 1,610 x 548.10 um (882,441 um2), core 1,600.32 x 532.98 um (pass) | 4a9424b, release-1 |
-| top outline | rectangular, channels at most 30 um | die 2,337.68 x 2,366.28 um, core 2,337.60 x 2,305.80 um, channels 26.46 um | e5cf627, eco-1 |
-| power, workload with the solver busy, typical corner | | 176.26 mW, top and four partitions (25.81 mW each, from the partition's own bench run) | e5cf627, eco-1 (sign-off) |
+| flat timing over both levels, every mode | 0 | slow corner: setup +0.008 ns in func and func_off (from `out_ready` into the output buffer), +5.623 ns in shift, hold +0.212 ns; fast corner: setup +2.496 ns, hold +0.070 ns in func and +0.058 ns in shift (pass) | 52c0f5c, release-1.1 (scripts/signoff/flat_timing.tcl) |
+| clock insertion and skew over both levels | at most 5.1 ns and 0.7 ns | every mode passes; clk over 14,097 registers of both levels: slow 3.891 ns and 0.351 ns, typical 2.469 ns and 0.224 ns, fast 1.714 ns and 0.181 ns; pclk 0.852 ns and 0.132 ns at slow | 52c0f5c, release-1.1 (scripts/signoff/clock_tree.tcl) |
+| clock slew at register pins, top | 150 ps at sign-off | 73.3 ps (pass); port skew 0.115 ns on pclk and 0.077 ns on clk at the slow corner (pass) | 52c0f5c, release-1.1 (sign-off) |
+| static IR drop, each level | 0.8% at workload power | top VDD 0.682%, VSS 0.700%, VDD_SW 0.129% (pass); partition VDD 0.231%, VSS 0.211% (pass) | 52c0f5c and c77ef49, release-1.1 (sign-off) |
+| static IR drop, both levels added, at 1.25 times the workload power | 2% a rail | VDD 0.852%, VDD_SW 0.486%, VSS 1.230% (pass), the sums of both levels scaled to the busy window and by 1.25 | 52c0f5c, release-1.1 (scripts/signoff/ir_total.py) |
+| DRC, LVS, routing | clean | partition: DRC 0, LVS pass, router's check 0; top: DRC 0 (with the kit's extra rules), LVS pass, router's check 0 (pass) | c77ef49 and 52c0f5c, release-1.1 (sign-off) |
+| antennas | no violation | top: sign-off's check passes, with the partition pins' antenna areas (400 partition inputs judged); the kit's KLayout deck finds none on the top's GDS; the partition's GDS alone has 14 markers on two inputs (open, see below) | 52c0f5c, release-1.1 (sign-off, scripts/signoff/antenna_deck.py) |
+| RTL comparison, equivalence, gate simulation, crossings | pass | pass at both levels; the top's final netlist equals the 1.1 RTL (`rtl`) and the 1.0 synthesis with the patch (`equiv`) | 52c0f5c and c77ef49, release-1.1 (sign-off) |
+| layout outside the ECO | unchanged | ports, pins, pin order, outline, clock tree and placement of 1.0 (frozen check); 17 cells added, none moved, removed or resized, 50 nets routed again | 52c0f5c, release-1.1 (sign-off) |
+| partition utilization | 52% | 51.6% at synthesis (the floorplan is sized on it), 60.8% placed, 66.9% routed (pass: 51.0% to 68.9%) | 52c0f5c, release-1.1 (scripts/signoff/utilization.tcl) |
+| line cycles x lanes | at most 2,048 | 2,048 x 1 (pass) | 52c0f5c, release-1.1 (bench workload) |
+| solver cycles x lanes | at most 2,048 | 2,008 x 1 (pass) | 52c0f5c, release-1.1 (bench workload) |
+| latency, corner-turn read to output port | at most 15 cycles | 13 cycles on the RTL and on the final netlists (pass) | 52c0f5c, release-1.1 (scripts/signoff/checks.sh) |
+| four-state power-up on the final netlists | outputs and always-on registers known with VDD_SW unknown, a correct line after power-up | with VDD_SW unknown for 304 clk cycles (8,080 registers, 16 SRAMs and 216 output bits of the partitions at X), none of 100 top output bits and 6,431 always-on registers became unknown (5,627 of the registers are known at power-down); after power-up 517 output samples matched the reference model; a netlist with one clamp removed fails (pass) | 52c0f5c, release-1.1 (tests/power) |
+| scan shift through every chain | pass | 12 chains of both levels (1,010 registers in each partition chain, 2,009, 2,005 and 2,003 on clk and 414 on pclk in the top) shift a 1010 and a random pattern with no mismatch, and the partition's 2 chains alone (pass) | 52c0f5c, release-1.1 (scripts/signoff/scan_shift.sh) |
+| coverage, lines and branches | 90% each | top 99.4% and 98.0%; partition 100% and 99.0% (pass) | 52c0f5c and c77ef49, release-1.1 (sign-off) |
+| mutants, all and control | 85% and 70% | top 93.3% and 85.0% (the 1.1 RTL draws other mutants than 1.0's 93.3% and 90.0%); partition 100% and 75% (pass) | 52c0f5c and c77ef49, release-1.1 (sign-off) |
+| partition cells | about 15,000 | 15,062 at synthesis without ABC's buffers, 15,049 at sign-off (buffers and ties aside), L = 1 | c77ef49, release-1.1 |
+| top cells, own logic | about 45,000 (size bar 90,000) | 46,260 at synthesis without ABC's buffers (31,626 in the solver), 46,249 at sign-off with the ECO's 17 | 52c0f5c, release-1.1 |
+| cells in all | about 105,000 planned (the requirements estimate 75,000) | 106,508 at synthesis without ABC's buffers; 63,090 placed cells in the top and 20,427 in each partition after scan, repair, the clock tree and the ECO, fill aside | 52c0f5c, release-1.1 |
+| partition outline | rectangular, at most 882,500 um2 | die 1,610 x 548.10 um (882,441 um2), core 1,600.32 x 532.98 um (pass) | c77ef49, release-1.1 |
+| top outline | rectangular, channels at most 30 um | die 2,337.68 x 2,366.28 um, core 2,337.60 x 2,305.80 um, channels 26.46 um | 52c0f5c, release-1.1 |
+| power, workload with the solver busy, typical corner | | 176.26 mW, top and four partitions (25.81 mW each, from the partition's own bench run) | 52c0f5c, release-1.1 (sign-off) |
 
 ## What is closed and what is open
 
-Closed: release 1.1's top is signed off on the build of run eco-1: `signoff run
-signoff/azc_top_eco.toml` gave SIGNOFF PASS with 31 checks, the partition's release run of record
-(SIGNOFF PASS, 30 checks) stands for the unchanged partition, and `scripts/signoff/checks.sh` passed
-every check on the final netlists and layouts but the kit's antenna deck on the partition. The new
-bench test fails on 1.0 and passes on 1.1. The partition's abstract now gives its pins' antenna
-areas, so sign-off's antenna check at the top covers the nets into the partitions, and the kit's
-antenna deck runs on both final layouts.
+Closed: both levels of release 1.1 pass the sign-off command. In run release-1.1, `make signoff
+SIGNOFF_ARGS=--release` rebuilt everything from a clean checkout in 117 minutes, and its release runs gave
+SIGNOFF PASS for `azc_part` (30 checks) and `azc_top-eco` (32 checks, the frozen table and goals
+included). `scripts/signoff/checks.sh` passed 28 of its 29 checks. The miss is the kit's antenna deck on
+the 1.0 partition's GDS alone, listed below and in [signoff/pending](signoff/pending), and until it is
+cleared release 1.1 is not signed off in full. The new bench test
+fails on the 1.0 RTL and passes on 1.1. The partition's abstract now gives its pins' antenna areas, so
+sign-off's antenna check at the top covers the nets into the partitions, and the kit's antenna deck runs
+on both final layouts. `make handoff` built release 1.1's hand-off folder from the run (76 files).
 
 Open, and what was left out:
 
@@ -96,8 +101,6 @@ Open, and what was left out:
   keep the 1.0 partition as it is, so the fix (a ratio margin in the partition's antenna repair, or a
   diode at both inputs) waits for the next partition release. In the top's GDS the top's drivers join
   both nets and the deck finds nothing. The item stands in [signoff/pending](signoff/pending).
-- Release 1.1 has not yet been built in one piece from a clean checkout by `make signoff`; its figures
-  come from the ECO applied to the clean build of release 1.0 (run eco-1).
 - The ECO stage cannot hold other nets' wires: the router took up 10 nets beside the patch, one of them
   a clock leaf net. Every sign-off figure of the clock tree is unchanged.
 - Mutant 111 of the 1.1 draw (the toggle of the sequencer's solve bank stuck) survives, and so do the
