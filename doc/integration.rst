@@ -351,18 +351,20 @@ A shift through all twelve chains on the final netlists passed in run release-1
 Hand-off views
 --------------
 
-``make handoff`` collects the views of release 1.1 into ``build/handoff`` from the final databases and
+``make handoff`` collects the views of release 1.2 into ``build/handoff`` from the final databases and
 the sign-off runs. It never runs the flow, and it stops if a view is missing or if a database, layout,
 mode SDC or partition view is not the file that sign-off checked. Its ``MANIFEST`` names the release,
 lists every file with its source and marks the estimates.
 
-The top of release 1.1 is a functional ECO on the routed top of release 1.0. Its views are taken from
-``build/azc_top_eco`` and its sign-off run ``build/signoff/azc_top_eco``, and are handed over under the
-design's name ``azc_top``, as in release 1.0. The partition is that of release 1.0, but its
-``lef/azc_part.lef`` is the abstract with the antenna areas of its pins
-(``build/azc_part/azc_part_antenna.lef``), which the top's sign-off read. To hand over release 1.0, run
-``make handoff HANDOFF_RELEASE=1.0``, which needs the sign-off run of release 1.0's top
-(``make signoff-top``). ``HANDOFF_SIGNOFF`` selects another folder of sign-off runs under ``build/``.
+Release 1.2 is two ECOs on the routed levels of release 1.0. The partition's views are taken from
+``build/azc_part_eco`` and its sign-off run ``build/signoff/azc_part_eco``, the top's from
+``build/azc_top_eco`` and ``build/signoff/azc_top_eco``, and both are handed over under the design
+names ``azc_part`` and ``azc_top``, as in release 1.0. The partition's ``lef/azc_part.lef`` is the
+abstract with the antenna areas of its pins (``build/azc_part_eco/azc_part_antenna.lef``), which the
+top's sign-off read. To hand over release 1.0, run ``make handoff HANDOFF_RELEASE=1.0``, which needs
+the sign-off runs of release 1.0's levels (``make signoff-part signoff-top``). Release 1.1 is handed
+over from its own commit, a7b1d18, with ``make signoff handoff`` there. ``HANDOFF_SIGNOFF`` selects
+another folder of sign-off runs under ``build/``.
 
 .. list-table::
    :header-rows: 1
@@ -394,6 +396,39 @@ partition. The SDC files in ``sdc/`` source ``/opt/signoff/sdc.tcl``, which comp
 the clock's mean arrival on the layout, while the files in ``sdc/effective/`` are self-contained with
 that arrival resolved for one corner. The three SPEF files of a level are one extraction with the
 capacitance scaled by 1.12 (slow), 1 (typical) and 0.88 (fast).
+
+Antenna areas of the partition pins
+-----------------------------------
+
+The partition's abstract gives every signal pin the gate area of the inputs that it reaches inside
+the partition and the diffusion area of its drivers and antenna diodes, summed over the pin's net.
+Your router must read them, or the nets into the partitions are not checked. Release 1.2 adds an
+antenna diode on four inputs, which now carry a diffusion area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - gate area (um2)
+     - diffusion area (um2)
+   * - all 155 signal pins
+     - 15.76
+     - 48.34 (38.26 in release 1.0)
+   * - ``in_data[26]``, ``wt_data[11]``, ``wt_data[17]``
+     - 0.1092 each
+     - 2.0154 each, one diode
+   * - ``wt_data[15]``
+     - 0.1092
+     - 4.0308, two diodes
+
+The router's antenna check (``check_antennas``) leaves out the cells' Metal1 pin area, which the kit's
+deck counts. On the two partition inputs that failed the deck in release 1.0 the router read 197.2 and
+198.7 where the deck read 201.0 and 202.6, about 2% low, and on two top nets it read 0.5% below the
+deck's stricter reading. A full build of either level must therefore repair antennas down to 90% of
+the limit in its post-route loop (``repair_antennas -ratio_margin 10``, or the ECO stage's
+``ECO_ANTENNA_MARGIN`` of 10), and run the loop whenever a net is above that, not only when the router
+reports a violation. The flow of release 1.0 starts its loop only on a violation, so its levels leave
+the router with nets between 180 and 200, which the ECO stages of release 1.2 repair.
 
 Open items and estimates
 ------------------------

@@ -198,14 +198,14 @@ $(OUT)/hash/final.sha: $(OUT)/11_eco.odb FORCE
 $(OUT)/final.odb: $(OUT)/hash/final.sha
 	$(call openroad_stage,final.tcl,$(OUT)/11_eco.odb,$@,$(LATE_ENV))
 else
-# Functional ECO on the final database of another level, a release whose
-# layout stays as it is outside the patch
+# ECO on the final database of another level, a release whose layout stays as
+# it is outside the patch and the antenna repair
 $(OUT)/hash/final.sha: $(ECO_BASE) FORCE
-	@$(HASH) $@ "FILL_CELLS=$(FILL_CELLS)$(if $(RC_CORNER_SCALE), RC_CORNER_SCALE=$(RC_CORNER_SCALE))" $(ECO_BASE) $(ECO_BASE_SPEF) \
-	  $(ECO_PATCH) $(ECO_PIN_ANTENNA) $(SCRIPTS)/eco_function.tcl $(SCRIPTS)/eco_patch.tcl $(SCRIPTS)/apply_pin_antenna.tcl $(COMMON) $(SDC_FILES) $(LATE_LIBERTY)
+	@$(HASH) $@ "FILL_CELLS=$(FILL_CELLS)$(if $(RC_CORNER_SCALE), RC_CORNER_SCALE=$(RC_CORNER_SCALE)) ECO_ANTENNA_MARGIN=$(ECO_ANTENNA_MARGIN)" \
+	  $(ECO_BASE) $(ECO_BASE_SPEF) $(ECO_PATCH) $(ECO_PIN_ANTENNA) $(SCRIPTS)/eco_release.tcl $(SCRIPTS)/eco_patch.tcl $(SCRIPTS)/apply_pin_antenna.tcl $(COMMON) $(SDC_FILES) $(LATE_LIBERTY)
 
 $(OUT)/final.odb: $(OUT)/hash/final.sha
-	$(call openroad_stage,eco_function.tcl,$(ECO_BASE),$@,$(LATE_ENV))
+	$(call openroad_stage,eco_release.tcl,$(ECO_BASE),$@,$(LATE_ENV))
 endif
 
 # Layout stream through the platform's KLayout script, from a DEF beside the

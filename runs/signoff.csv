@@ -16,6 +16,23 @@ azc_part,setup_slack_ns,0.381613
 azc_part,synth_cells,15946
 azc_part,timed_endpoints,9692
 azc_part,wire_length_um,905554
+azc_part-eco,bench_busy_end_ns,448392
+azc_part-eco,bench_busy_start_ns,20998
+azc_part-eco,bench_lanes,1
+azc_part-eco,bench_line_cycles,2048
+azc_part-eco,bench_solver_cycles,2008
+azc_part-eco,cell_area_um2,302312
+azc_part-eco,core_area_um2,852939
+azc_part-eco,die_area_um2,882441
+azc_part-eco,excepted_endpoints,0
+azc_part-eco,exceptions,3
+azc_part-eco,hold_slack_ns,0.056398
+azc_part-eco,period_ns,8.695
+azc_part-eco,power_mw,25.8082
+azc_part-eco,setup_slack_ns,0.381613
+azc_part-eco,synth_cells,15946
+azc_part-eco,timed_endpoints,9692
+azc_part-eco,wire_length_um,905588
 azc_top,bench_busy_end_ns,448392
 azc_top,bench_busy_start_ns,20998
 azc_top,bench_lanes,1

@@ -66,11 +66,37 @@ def markers(report, top):
     return found
 
 
+# Edits that make the kit's deck strict: a diffusion counts only where the
+# wires of the layer and those below join it to the gate, as for a diode, and
+# no longer through a higher metal
+STRICT_EDITS = [
+    (r"area\(d\) > 0\.16 \? 1 : 0", "0"),
+    (r"\{ var =>", '{ "d" => diode, var =>'),
+    (r"area\(#\{var\}\)", lambda match: "area(d) > 0.16 ? 0 : " + match.group(0)),
+]
+
+
+def strict_deck(deck_dir, out):
+    text = (deck_dir / "antenna.drc").read_text()
+    for pattern, replacement in STRICT_EDITS:
+        text, count = re.subn(pattern, replacement, text)
+        if count == 0:
+            error(f"the kit's antenna.drc has no '{pattern}', so the strict copy cannot be made")
+    text, count = re.subn(r"(?m)^ *script_dir = .*$", f"script_dir = '{deck_dir}'", text)
+    if count == 0:
+        error("the kit's antenna.drc sets no script_dir")
+    deck = out / "antenna_strict.drc"
+    deck.write_text(text)
+    return deck
+
+
 def main():
     parser = argparse.ArgumentParser(description="Run the kit's antenna deck on a GDS and fail on any marker")
     parser.add_argument("--gds", required=True)
     parser.add_argument("--top", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--strict", action="store_true",
+                        help="judge a gate's diffusion only where lower layers join it")
     parser.add_argument("--threads", type=int, default=2)
     parser.add_argument("--timeout", type=int, default=10800, help="seconds")
     args = parser.parse_args()
@@ -89,10 +115,16 @@ def main():
     for old in out.glob("*.lyrdb"):
         old.unlink()
 
-    # Run the deck as the kit's runner does, with the antenna rules alone
+    # Run the deck as the kit's runner does, with the antenna rules alone, or
+    # the strict copy in KLayout
     log = out / "antenna_deck.log"
+    report = out / f"{gds.stem}_{args.top}_antenna.lyrdb"
     command = [sys.executable, str(runner), f"--path={gds}", f"--topcell={args.top}", f"--run_dir={out}",
                "--antenna_only", f"--density_thr={args.threads}"]
+    if args.strict:
+        deck = strict_deck(runner.parent / "rule_decks", out)
+        command = ["klayout", "-b", "-r", str(deck), "-rd", f"input={gds}", "-rd", f"topcell={args.top}",
+                   "-rd", f"report={report}"]
     print(f"antenna_deck: {args.top} from {gds}, log {log}", flush=True)
     start = time.time()
     with open(log, "w") as stream:
@@ -104,11 +136,12 @@ def main():
     print(f"antenna_deck: the deck ended with exit code {result.returncode} after {seconds:.0f} s", flush=True)
 
     # Read its report
-    report = out / f"{gds.stem}_{args.top}_antenna.lyrdb"
     if not report.is_file():
         error(f"the deck wrote no {report.name}; see {log}")
     found = markers(report, args.top)
-    if result.returncode not in (0, 1) or (result.returncode == 1) != bool(found):
+    if args.strict and result.returncode != 0:
+        error(f"KLayout ended with exit code {result.returncode}; see {log}")
+    if not args.strict and (result.returncode not in (0, 1) or (result.returncode == 1) != bool(found)):
         error(f"the runner's exit code {result.returncode} disagrees with the {len(found)} markers of {report.name}")
 
     # List the markers

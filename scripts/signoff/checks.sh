@@ -5,26 +5,29 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 signoff_dir=${SIGNOFF_DIR:-$root/build/signoff}
 out=${OUT_DIR:-$root/build/scripts}
 
-# The top's build and sign-off folder: azc_top_eco for release 1.1, azc_top for 1.0
+# Build and sign-off folders of the levels: azc_part_eco and azc_top_eco for
+# release 1.2, azc_part and azc_top for 1.0
 top_run=${TOP_RUN:-azc_top_eco}
-export TOP_RUN=$top_run
+part_run=${PART_RUN:-azc_part_eco}
+export TOP_RUN=$top_run PART_RUN=$part_run
 
 # CHECKS=early runs the checks that need only the final layouts and netlists,
-# beside the top's sign-off, and CHECKS=late those that read the sign-off runs
+# beside the top's sign-off, and CHECKS=late those that read the sign-off runs.
+# Each phase counts its own checks.
 phase=${CHECKS:-all}
 case $phase in
-  early|all) mkdir -p "$out" && : > "$out/checks.txt" ;;
-  late) mkdir -p "$out" && touch "$out/checks.txt" ;;
+  early|late|all) mkdir -p "$out" && : > "$out/checks_$phase.txt" ;;
   *) echo "checks: CHECKS must be early, late or all, not '$phase'"; exit 1 ;;
 esac
+results=$out/checks_$phase.txt
 top_netlist=$root/build/$top_run/azc_top.v
 
-# The RTL of the release, which for 1.1 is the patched copy that the build makes
+# The RTL of the release, which from 1.1 on is the patched copy that the build makes
 case $top_run in
   azc_top_eco) rtl_dir=$root/build/azc_top_eco/src/rtl ;;
   *) rtl_dir=$root/rtl ;;
 esac
-part_netlist=$root/build/azc_part/azc_part.v
+part_netlist=$root/build/$part_run/azc_part.v
 
 # Run one check, log it and note its result
 check() {
@@ -32,10 +35,10 @@ check() {
   shift
   echo "checks: $name"
   if "$@" > "$out/$name.log" 2>&1; then
-    echo "PASS $name" | tee -a "$out/checks.txt"
+    echo "PASS $name" | tee -a "$results"
   else
     tail -5 "$out/$name.log"
-    echo "FAIL $name" | tee -a "$out/checks.txt"
+    echo "FAIL $name" | tee -a "$results"
   fi
 }
 
@@ -58,7 +61,7 @@ check latency_netlist env NETLIST="$top_netlist $part_netlist" OUT_DIR="$out/lat
 check power_netlist env NETLIST="$top_netlist $part_netlist" OUT_DIR="$out/power" sh "$root/tests/power/run.sh" &
 
 # Partition utilization
-check utilization openroad -exit -no_init -threads 1 "$root/scripts/signoff/utilization.tcl"
+check utilization env DB="$root/build/$part_run/final.odb" openroad -exit -no_init -threads 1 "$root/scripts/signoff/utilization.tcl"
 
 # IR sources of the top's configuration on the layout's supply taps, and a
 # fault run with one tap moved by 10 um
@@ -76,28 +79,35 @@ check power_taps_fault taps_fault
 # Kit antenna deck on both final layouts, beside the simulations since the
 # top takes about 20 minutes. Sign-off's antenna check sees the partitions
 # only through their abstracts.
-part_gds=${PART_GDS:-$root/build/azc_part/final.gds}
+part_gds=${PART_GDS:-$root/build/$part_run/final.gds}
 top_gds=${TOP_GDS:-$root/build/$top_run/final.gds}
 antenna_python=${PYTHON_EXE:-python3}
 
-# Fail the deck on one inverter of the partition with 1000 um of Metal2 on its input
+# Fail the deck, and its strict copy, on one inverter of the partition with
+# 1000 um of Metal2 on its input
 antenna_fault() {
-  fault_dir=$out/antenna_deck/fault
+  fault_dir=$out/antenna_deck/fault${1:+_strict}
   mkdir -p "$fault_dir"
   "$antenna_python" "$root/scripts/signoff/antenna_fault.py" --gds "$part_gds" --out "$fault_dir/antenna_fault.gds" \
     || return 1
-  "$antenna_python" "$root/scripts/signoff/antenna_deck.py" --gds "$fault_dir/antenna_fault.gds" --top antenna_fault \
+  "$antenna_python" "$root/scripts/signoff/antenna_deck.py" $1 --gds "$fault_dir/antenna_fault.gds" --top antenna_fault \
     --out "$fault_dir" > "$fault_dir/result.txt" 2>&1
   cat "$fault_dir/result.txt"
   grep -q '^antenna_deck: Ant.b_Metal2 [1-9]' "$fault_dir/result.txt" && grep -q '^FAIL antenna_deck: ' "$fault_dir/result.txt"
 }
-check antenna_deck_fault antenna_fault
+check antenna_deck_fault antenna_fault &
+check antenna_deck_strict_fault antenna_fault --strict &
 
-# Run the deck on both levels
+# Run the deck on both levels, and its strict copy, which reads a diffusion
+# only where lower layers join it to the gate
 check antenna_deck_part "$antenna_python" "$root/scripts/signoff/antenna_deck.py" --gds "$part_gds" --top azc_part \
   --out "$out/antenna_deck/azc_part" &
 check antenna_deck_top "$antenna_python" "$root/scripts/signoff/antenna_deck.py" --gds "$top_gds" --top azc_top \
   --out "$out/antenna_deck/azc_top" &
+check antenna_deck_part_strict "$antenna_python" "$root/scripts/signoff/antenna_deck.py" --strict --gds "$part_gds" \
+  --top azc_part --out "$out/antenna_deck/azc_part_strict" &
+check antenna_deck_top_strict "$antenna_python" "$root/scripts/signoff/antenna_deck.py" --strict --gds "$top_gds" \
+  --top azc_top --out "$out/antenna_deck/azc_top_strict" &
 
 # Wait for the simulations and decks
 wait
@@ -121,18 +131,18 @@ done
 
 # Fail the flat check on a partition net left out of the parasitics
 check flat_annotation env OUT_DIR="$out/flat_annotation" \
-  PART_SPEF="$signoff_dir/azc_part/parasitics/slow_1p08V_125C.spef" sh "$root/tests/flat_annotation/run.sh"
+  PART_SPEF="$signoff_dir/$part_run/parasitics/slow_1p08V_125C.spef" sh "$root/tests/flat_annotation/run.sh"
 
 
 # Static IR drop of both levels added up, each rail
 check ir_total python3 "$root/scripts/signoff/ir_total.py" \
-  --top "$signoff_dir/$top_run/report.json" --part "$signoff_dir/azc_part/report.json"
+  --top "$signoff_dir/$top_run/report.json" --part "$signoff_dir/$part_run/report.json"
 
 # Fail the IR total on a partition report with 1.5% drops
 ir_fault() {
   mkdir -p "$out/ir_fault"
   sed 's/"text": "[0-9.]* % (at most \([0-9.]*\)), [0-9.]* mV/"text": "1.5 % (at most \1), 18 mV/' \
-    "$signoff_dir/azc_part/report.json" > "$out/ir_fault/report.json"
+    "$signoff_dir/$part_run/report.json" > "$out/ir_fault/report.json"
   grep -q '"text": "1.5 % (at most' "$out/ir_fault/report.json" || { echo "no IR figure to raise"; return 1; }
   python3 "$root/scripts/signoff/ir_total.py" --top "$signoff_dir/$top_run/report.json" \
     --part "$out/ir_fault/report.json" > "$out/ir_fault/ir_total.log" 2>&1 || true
@@ -142,6 +152,6 @@ ir_fault() {
 check ir_total_fault ir_fault
 fi
 
-failed=$(grep -c '^FAIL' "$out/checks.txt")
-echo "checks: $(grep -c '^PASS' "$out/checks.txt") passed, $failed failed"
+failed=$(grep -c '^FAIL' "$results")
+echo "checks: $phase phase, $(grep -c '^PASS' "$results") passed, $failed failed"
 [ "$failed" -eq 0 ]

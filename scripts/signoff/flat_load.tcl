@@ -78,13 +78,15 @@ if {![dict exists $corner_names $corner]} {
 }
 
 # Netlists and parasitics, by default from the sign-off runs of both levels.
-# TOP_RUN names the top's sign-off folder where it differs from the design.
+# TOP_RUN and PART_RUN name the levels' sign-off folders where they differ
+# from the designs.
 set signoff_dir [file join $project_root build signoff]
 set top_run [setting TOP_RUN $top]
+set part_run [setting PART_RUN $part]
 set top_netlist [required_file TOP_NETLIST [file join $signoff_dir $top_run layout final.v]]
 set part_netlist ""
 if {[llength $part_instances]} {
-  set part_netlist [required_file PART_NETLIST [file join $signoff_dir $part layout final.v]]
+  set part_netlist [required_file PART_NETLIST [file join $signoff_dir $part_run layout final.v]]
 }
 set modes [setting MODES {func func_off shift}]
 set sdc_dir [setting SDC_DIR [file join $project_root flow constraints]]
@@ -100,7 +102,7 @@ if {$parasitics ni {spef none}} {
 if {$parasitics eq "spef"} {
   set top_spef [required_file TOP_SPEF [file join $signoff_dir $top_run parasitics [dict get $corner_names $corner].spef]]
   if {[llength $part_instances]} {
-    set part_spef [required_file PART_SPEF [file join $signoff_dir $part parasitics [dict get $corner_names $corner].spef]]
+    set part_spef [required_file PART_SPEF [file join $signoff_dir $part_run parasitics [dict get $corner_names $corner].spef]]
   }
 }
 set unannotated_limit [setting UNANNOTATED_LIMIT 0]
