@@ -50,8 +50,7 @@ early-part: place-part
 abstract-part: final-part
 	@$(PART) abstract
 
-# Abstract with the pins' antenna areas from the partition's layout, which
-# release 1.1's top reads
+# Abstract with the pins' antenna areas from the partition's layout
 antenna-part: abstract-part
 	@$(PART) antenna
 
@@ -140,6 +139,7 @@ signoff-early-top: place-top
 # these runs. SIGNOFF_ARGS passes options such as --record, after a change that
 # moves the recorded figures, or --release.
 SIGNOFF_ARGS ?=
+# Release 1.0's partition
 signoff-part: gds-part abstract-part
 	signoff run signoff/azc_part.toml --out build/signoff/azc_part $(SIGNOFF_ARGS)
 # Release 1.0's top, which rebuilds the start of the ECO
