@@ -5,8 +5,8 @@ source $::env(SCRIPTS)/load.tcl
 load_stage
 read_corner_parasitics $::env(SPEF)
 
-# Print the worst setup and hold slack of the paths through each net, or a
-# dash where the net does not exist or no path passes it
+# Print the worst setup and hold slack of the paths through each net, over
+# every path group, or a dash where the net does not exist or no path passes it
 foreach name $::env(NETS) {
   set net [get_nets -quiet $name]
   if {$net eq ""} {
@@ -15,7 +15,7 @@ foreach name $::env(NETS) {
   }
   set slack {}
   foreach delay {max min} {
-    set path [find_timing_paths -through $net -path_delay $delay]
+    set path [lindex [find_timing_paths -through $net -path_delay $delay -sort_by_slack] 0]
     if {$path eq ""} {
       lappend slack -
     } else {
