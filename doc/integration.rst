@@ -391,8 +391,8 @@ another folder of sign-off runs under ``build/``.
 
 The plain netlists leave out the fill cells and antenna diodes, and the ``.pg.v`` netlists contain every
 cell with its supply pins. A timer that reads the SPEF with the plain netlists warns about the missing
-diode pins and leaves out their load, about 1.1 fF on each of 622 nets of the top and 15 of the
-partition. The SDC files in ``sdc/`` source ``/opt/signoff/sdc.tcl``, which computes
+diode pins and leaves out their load, about 1.1 fF a diode. The databases of run release-1.2 hold 636
+diodes on 633 nets of the top and 35 on 34 nets of the partition. The SDC files in ``sdc/`` source ``/opt/signoff/sdc.tcl``, which computes
 the clock's mean arrival on the layout, while the files in ``sdc/effective/`` are self-contained with
 that arrival resolved for one corner. The three SPEF files of a level are one extraction with the
 capacitance scaled by 1.12 (slow), 1 (typical) and 0.88 (fast).
@@ -433,10 +433,10 @@ the router with nets between 180 and 200, which the ECO stages of release 1.2 re
 Open items and estimates
 ------------------------
 
-Both levels are signed off: ``signoff run --release`` passed at the partition and at the top on the
-build of run release-1. The tightest path is the flat one from ``out_ready`` to the output buffer,
-+0.008 ns at the slow corner over both levels (the top alone: +0.115 ns). Hold is +0.058 ns at the
-fast corner.
+Both levels of release 1.2 are signed off: ``signoff run --release`` passed at the partition and at
+the top on the build of run release-1.2. The tightest path is the flat one from ``out_ready`` to the
+output buffer, +0.008 ns at the slow corner over both levels (the top alone: +0.115 ns). Hold is
++0.058 ns at the fast corner.
 
 The following rest on estimates or were not checked:
 
@@ -446,14 +446,15 @@ The following rest on estimates or were not checked:
 * The top's extraction sees the partitions as abstracts, so its wires over the partitions are
   extracted without the partitions' own wires, and the top's IR analysis counts each partition as one
   load at its supply pins.
-* The SRAMs are black boxes in DRC and LVS, and density was not checked. In release 1.0 the antenna
-  rules were not checked at the partition inputs in the top, because the partition's LEF gave no gate
-  area. Release 1.1's abstract gives the pins' antenna areas, and sign-off's check at the top covers
-  those nets.
+* The SRAMs are black boxes in DRC and LVS, and density was not checked. Release 1.0 did not check
+  the antenna rules at the partition inputs in the top, because the partition's LEF gave no gate area.
+  From release 1.1 on the abstract gives the pins' antenna areas, and sign-off's check at the top
+  covers those nets.
 * The kit has slow, typical and fast views of every SRAM used, but its fast views are at -55 C while
   the fast corner is at -40 C.
-* The kit's antenna deck finds nothing on the top's GDS and 14 markers on the partition's GDS alone,
-  on the inputs ``wt_data[17]`` and ``in_data[26]`` (ratios 201.0 and 202.6 against 200). It does not
-  find them in the top's GDS, where the top's drivers join them. A stricter copy of the deck, which
-  counts a driver only from the layer at which it joins, finds two top nets at 200.8 and 200.7 (run
-  eco-1).
+* The kit's antenna deck and its strict copy, which counts a driver only where the lower layers join
+  it to the gate, find no marker on either level's GDS in release 1.2. The ECOs repaired every gate
+  that the router read above 90% of the limit. The ECO stages rerouted some neighbouring nets, three
+  clock leaf nets among them, and the partition's Liberty constraints on ``wt_data[0]``,
+  ``wt_data[31]`` and ``wt_valid`` moved by up to 37 ps at the slow corner, on the data side (run
+  release-1.2).

@@ -35,3 +35,7 @@ eco-1,e5cf627,azc_top,functional ECO,0.127,0.000,0.098,,0,,,release 1.1 on the r
 eco-1,e5cf627,azc_top,sign-off,0.115,,0.058,0,0,933378,,azc_top-eco SIGNOFF PASS with 31 checks; frozen to release-1 outside the patch
 release-1.1,c77ef49,azc_part,sign-off,0.382,,0.056,0,0,,,clean make signoff; release run SIGNOFF PASS with 30 checks; the partition of release-1 bit for bit but the GDS date stamps
 release-1.1,52c0f5c,azc_top,sign-off,0.115,,0.058,0,0,933378,,clean make signoff; azc_top-eco release run SIGNOFF PASS with 32 checks; rebuilt 1.0 top equal to release-1; 17 cells added by the ECO
+release-1.2,ccf9105,azc_part,antenna ECO,0.216,0.000,0.065,,0,,,8 diodes at 7 nets above 90% of the antenna limit (two rounds); 17 nets routed again (10 beside the repair); 0 moved
+release-1.2,ccf9105,azc_part,sign-off,0.382,,0.056,0,0,302312,,clean make signoff at one commit; azc_part-eco release run SIGNOFF PASS with 31 checks; 1.0 partition rebuilt bit for bit
+release-1.2,ccf9105,azc_top,functional and antenna ECO,0.127,0.000,0.098,,0,,,release 1.1's 17 cells and 12 diodes on the rebuilt 1.0 top; 65 nets routed again (18 beside); 0 moved
+release-1.2,ccf9105,azc_top,sign-off,0.115,,0.058,0,0,933443,,clean make signoff at one commit; azc_top-eco release run SIGNOFF PASS with 32 checks; 1.0 top rebuilt bit for bit
