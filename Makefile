@@ -73,7 +73,7 @@ groute-top: cts-top
 	@$(TOP) groute
 route-top: groute-top
 	@$(TOP) route
-eco-top: route-top
+eco-top: route-top antenna-part
 	@$(TOP) eco
 final-top: eco-top
 	@$(TOP) final
@@ -81,38 +81,6 @@ gds-top: final-top gds-part
 	@$(TOP) gds
 abstract-top: final-top
 	@$(TOP) abstract
-
-# Release 1.2, antenna diodes on the routed partition of release 1.0
-PART_ECO = $(LEVEL_MAKE) LEVEL=azc_part_eco
-.PHONY: final-part-eco gds-part-eco abstract-part-eco antenna-part-eco views-part-eco
-final-part-eco: final-part
-	@$(PART_ECO) final
-gds-part-eco: final-part-eco
-	@$(PART_ECO) gds
-abstract-part-eco: final-part-eco
-	@$(PART_ECO) abstract
-antenna-part-eco: abstract-part-eco
-	@$(PART_ECO) antenna
-views-part-eco: gds-part-eco antenna-part-eco
-
-# Release 1.2's top, a functional ECO and antenna diodes on the routed top of
-# release 1.0, with the partition of 1.2. The patches in eco/ are applied to a
-# copy of the RTL and bench, whose synthesis the netlist patch must equal.
-ECO = $(LEVEL_MAKE) LEVEL=azc_top_eco
-ECO_SOURCE = build/azc_top_eco/src
-.PHONY: eco-source synth-eco final-eco gds-eco abstract-eco
-eco-source:
-	@rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)
-	@cp -r rtl tb $(ECO_SOURCE)/
-	@for patch in eco/*.patch; do patch -s -d $(ECO_SOURCE) -p1 < $$patch || exit 1; done
-synth-eco: eco-source synth-top early-part
-	@$(ECO) $(CURDIR)/build/azc_top_eco/1_synth.v
-final-eco: final-top antenna-part-eco
-	@$(ECO) final
-gds-eco: final-eco gds-part-eco
-	@$(ECO) gds
-abstract-eco: final-eco
-	@$(ECO) abstract
 
 # Floorplan and scan targets of the placed partition
 check-floorplan: place-part
@@ -139,44 +107,34 @@ signoff-early-top: place-top
 # these runs. SIGNOFF_ARGS passes options such as --record, after a change that
 # moves the recorded figures, or --release.
 SIGNOFF_ARGS ?=
-# Release 1.0's partition
 signoff-part: gds-part abstract-part
 	signoff run signoff/azc_part.toml --out build/signoff/azc_part $(SIGNOFF_ARGS)
-# Release 1.0's top, which rebuilds the start of the ECO
-signoff-top: gds-top
+# The top reads the partition's report for its power, LVS and levels checks, so
+# the partition's sign-off must have ended.
+signoff-top: gds-top abstract-top antenna-part
 	signoff run signoff/azc_top.toml --out build/signoff/azc_top $(SIGNOFF_ARGS)
-# Release 1.2's partition
-signoff-part-eco: views-part-eco
-	signoff run signoff/azc_part_eco.toml --out build/signoff/azc_part_eco $(SIGNOFF_ARGS)
-# Release 1.2's top. It reads the partition's report for its power, LVS and
-# levels checks, so the partition's sign-off must have ended.
-signoff-eco: gds-eco abstract-eco synth-eco views-part-eco
-	signoff run signoff/azc_top_eco.toml --out build/signoff/azc_top_eco $(SIGNOFF_ARGS)
 
-# Every level of release 1.2 from its sources to GDS and the hand-off views,
-# the sign-off command at each level and the project's checks on the final
-# layouts. Every step runs, and the target fails at the end if any of them
-# missed. The top is placed while the partition is routed, and routed while the
-# partition's ECO runs. The partition's sign-off runs beside the top's ECO, and
-# the project's simulations and layout decks beside the top's sign-off. Only
-# one top sign-off runs at a time, because two side by side ran the machine out
-# of memory.
+# Every level from its sources to GDS and the hand-off views, the sign-off
+# command at each level and the project's checks on the final layouts. Every
+# step runs, and the target fails at the end if any of them missed. The top is
+# placed while the partition is routed. The partition's sign-off runs beside the
+# top's back end, and the project's simulations and layout decks beside the
+# top's sign-off. Only one top sign-off runs at a time, because two side by side
+# ran the machine out of memory.
 .PHONY: signoff views
-views: views-part-eco gds-eco abstract-eco synth-eco
+views: gds-top abstract-top
 signoff:
 	@mkdir -p build/signoff
 	@rm -f build/signoff/misses.txt
-	@$(MAKE) --no-print-directory -j2 gds-part abstract-part place-top \
+	@$(MAKE) --no-print-directory -j2 gds-part antenna-part place-top \
 	  || echo "partition views" >> build/signoff/misses.txt
-	@$(MAKE) --no-print-directory -j2 views-part-eco final-top \
-	  || echo "partition ECO and top" >> build/signoff/misses.txt
-	@{ $(MAKE) --no-print-directory signoff-part-eco > build/signoff/azc_part_eco.log 2>&1 \
-	    || echo "signoff azc_part-eco, see build/signoff/azc_part_eco.log" >> build/signoff/misses.txt; } & \
+	@{ $(MAKE) --no-print-directory signoff-part > build/signoff/azc_part.log 2>&1 \
+	    || echo "signoff azc_part, see build/signoff/azc_part.log" >> build/signoff/misses.txt; } & \
 	  $(MAKE) --no-print-directory views || echo "views of azc_top" >> build/signoff/misses.txt; \
-	  wait; tail -3 build/signoff/azc_part_eco.log
+	  wait; tail -3 build/signoff/azc_part.log
 	@{ CHECKS=early sh scripts/signoff/checks.sh > build/signoff/checks_early.log 2>&1 \
 	    || echo "project checks on the netlists and layouts, see build/scripts/checks_early.txt" >> build/signoff/misses.txt; } & \
-	  $(MAKE) --no-print-directory signoff-eco || echo "signoff azc_top-eco" >> build/signoff/misses.txt; \
+	  $(MAKE) --no-print-directory signoff-top || echo "signoff azc_top" >> build/signoff/misses.txt; \
 	  wait; tail -3 build/signoff/checks_early.log
 	@CHECKS=late sh scripts/signoff/checks.sh || echo "project checks on the sign-off runs, see build/scripts/checks_late.txt" \
 	  >> build/signoff/misses.txt
@@ -196,15 +154,11 @@ pictures:
 # runs that make signoff leaves. The target never runs the flow, and it stops if a view
 # is missing or is not the file that sign-off checked.
 HANDOFF         ?= build/handoff
-# Release 1.2 takes its levels from build/azc_part_eco and build/azc_top_eco.
-# HANDOFF_RELEASE=1.0 hands over build/azc_part and build/azc_top instead, and
-# needs their own sign-off runs (make signoff-part signoff-top).
-HANDOFF_RELEASE ?= 1.2
 # Folder under build/ of the sign-off runs to hand over
 HANDOFF_SIGNOFF ?= signoff
 .PHONY: handoff
 handoff:
-	RELEASE=$(HANDOFF_RELEASE) SIGNOFF_NAME=$(HANDOFF_SIGNOFF) sh scripts/handoff/handoff.sh $(HANDOFF)
+	SIGNOFF_NAME=$(HANDOFF_SIGNOFF) sh scripts/handoff/handoff.sh $(HANDOFF)
 
 # Continuous integration, the README's test command
 .PHONY: ci ci-model ci-units ci-signoff ci-flow
@@ -220,14 +174,11 @@ ci-units:
 	sh tests/part/run.sh
 	sh tests/latency/run.sh
 
-ci-signoff: eco-source
+ci-signoff:
 	signoff run signoff/azc_part.toml --only lock,design,bench,coverage,mutants --out build/ci/part
 	signoff run signoff/azc_top.toml --only lock,design,bench,coverage,mutants --out build/ci/top
-	signoff run signoff/azc_top_eco.toml --only lock,design,bench,coverage,mutants --out build/ci/top_eco
-	signoff run signoff/azc_part_eco.toml --only lock,design --out build/ci/part_eco
 
-ci-flow: place-part synth-top synth-eco
+ci-flow: place-part synth-top
 	$(MAKE) --no-print-directory check-floorplan check-floorplan-fault
 	signoff run signoff/azc_part.toml --early build/azc_part/6_repair.odb --out build/ci/part_early
 	signoff run signoff/azc_top.toml --early build/azc_top/1_synth.v --out build/ci/top_early
-	signoff run signoff/azc_top_eco.toml --early build/azc_top_eco/1_synth.v --out build/ci/top_eco_early

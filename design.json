@@ -44,9 +44,9 @@
       "+test=workload",
       "+test=stalls +seed=3",
       "+test=power",
-      "+test=power_partial",
+      "+test=power_partial +power_presetn",
       "+test=resets",
-      "+test=resets_min +seed=7",
+      "+test=resets_min +seed=7 +presetn_handshake",
       "+test=tiles",
       "+test=uneven",
       "+test=registers",

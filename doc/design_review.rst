@@ -189,4 +189,65 @@ starts and 398 drops. Shorter resets and a new START at once after the reset gav
      - minor
      - Documented in the interface and the integration notes. The reset value stays 0, since 1 could let
        a supply be switched off under a running array.
-     - not tested: no bench run checks ``pwr_iso_ack`` while ``presetn`` is low
+     - bench ``power_presetn``, which runs after ``power_partial``: three ``presetn`` pulses with the
+       array isolated, the acknowledge checked at every pclk edge. It showed that the acknowledge stays low
+       up to the fourth rising edge after ``presetn``, not two cycles as first written, and the documents
+       now give the four edges.
+
+Review of release 2.0
+---------------------
+
+Release 2.0 builds both levels from the sources and changes two things in the RTL, each for the reason in
+the table. The changed design was then given to a reviewer who had no part in it, with the requirements,
+the specification and the diff. The reviewer traced the port stage against the old buffer, ran a random
+simulation of the buffer inside the sequencer's credit loop (1.6 million cycles at four stall rates) and a
+bounded proof of order, loss and stability to depth 22, checked the flow constraints by reading them back
+from a placed database, and ran the antenna loop's parser and its locking on a routed copy. The flow
+itself was not run in that review. Its findings are rows V1 and V2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 10 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - F1
+     - Release 1.1's change (row E1) exists only as a patch and a netlist ECO on the routed top of 1.0,
+       so a full build from ``rtl/`` gives 1.0's behaviour.
+     - serious for a new tapeout
+     - The change is part of ``rtl/azc_snapshot.sv`` and the bench test is part of ``tb/``. The build
+       patches nothing.
+     - bench ``presetn_handshake``, sign-off ``rtl`` and ``equiv`` on the 2.0 layout
+   * - F2
+     - In the flat timing of run release-1.2, ``out_ready`` reached the output register with +0.008 ns
+       of setup slack at the slow corner: an input buffer and three wire buffers from the pin, seven logic
+       levels and three more wire buffers, 3.27 ns after the 4.35 ns budget. The output register was
+       placed with the buffer's entries, up to 1,000 um from the pins.
+     - serious
+     - A port stage of a port register and a skid register drives the port. Its ready towards the buffer
+       is a register, so ``out_ready`` ends at the stage, which the placement moves beside the pins. The
+       stage removes the one-cycle gap that 1.x left when a word was written as the last one was taken.
+     - bench ``stalls`` and ``workload``, latency 13 cycles, the flat timing's port groups at +0.25 ns
+   * - V1
+     - The specification's section RTL freeze still said that release 1.1's change is a patch that the
+       build applies to a copy of ``rtl/``.
+     - minor
+     - The section gives the 2.0 sources and the reason for the port stage.
+     - none, a document
+   * - V2
+     - In the port stage, ``empty`` was ``!out_valid && !skid_valid``. A full skid register always means
+       a held port word, so the second term never decides. The reviewer proved ``empty == !out_valid`` by
+       k-induction with free inputs.
+     - minor
+     - ``empty`` is ``!out_valid``.
+     - the reviewer's proof, and the bench ``power`` runs, which wait for the buffer to drain
+   * - V3
+     - A mutant of the second draw (``--seed 2``) that removes the reset of the port register's data
+       survived: no test looked at ``out_data`` between a clk reset and the next output.
+     - minor
+     - The interface now states ``out_data`` as zero from a clk reset until the next output.
+     - bench check of ``out_data`` after every ``rst_n``
+

@@ -166,8 +166,8 @@ that enters ``clk`` through a two-stage synchronizer, and ``pwr_iso_ack`` leaves
    * - ``pwr_iso_ack`` falls
      - 2 to 3 pclk cycles after the clamps open
 
-``presetn`` resets the acknowledge synchronizer, so ``pwr_iso_ack`` is low during ``presetn`` and for
-2 pclk cycles after it, even while the array stays isolated. A power controller outside the block must
+``presetn`` resets the acknowledge synchronizer, so ``pwr_iso_ack`` is low during ``presetn`` and up to
+the fourth rising pclk edge after it, even while the array stays isolated. A power controller outside the block must
 not read that low level as a request to switch VDD_SW on.
 
 You must follow two rules. Switch VDD_SW off only while ``pwr_iso_ack`` is high. Switch it on, and wait

@@ -145,13 +145,18 @@ Output stream
 ``out_valid`` stays high with stable ``out_data`` until ``out_ready`` is high. Outputs come in line
 order, 512 a line. ``out_ready`` may be low for any number of cycles. The sequencer then stops issuing
 commands once the buffer and the commands in flight fill its 16 entries, and no sample is lost or
-duplicated (review finding R1).
+duplicated (review finding R1). When the port takes the last buffered word in the same cycle in which a
+new word is written, the new word is on ``out_data`` in the next cycle, with ``out_valid`` staying high.
+Release 1.x dropped ``out_valid`` for one cycle in that case. ``out_ready`` is sampled only by registers
+beside the east-edge pins, and its setup time is given in the integration notes.
 
 Registers
 ---------
 
 Registers are 32 bits wide at word addresses. A register access completes with ``apb_pready`` high in
-its first access cycle. Fields not listed read as zero and ignore writes.
+its first access cycle, except within four rising pclk edges after ``presetn`` rises, where it waits
+until the pclk reset is released and completes at the latest at the fourth edge. Fields not listed read
+as zero and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -294,7 +299,8 @@ Where requests meet
      - the engine finishes the tile in progress and stops; RUNNING falls after the last output of that tile
        is issued
    * - ``rst_n`` alone
-     - clk domain reset; engine stopped, array isolated, pending table access answered with PSLVERR;
+     - clk domain reset; engine stopped, array isolated, buffered outputs discarded with ``out_valid``
+       low and ``out_data`` zero until the next output, pending table access answered with PSLVERR;
        configuration registers keep their values
    * - ``presetn`` alone
      - register file and handshakes reset; a running engine continues from its snapshot; a TABLE access is
@@ -348,7 +354,8 @@ start with the configuration as the reset left it, or with a mix of old and rese
 1.0 must assert ``presetn`` only while BUSY is 0, or assert ``rst_n`` with it.
 
 ``presetn`` also resets the synchronizer of ``pwr_iso_ack``, so the acknowledge is low during the
-reset and for 2 pclk cycles after it, even with the array isolated.
+reset, even with the array isolated, and rises again at the latest at the fourth rising pclk edge after
+``presetn`` rises: two edges release the pclk reset and two more pass the acknowledge.
 
 Partition ports
 ---------------

@@ -101,10 +101,17 @@ The sequencer drives the four partitions in lock step with the same commands. A 
 all four partitions report its bank full. A line starts only when the solver has written its weight
 table and the previous line has issued its last command. Lines follow one another without a gap. Each
 command is issued only while the output buffer occupancy plus the commands in flight is below 16, and
-at most one command every 4/L cycles. ``out_ready`` reaches only the output buffer.
+at most one command every 4/L cycles. ``out_ready`` reaches only the output buffer's port stage.
 
 The four clamped partial sums are registered, added in two levels, saturated to the signed 24-bit range
-and written to a 16-entry output buffer, which drives ``out_valid`` and ``out_data`` = {I[23:0], Q[23:0]}.
+and written to a 16-entry output buffer. The buffer offers its oldest entry, or the new sum when it is
+empty, to a port stage of two registers, which drives ``out_valid`` and ``out_data`` = {I[23:0], Q[23:0]}.
+The port register holds the word on the port. The skid register takes a word that is offered while the
+port register waits for ``out_ready``, and the stage accepts a word only while the skid register is empty.
+The stage's ready is therefore a register, and ``out_ready`` ends at the enables of the two registers, next
+to the east-edge pins. A word leaves the buffer, and returns its credit to the sequencer, when it enters
+the port stage, so the entries, the port register and the skid register hold at most 18 words and the
+entries never overflow.
 
 The stages from a tile read to the output port are listed below. The latency counts from the cycle in
 which the read of a tile word is issued to the cycle in which the first output that uses that word is
@@ -139,7 +146,7 @@ cycles.
    * - 11
      - first adder level
    * - 12
-     - second adder level and saturation, written to the buffer or to the output register
+     - second adder level and saturation, written to the buffer or to the port register
    * - 13
      - ``out_data`` valid at the port
 
@@ -384,12 +391,18 @@ triple of the operand was a ripple chain of 2.2 ns on the paths into the stage-2
 change moves the schedule, which still takes 2,008 cycles a line at P = 8, and the reference model is
 unchanged.
 
-Release 1.1 changes one behaviour of the released layout, as a functional ECO on the routed top of
-release 1.0. The START handshake drops a START whose request falls before the engine has started (section
-Resets), where 1.0 could start the engine on the configuration that ``presetn`` left, or on a mix of old
-and reset values. The RTL of 1.0 stays in ``rtl/``, and the change is the patch ``eco/rtl.patch``, which
-the build applies to a copy. The layout takes 17 added cells and no other change to its cells
-(``eco/netlist_patch.tcl``).
+Release 1.1 changed one behaviour of the released layout. The START handshake drops a START whose
+request falls before the engine has started (section Resets), where 1.0 could start the engine on the
+configuration that ``presetn`` left, or on a mix of old and reset values. Releases 1.1 and 1.2 carried
+the change as a patch and a netlist ECO on the routed top of 1.0. From release 2.0 it is part of the
+sources in ``rtl/``, and both levels are built from them.
+
+Release 2.0 adds the output buffer's port stage (section Top). In the flat timing of release 1.2,
+``out_ready`` reached the output register of the buffer with +0.008 ns of setup slack at the slow corner,
+through the buffer's load logic and some 1.8 ns of wire buffers, since the output register had been placed
+with the buffer's entries, up to 1,000 um from the pins. The port stage ends ``out_ready`` at two
+registers that are placed beside the pins, and its ready towards the buffer is a register. The latency
+stays 13 cycles.
 
 The planned size is corrected to these counts. A partition has about 15,000 cells and the top about
 45,000 of its own, so the block has about 105,000 cells in all (four partitions and the top's 44,444 at

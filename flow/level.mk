@@ -67,7 +67,6 @@ antenna: $(OUT)/$(DESIGN_NAME)_antenna.lef
 # Synthesis
 SYNTH_SETTINGS = $(foreach var,DESIGN_NAME SYNTH_CANONICALIZE_TCL SYNTH_HDL_FRONTEND SYNTH_HIERARCHICAL SYNTH_MINIMUM_KEEP_SIZE \
   SYNTH_BLACKBOXES ABC_AREA ABC_CLOCK_PERIOD_IN_PS,$(var)=$($(var)))
-ifeq ($(ECO_BASE),)
 $(OUT)/hash/synth.sha: FORCE
 	@$(HASH) $@ "$(SYNTH_SETTINGS)" $(VERILOG_FILES) $(SDC_FILE) $(LIB_FILES) $(SYNTH_CANONICALIZE_TCL)
 
@@ -80,15 +79,6 @@ $(OUT)/1_synth.v: $(OUT)/hash/synth.sha
 	  do-yosys-canonicalize do-yosys > $(LOGS)/1_synth.log 2>&1 || { tail -30 $(LOGS)/1_synth.log; exit 1; }
 	cp $(WORK)/reports/ihp-sg13g2/$(DESIGN_NICKNAME)/base/synth_stat.txt $(REPORTS)/synth_stat.txt
 	cp $(WORK)/results/ihp-sg13g2/$(DESIGN_NICKNAME)/base/1_2_yosys.v $@
-else
-# A functional ECO's netlist is the patched synthesis of the level that it
-# starts from
-$(OUT)/hash/synth.sha: $(ECO_SYNTH_BASE) FORCE
-	@$(HASH) $@ "" $(ECO_SYNTH_BASE) $(ECO_PATCH) $(SCRIPTS)/eco_netlist.tcl $(SCRIPTS)/eco_patch.tcl $(COMMON)
-
-$(OUT)/1_synth.v: $(OUT)/hash/synth.sha
-	$(call openroad_stage,eco_netlist.tcl,$(ECO_SYNTH_BASE),$@)
-endif
 
 # Cell count per unit at the first synthesis
 $(OUT)/hash/cells.sha: $(OUT)/1_synth.v FORCE
@@ -124,7 +114,7 @@ $(OUT)/4_pdn.odb: $(OUT)/hash/pdn.sha
 
 # Global placement, design repair and legalization
 $(OUT)/hash/place.sha: $(OUT)/4_pdn.odb FORCE
-	@$(HASH) $@ "PLACE_DENSITY=$(PLACE_DENSITY)" $(OUT)/4_pdn.odb $(SCRIPTS)/place.tcl $(COMMON) $(SDC_FILES) $(LIBERTY)
+	@$(HASH) $@ "PLACE_DENSITY=$(PLACE_DENSITY) PLACE_MAX_WIRE_LENGTH=$(PLACE_MAX_WIRE_LENGTH) PORT_STAGE=$(PORT_STAGE) SPARE_PITCH=$(SPARE_PITCH) SPARE_CELLS=$(SPARE_CELLS) SPARE_NEAR=$(SPARE_NEAR)" $(OUT)/4_pdn.odb $(SCRIPTS)/place.tcl $(SCRIPTS)/spares.tcl $(SCRIPTS)/port_stage.tcl $(COMMON) $(SDC_FILES) $(LIBERTY)
 
 $(OUT)/5_place.odb: $(OUT)/hash/place.sha
 	$(call openroad_stage,place.tcl,$(OUT)/4_pdn.odb,$@)
@@ -184,29 +174,19 @@ $(OUT)/10_route.odb: $(OUT)/hash/route.sha
 
 # Hold repair on extracted parasitics and routing of the changed nets
 $(OUT)/hash/eco.sha: $(OUT)/10_route.odb FORCE
-	@$(HASH) $@ "HOLD_DELAY_CELL=$(HOLD_DELAY_CELL) ECO_DESIGN_MARGIN=$(ECO_DESIGN_MARGIN) ECO_MAX_WIRE_LENGTH=$(ECO_MAX_WIRE_LENGTH) ECO_BUFFER_PORTS=$(ECO_BUFFER_PORTS) ECO_SKEW_PINS=$(ECO_SKEW_PINS) ECO_SKEW_BUFFERS=$(ECO_SKEW_BUFFERS) ECO_SKEW_CELL=$(ECO_SKEW_CELL) ECO_SKEW_LAST_CELL=$(ECO_SKEW_LAST_CELL) ECO_EARLY_PINS=$(ECO_EARLY_PINS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_BUFFER_MARGIN=$(ECO_BUFFER_MARGIN)$(if $(ECO_ROUTE_END_ITER), ECO_ROUTE_END_ITER=$(ECO_ROUTE_END_ITER))$(if $(RC_CORNER_SCALE), RC_CORNER_SCALE=$(RC_CORNER_SCALE))" $(OUT)/10_route.odb \
-	  $(SCRIPTS)/eco.tcl $(SCRIPTS)/chains.tcl $(SCRIPTS)/useful_skew.tcl $(COMMON) $(SDC_FILES) $(LATE_LIBERTY)
+	@$(HASH) $@ "HOLD_DELAY_CELL=$(HOLD_DELAY_CELL) ECO_DESIGN_MARGIN=$(ECO_DESIGN_MARGIN) ECO_MAX_WIRE_LENGTH=$(ECO_MAX_WIRE_LENGTH) ECO_BUFFER_PORTS=$(ECO_BUFFER_PORTS) ECO_SKEW_PINS=$(ECO_SKEW_PINS) ECO_SKEW_BUFFERS=$(ECO_SKEW_BUFFERS) ECO_SKEW_CELL=$(ECO_SKEW_CELL) ECO_SKEW_LAST_CELL=$(ECO_SKEW_LAST_CELL) ECO_EARLY_PINS=$(ECO_EARLY_PINS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_BUFFER_MARGIN=$(ECO_BUFFER_MARGIN)$(if $(ECO_ROUTE_END_ITER), ECO_ROUTE_END_ITER=$(ECO_ROUTE_END_ITER))$(if $(RC_CORNER_SCALE), RC_CORNER_SCALE=$(RC_CORNER_SCALE)) ANTENNA_MARGIN=$(ANTENNA_MARGIN)" $(OUT)/10_route.odb \
+	  $(SCRIPTS)/eco.tcl $(SCRIPTS)/chains.tcl $(SCRIPTS)/useful_skew.tcl $(SCRIPTS)/antenna.tcl $(SCRIPTS)/apply_pin_antenna.tcl \
+	  $(PIN_ANTENNA) $(COMMON) $(SDC_FILES) $(LATE_LIBERTY)
 
 $(OUT)/11_eco.odb: $(OUT)/hash/eco.sha
 	$(call openroad_stage,eco.tcl,$(OUT)/10_route.odb,$@,$(LATE_ENV))
 
-ifeq ($(ECO_BASE),)
 # Fill, final database, netlist and reports
 $(OUT)/hash/final.sha: $(OUT)/11_eco.odb FORCE
 	@$(HASH) $@ "FILL_CELLS=$(FILL_CELLS)$(if $(RC_CORNER_SCALE), RC_CORNER_SCALE=$(RC_CORNER_SCALE))" $(OUT)/11_eco.odb $(SCRIPTS)/final.tcl $(COMMON) $(SDC_FILES) $(LATE_LIBERTY)
 
 $(OUT)/final.odb: $(OUT)/hash/final.sha
 	$(call openroad_stage,final.tcl,$(OUT)/11_eco.odb,$@,$(LATE_ENV))
-else
-# ECO on the final database of another level, a release whose layout stays as
-# it is outside the patch and the antenna repair
-$(OUT)/hash/final.sha: $(ECO_BASE) FORCE
-	@$(HASH) $@ "FILL_CELLS=$(FILL_CELLS)$(if $(RC_CORNER_SCALE), RC_CORNER_SCALE=$(RC_CORNER_SCALE)) ECO_ANTENNA_MARGIN=$(ECO_ANTENNA_MARGIN)" \
-	  $(ECO_BASE) $(ECO_BASE_SPEF) $(ECO_PATCH) $(ECO_PIN_ANTENNA) $(SCRIPTS)/eco_release.tcl $(SCRIPTS)/eco_patch.tcl $(SCRIPTS)/apply_pin_antenna.tcl $(COMMON) $(SDC_FILES) $(LATE_LIBERTY)
-
-$(OUT)/final.odb: $(OUT)/hash/final.sha
-	$(call openroad_stage,eco_release.tcl,$(ECO_BASE),$@,$(LATE_ENV))
-endif
 
 # Layout stream through the platform's KLayout script, from a DEF beside the
 # run-time technology file so that its LEF paths resolve

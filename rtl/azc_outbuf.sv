@@ -18,22 +18,27 @@ module azc_outbuf (
   logic [4:0]  head;
   logic [4:0]  tail;
   logic        fifo_empty;
-  logic        load;
+  logic        offer_valid;
+  logic [47:0] offer_data;
+  logic        offer_ready;
+  logic        take;
   logic        from_fifo;
   logic        bypass;
   logic        push;
+  logic        port_empty;
 
   assign fifo_empty = (head == tail);
 
-  // Load the output register when it is empty or being taken. A write goes around the entries only into an
-  // empty output register, so that out_ready reaches the output register and the head pointer but never the
-  // entry enables.
-  assign load      = !out_valid || out_ready;
-  assign from_fifo = load && !fifo_empty;
-  assign bypass    = !out_valid && fifo_empty && write;
-  assign push      = write && !bypass;
+  // Offer the head entry to the port stage, or the sum's word when the entries are empty. A word that the
+  // port stage takes at once never enters the entries.
+  assign offer_valid = !fifo_empty || write;
+  assign offer_data  = fifo_empty ? wdata : entry[head[3:0]];
+  assign take        = offer_valid && offer_ready;
+  assign from_fifo   = take && !fifo_empty;
+  assign bypass      = take && fifo_empty;
+  assign push        = write && !bypass;
 
-  // Store entries behind the output register
+  // Store entries behind the port stage
   always_ff @(posedge clk) begin
     if (push) begin
       entry[tail[3:0]] <= wdata;
@@ -55,30 +60,28 @@ module azc_outbuf (
     end
   end
 
-  // Drive the port from a register, straight from the sum when the entries are empty
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      out_valid <= 1'b0;
-      out_data  <= '0;
-    end else if (load) begin
-      out_valid <= from_fifo || bypass;
-      if (!fifo_empty) begin
-        out_data <= entry[head[3:0]];
-      end else if (write) begin
-        out_data <= wdata;
-      end
-    end
-  end
+  // Drive the port from its own stage
+  azc_outport u_port (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .offer_valid(offer_valid),
+    .offer_data (offer_data),
+    .offer_ready(offer_ready),
+    .out_valid  (out_valid),
+    .out_data   (out_data),
+    .out_ready  (out_ready),
+    .empty      (port_empty)
+  );
 
-  // Return one credit for every entry that reaches the output register
+  // Return one credit for every word that reaches the port stage
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       release_credit <= 1'b0;
     end else begin
-      release_credit <= from_fifo || bypass;
+      release_credit <= take;
     end
   end
 
-  assign empty = fifo_empty && !out_valid;
+  assign empty = fifo_empty && port_empty;
 
 endmodule

@@ -162,18 +162,24 @@ foreach bterm [$block getBTerms] {
 result [expr {[dict get $straps VDD] > 0 && [dict get $straps VSS] > 0 && $wrong == 0}] supply_pins \
   "[dict get $straps VDD] VDD and [dict get $straps VSS] VSS straps across the die on $supply_layer, $wrong shapes on other layers"
 
-# Scan: every flop is a scan flop, and the chain setting matches the scan ports
+# Scan: every flop is a scan flop, except the spare flops, which stay out of
+# the chains, and the chain setting matches the scan ports
 set scan 0
 set plain 0
+set spare 0
 foreach cell $cells {
   set name [[$cell getMaster] getName]
   if {[regexp {^sg13g2_sdf} $name]} {
     incr scan
   } elseif {[regexp {^sg13g2_(dfr|dll|dlh)} $name]} {
-    incr plain
+    if {[string match spare_* [$cell getName]] && [regexp {^sg13g2_dfr} $name]} {
+      incr spare
+    } else {
+      incr plain
+    }
   }
 }
-result [expr {$scan > 0 && $plain == 0}] scan_flops "$scan scan flops, $plain flops or latches without scan"
+result [expr {$scan > 0 && $plain == 0}] scan_flops "$scan scan flops, $spare spare flops, $plain other flops or latches without scan"
 set chains [dict get $settings SCAN_CHAINS]
 set scan_ins [llength [lsearch -all -glob [lmap b [$block getBTerms] {$b getName}] {scan_in*}]]
 set scan_outs [llength [lsearch -all -glob [lmap b [$block getBTerms] {$b getName}] {scan_out*}]]

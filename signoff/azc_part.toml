@@ -1,4 +1,4 @@
-# Partition azc_part, release 1.0
+# Partition azc_part
 include = ["signoff/azc_part.limits.toml", "signoff/azc_part_checks.toml"]
 design = "designs/azc_part.json"
 

@@ -1,4 +1,4 @@
-# Partition azc_part, checks of every release
+# Checks of azc_part
 
 # Tile banks and weight tables
 [[macro]]

@@ -1,4 +1,4 @@
-# Checks shared by both releases of azc_top
+# Checks of azc_top
 
 # Table SRAM, and the partition's tile banks and weight tables
 [[macro]]

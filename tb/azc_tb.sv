@@ -381,6 +381,9 @@ module azc_tb;
 
   bit monitors_on = 1'b0;
   int request_cycles = 0;
+  bit out_data_cleared = 1'b0;
+
+  always @(negedge rst_n) out_data_cleared = 1'b1;
 
   always @(posedge clk) request_cycles <= pwr_iso_req ? ((request_cycles < 1000) ? request_cycles + 1 : 1000) : 0;
 
@@ -394,6 +397,12 @@ module azc_tb;
         fail($sformatf("inC_ready %b while a power-down request is pending", in_ready));
       if (request_cycles >= 8 && pwr_iso_ack && out_valid) fail("out_valid high while the array is isolated");
       if (!scan_en && scan_out !== 12'd0) fail($sformatf("scan_out %h while scan_en is low", scan_out));
+
+      // check out_data from rst_n to the next output
+      if (rst_n && out_valid) out_data_cleared = 1'b0;
+      if (!rst_n && out_data !== 48'd0) fail($sformatf("out_data %h while rst_n is low", out_data));
+      if (rst_n && out_data_cleared && out_data !== 48'd0)
+        fail($sformatf("out_data %h after rst_n before the next output", out_data));
     end
   end
 
@@ -1615,6 +1624,9 @@ module azc_tb;
     check_reg(REG_STATUS, 32'h6);
   endtask
 
+  `include "azc_tb_presetn.svh"
+  `include "azc_tb_power_presetn.svh"
+
   // ---------------------------------------------------------------------------------------------------------------
   // Test selection
 
@@ -1627,6 +1639,7 @@ module azc_tb;
     void'($value$plusargs("max_cycles=%d", max_cycles));
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
     if (test_name == "resets_min" && !$test$plusargs("case=")) case_name = "resets";
+    if (test_name == "power_presetn" && !$test$plusargs("case=")) case_name = "power";
     foreach (table_known[i]) table_known[i] = 1'b0;
     foreach (table_shadow[i]) table_shadow[i] = '0;
     foreach (line_start[i]) line_start[i] = 0;
@@ -1660,8 +1673,35 @@ module azc_tb;
       "resets": test_resets();
       "resets_min": test_resets_min();
       "registers": test_registers();
+      "presetn_handshake": test_presetn_handshake();
+      "power_presetn": test_power_presetn();
       default: fail_stop({"unknown test ", test_name});
     endcase
+
+    // Run the handshake reset test after another, from a new reset, since the sign-off bench takes twelve
+    // runs at most
+    if ($test$plusargs("presetn_handshake") && test_name != "presetn_handshake") begin
+      stop_traffic();
+      source_pause_percent = 0;
+      sink_mode = SINK_READY;
+      sink_stall_percent = 0;
+      reset_all();
+      wait_status(32'h1 << STATUS_CLK_READY, 32'h1 << STATUS_CLK_READY, 20, "CLK_READY after reset");
+      case_name = "presetn_handshake";
+      test_presetn_handshake();
+    end
+
+    // Follow with presetn on an isolated array in the same way
+    if ($test$plusargs("power_presetn") && test_name != "power_presetn") begin
+      stop_traffic();
+      source_pause_percent = 0;
+      sink_mode = SINK_READY;
+      sink_stall_percent = 0;
+      reset_all();
+      wait_status(32'h1 << STATUS_CLK_READY, 32'h1 << STATUS_CLK_READY, 20, "CLK_READY after reset");
+      case_name = "power";
+      test_power_presetn();
+    end
     finish_run();
   end
 

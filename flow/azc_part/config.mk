@@ -56,6 +56,10 @@ export PLACE_DENSITY      = 0.62
 export SETUP_SLACK_MARGIN = 0.0
 export HOLD_SLACK_MARGIN  = 0.03
 export REPAIR_SETUP_ARGS  = -repair_tns 100
+# Spare groups at every other point of a square lattice
+export SPARE_PITCH = 74
+export SPARE_CELLS = sg13g2_and2_1 sg13g2_mux2_1 sg13g2_nor2b_1 sg13g2_or2_1 sg13g2_or3_1 sg13g2_inv_1 \
+                     sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_xor2_1 sg13g2_buf_2 sg13g2_dfrbp_1
 
 # Scan stitching
 export SCAN_CHAIN_PORTS = clk 0,1
@@ -80,3 +84,7 @@ export ECO_MAX_WIRE_LENGTH = 300
 export ECO_BUFFER_MARGIN = 0.0
 export ECO_SETUP_MARGIN  = 0.45
 export ECO_HOLD_MARGIN   = 0.08
+# Antenna diodes at every gate that the router reads above 90% of the limit.
+# The router read two of the kit deck's ratios 2% low, and the margin is five
+# times that.
+export ANTENNA_MARGIN    = 10

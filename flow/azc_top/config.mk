@@ -63,9 +63,19 @@ export PDN_TCL = $(PROJECT_DIR)/flow/scripts/pdn_azc_top.tcl
 
 # Placement
 export PLACE_DENSITY      = 0.55
+export PLACE_MAX_WIRE_LENGTH = 200
+# Cells and pins of the output port stage, and the width of its block in flops
+export PORT_STAGE         = u_outbuf/u_port/* out_* 4
 export SETUP_SLACK_MARGIN = 0.0
 export HOLD_SLACK_MARGIN  = 0.03
 export REPAIR_SETUP_ARGS  = -repair_tns 100
+# Spare groups at every other point of a square lattice
+export SPARE_PITCH = 81
+# One more group beside each partition's in_valid and in_ready clamps, which
+# are fixed in the west margin where the lattice does not reach
+export SPARE_NEAR  = g_iso*u_in_*
+export SPARE_CELLS = sg13g2_and2_1 sg13g2_mux2_1 sg13g2_nor2b_1 sg13g2_or2_1 sg13g2_or3_1 sg13g2_inv_1 \
+                     sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_xor2_1 sg13g2_buf_2 sg13g2_dfrbp_1
 
 # Scan stitching
 # The partitions' chains pass the clamps on scan_in[7:0] and scan_out[7:0].
@@ -132,6 +142,12 @@ export RC_CORNER_SCALE   = slow 1.12 fast 0.88
 # 0.08 left a table SRAM data input 4 ps short at sign-off in run backend-4, and
 # 0.12 gave +0.062 ns with 243 hold buffers
 export ECO_HOLD_MARGIN   = 0.10
+# Antenna diodes at every gate that the router reads above 90% of the limit.
+# The router read two of the kit deck's ratios 2% low, and the margin is five
+# times that.
+export ANTENNA_MARGIN    = 10
+# The partition's pins count with the areas of the partition's own layout
+export PIN_ANTENNA       = $(PART_DIR)/azc_part_antenna.lef
 # Setup is repaired by sizing alone: after the sizing, buffering to a 0.05 ns margin
 # ended at -0.120 ns in the repair but -0.225 ns once routed, where sizing alone
 # kept its -0.166 ns.

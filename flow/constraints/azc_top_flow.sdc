@@ -19,3 +19,14 @@ set_input_delay {*}$clk_at -max 0.0 $clk_test_ports
 set_output_delay {*}$clk_at -max 0.0 $clk_test_outputs
 set_input_delay {*}$pclk_at -max 0.0 [get_ports scan_in[11]]
 set_output_delay {*}$pclk_at -max 0.0 [get_ports scan_out[11]]
+
+# Hold every functional port path to 0.3 ns of setup slack in the flow, so that
+# at least 0.25 ns remain in the flat timing at sign-off, where a later routing
+# change would otherwise eat into the neighbouring blocks' budgets.
+set port_margin 0.3
+set_input_delay {*}$clk_at -max [expr {3.9 + $port_margin}] [get_ports {in*_valid in*_data[*]}]
+set_output_delay {*}$clk_at -max [expr {3.9 + $port_margin}] [get_ports in*_ready]
+set_input_delay {*}$clk_at -max [expr {4.35 + $port_margin}] [get_ports out_ready]
+set_output_delay {*}$clk_at -max [expr {4.35 + $port_margin}] [get_ports {out_valid out_data[*]}]
+set_input_delay {*}$pclk_at -max [expr {8.0 + $port_margin}] $pclk_ports
+set_output_delay {*}$pclk_at -max [expr {8.0 + $port_margin}] $pclk_outputs

@@ -4,6 +4,7 @@ set ::clock_tree_built 1
 source $::env(SCRIPTS)/load.tcl
 source $::env(SCRIPTS)/chains.tcl
 source $::env(SCRIPTS)/useful_skew.tcl
+source $::env(SCRIPTS)/antenna.tcl
 load_stage
 set block [ord::get_db_block]
 
@@ -118,12 +119,17 @@ if {[dict size $changed]} {
   set violations [detailed_route_num_drvs]
 }
 
-# Repair antennas on the detailed wires, and route the repaired nets again
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
-  detailed_placement
-  global_connect
-  detailed_route -output_drc $::env(REPORTS)/eco_drc.rpt -verbose 1 {*}$route_limit
+# Give the partition's pins their antenna areas, so that the nets into the
+# partitions are judged whole
+if {[info exists ::env(PIN_ANTENNA)] && $::env(PIN_ANTENNA) ne ""} {
+  source $::env(SCRIPTS)/apply_pin_antenna.tcl
+  apply_pin_antenna $::env(PIN_ANTENNA)
+}
+
+# Repair antennas on the detailed wires with a margin, whether or not the
+# router counts a violation
+set diodes [repair_antenna_margin $route_limit]
+if {$diodes} {
   set violations [detailed_route_num_drvs]
 }
 save_stage
@@ -134,6 +140,6 @@ exec env INPUT=$::env(OUTPUT) SPEF=$spef openroad -exit -no_init -threads 1 $::e
 read_corner_parasitics $spef
 report_worst_slack -min
 report_worst_slack -max
-stage_result [format "hold %.3f ns before repair, %.3f ns after, setup %.3f ns, %d nets routed again, %d violations left" \
+stage_result [format "hold %.3f ns before repair, %.3f ns after, setup %.3f ns, %d nets routed again, %d antenna diodes, %d violations left" \
   $hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::worst_slack_cmd max]] \
-  [dict size $changed] $violations]
+  [dict size $changed] $diodes $violations]

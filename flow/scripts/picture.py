@@ -5,7 +5,8 @@ import sys
 import klayout.db as db
 import klayout.lay as lay
 
-outlines, picture = sys.argv[1], sys.argv[2]
+# Further outline files, such as the spare groups, are drawn over the first
+outlines, picture, extra = sys.argv[1], sys.argv[2], sys.argv[3:]
 
 # Cells take the color of their unit, the first level of their name
 palette = [0x3060c0, 0xd04040, 0x40a040, 0x9050c0, 0xe09020, 0x20a0a0, 0xc06090, 0x808000, 0x6080ff, 0x804020]
@@ -17,20 +18,21 @@ layout.dbu = 0.001
 top = layout.create_cell("placement")
 layers = {}
 counts = {}
-with open(outlines) as file:
-    for line in file:
-        kind, *corners = line.split()
-        if kind not in layers:
-            layers[kind] = layout.layer(db.LayerInfo(len(layers) + 1, 0))
-        top.shapes(layers[kind]).insert(db.Box(*map(int, corners)))
-        counts[kind] = counts.get(kind, 0) + 1
+for name in [outlines] + extra:
+    with open(name) as file:
+        for line in file:
+            kind, *corners = line.split()
+            if kind not in layers:
+                layers[kind] = layout.layer(db.LayerInfo(len(layers) + 1, 0))
+            top.shapes(layers[kind]).insert(db.Box(*map(int, corners)))
+            counts[kind] = counts.get(kind, 0) + 1
 
 # Give the units with the most cells their own colors, and the rest grey
 units = sorted((kind for kind in layers if kind.startswith("cell:")), key=lambda kind: -counts[kind])
 colors = {kind: palette[index] if index < len(palette) and kind != "cell:" else other for index, kind in enumerate(units)}
 
-# The first layer of the list is drawn on top
-styles = [("supply", 0xd08020, 0)] + [(kind, colors[kind], 0) for kind in units] + [("macro", 0xc8c8c8, 0), ("die", 0x000000, 1)]
+# Each layer of the list is drawn over the ones before it
+styles = [("supply", 0xd08020, 0)] + [(kind, colors[kind], 0) for kind in units] + [("macro", 0xc8c8c8, 0), ("die", 0x000000, 1), ("spare", 0x101010, 0)]
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
@@ -55,4 +57,6 @@ view.save_image(picture, width, int(width * size.height() / size.width()))
 with open(picture.rsplit(".", 1)[0] + "_key.txt", "w") as key:
     for kind in units:
         key.write(f"#{colors[kind]:06x}  {kind[5:] or '(top level)'}  {counts[kind]} cells\n")
+    if "spare" in counts:
+        key.write(f"#101010  spare groups  {counts['spare']}\n")
 print(f"picture: {picture}")

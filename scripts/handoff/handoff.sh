@@ -2,7 +2,7 @@
 # Hand-off views of the signed-off levels
 
 set -u
-usage="usage: [RELEASE=1.2|1.0] [BUILD_DIR=build] [SIGNOFF_NAME=signoff] sh scripts/handoff/handoff.sh [FOLDER]"
+usage="usage: [BUILD_DIR=build] [SIGNOFF_NAME=signoff] sh scripts/handoff/handoff.sh [FOLDER]"
 case ${1:-} in
   -h|--help) echo "$usage"; exit 0 ;;
 esac
@@ -12,7 +12,7 @@ here=$root/scripts/handoff
 build=${BUILD_DIR:-$root/build}
 signoff_name=${SIGNOFF_NAME:-signoff}
 out=${1:-$build/handoff}
-release=${RELEASE:-1.2}
+release=2.0
 sram_lib=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 openroad="openroad -exit -no_init -threads 1"
 work=${out}_work
@@ -24,15 +24,9 @@ fail() {
   exit 1
 }
 
-# Pick the sign-off configurations of the release. Each names its build folder
-# and sign-off run folder. Release 1.2 is the ECO on the routed partition of
-# 1.0, with the functional ECO on the routed top of 1.0 above it. Both keep
-# their design names. Release 1.1 is handed over from its own commit.
-case $release in
-  1.0) levels="azc_part azc_top" ;;
-  1.2) levels="azc_part_eco azc_top_eco" ;;
-  *) echo "$usage"; fail "no release $release" ;;
-esac
+# Sign-off configurations of the release, each naming its build folder and
+# sign-off run folder
+levels="azc_part azc_top"
 
 # Check the tools
 for tool in openroad tclsh sha256sum; do

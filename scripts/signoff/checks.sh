@@ -5,10 +5,9 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 signoff_dir=${SIGNOFF_DIR:-$root/build/signoff}
 out=${OUT_DIR:-$root/build/scripts}
 
-# Build and sign-off folders of the levels: azc_part_eco and azc_top_eco for
-# release 1.2, azc_part and azc_top for 1.0
-top_run=${TOP_RUN:-azc_top_eco}
-part_run=${PART_RUN:-azc_part_eco}
+# Build and sign-off folders of the levels
+top_run=${TOP_RUN:-azc_top}
+part_run=${PART_RUN:-azc_part}
 export TOP_RUN=$top_run PART_RUN=$part_run
 
 # CHECKS=early runs the checks that need only the final layouts and netlists,
@@ -22,11 +21,7 @@ esac
 results=$out/checks_$phase.txt
 top_netlist=$root/build/$top_run/azc_top.v
 
-# The RTL of the release, which from 1.1 on is the patched copy that the build makes
-case $top_run in
-  azc_top_eco) rtl_dir=$root/build/azc_top_eco/src/rtl ;;
-  *) rtl_dir=$root/rtl ;;
-esac
+rtl_dir=$root/rtl
 part_netlist=$root/build/$part_run/azc_part.v
 
 # Run one check, log it and note its result
@@ -62,6 +57,22 @@ check power_netlist env NETLIST="$top_netlist $part_netlist" OUT_DIR="$out/power
 
 # Partition utilization
 check utilization env DB="$root/build/$part_run/final.odb" openroad -exit -no_init -threads 1 "$root/scripts/signoff/utilization.tcl"
+
+# Spare cells of both levels, each cell outside the placement blockages within
+# 175 um of a complete group, and a picture of each level with its groups
+spares() {
+  level=$1
+  run=$2
+  mkdir -p "$out/spares"
+  DB="$root/build/$run/final.odb" BOXES="$out/spares/${level}_layout.boxes" \
+    openroad -exit -no_init -threads 1 "$root/flow/scripts/layout_boxes.tcl" || return 1
+  DB="$root/build/$run/final.odb" REPORT="$out/spares/$level.txt" BOXES="$out/spares/${level}_spares.boxes" \
+    SPARE_DISTANCE=175 openroad -exit -no_init -threads 1 "$root/flow/scripts/spare_report.tcl" || return 1
+  "${PYTHON_EXE:-python3}" "$root/flow/scripts/picture.py" "$out/spares/${level}_layout.boxes" \
+    "$out/spares/${level}_spares.png" "$out/spares/${level}_spares.boxes"
+}
+check spares_part spares azc_part "$part_run"
+check spares_top spares azc_top "$top_run"
 
 # IR sources of the top's configuration on the layout's supply taps, and a
 # fault run with one tap moved by 10 um
@@ -116,9 +127,13 @@ fi
 if [ "$phase" != early ]; then
 
 # Flat timing and the clock tree over both levels, each corner and mode
+# Paths from and to the top's ports keep 0.25 ns of setup slack at the slow
+# corner, so that the port budgets hold through a later routing change.
 for corner in slow fast; do
+  port_limit=0.0
+  [ $corner = slow ] && port_limit=0.25
   for mode in func func_off shift; do
-    check flat_timing_${corner}_$mode env CORNER=$corner MODES=$mode \
+    check flat_timing_${corner}_$mode env CORNER=$corner MODES=$mode MIN_PORT_SLACK=$port_limit \
       REPORT_DIR="$out/flat_timing/$corner" sta -no_init -exit "$root/scripts/signoff/flat_timing.tcl"
   done
 done
