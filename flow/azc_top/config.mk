@@ -121,7 +121,10 @@ export ECO_DESIGN_MARGIN = 30
 export GROUTE_MAX_WIRE_LENGTH = 300
 export ECO_MAX_WIRE_LENGTH =
 export ECO_BUFFER_PORTS  = 0
-export ECO_SETUP_MARGIN  = 0.15
+# The routes after the repair, the antenna diodes' among them, took up to
+# 0.22 ns from a solver path that the repair had left at +0.159 ns, so the
+# sizing aims 0.35 ns above the period.
+export ECO_SETUP_MARGIN  = 0.35
 # Useful skew: three buffers in series ahead of the clock pins of the complex
 # unit's stage-2 k2 and k3 registers, which the tree clocks early and whose inputs
 # come through the multipliers (flow/scripts/useful_skew.tcl). On the layout of

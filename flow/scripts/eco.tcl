@@ -132,6 +132,17 @@ set diodes [repair_antenna_margin $route_limit]
 if {$diodes} {
   set violations [detailed_route_num_drvs]
 }
+
+# Finish the routing without the pass limit where the limited passes left
+# violations. On the top they left 13, shorts among them, after the diodes'
+# routes in one development run.
+if {$violations && [llength $route_limit]} {
+  detailed_route -output_drc $::env(REPORTS)/eco_drc.rpt -verbose 1
+  set violations [detailed_route_num_drvs]
+  if {[read_antenna_ratios final] || [llength [pins_over_margin $::env(ANTENNA_MARGIN)]]} {
+    error "eco: the last route left gate pins above [expr {100 - $::env(ANTENNA_MARGIN)}]% of the antenna limit"
+  }
+}
 save_stage
 
 # Time the result on a new extraction

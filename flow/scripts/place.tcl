@@ -3,6 +3,13 @@
 source $::env(SCRIPTS)/load.tcl
 load_stage
 
+# Add the spare groups and hold them through global placement, so that the
+# placer builds the logic around them. Added after global placement, they
+# pushed the partition's cells aside in legalization, and setup before repair
+# fell from +0.359 to +0.255 ns.
+source $::env(SCRIPTS)/spares.tcl
+create_spare_cells
+
 # Hold the output port stage's flops beside their pins
 set port_flops {}
 if {[info exists ::env(PORT_STAGE)] && $::env(PORT_STAGE) ne ""} {
@@ -12,10 +19,6 @@ if {[info exists ::env(PORT_STAGE)] && $::env(PORT_STAGE) ne ""} {
 
 # Place
 global_placement -density $::env(PLACE_DENSITY) -timing_driven -pad_left 1 -pad_right 1
-
-# Add the spare groups
-source $::env(SCRIPTS)/spares.tcl
-create_spare_cells
 estimate_parasitics -placement
 
 # Repair slew, capacitance and fanout
@@ -30,8 +33,10 @@ repair_design {*}$wire_limit
 remove_fillers
 detailed_placement
 check_placement
-foreach inst $port_flops {
-  $inst setPlacementStatus PLACED
+foreach inst [[ord::get_db_block] getInsts] {
+  if {$inst in $port_flops || [string match spare_* [$inst getName]]} {
+    $inst setPlacementStatus PLACED
+  }
 }
 
 estimate_parasitics -placement

@@ -44,7 +44,7 @@ proc place_beside_pins {cell_pattern pin_pattern columns} {
 
   # Rows of the block, centred on the pins
   set width [tcl::mathfunc::max {*}[lmap inst $flops {[$inst getMaster] getWidth}]]
-  set row_count [expr {(2 * [llength $flops] + $columns - 1) / $columns}]
+  set row_count [expr {(2 * [llength $flops] + $columns - 1) / $columns + 4}]
   set rows {}
   foreach row [$block getRows] {
     set box [$row getBBox]
@@ -64,7 +64,18 @@ proc place_beside_pins {cell_pattern pin_pattern columns} {
   set first [expr {max(0, $first - $row_count / 2)}]
   set rows [lrange $rows $first [expr {$first + $row_count - 1}]]
 
-  # Fill every other slot, the slots of neighbouring rows offset by one
+  # Cells placed already, such as spare groups, which a slot must not overlap
+  set taken {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ni {NONE UNPLACED} && ![[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      if {[$box xMax] > [$core xMax] - $columns * $width - $width} {
+        lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+
+  # Fill every other free slot, the slots of neighbouring rows offset by one
   set placed 0
   foreach row $rows {
     lassign $row y orient x0 site
@@ -74,6 +85,18 @@ proc place_beside_pins {cell_pattern pin_pattern columns} {
       }
       set x [expr {[$core xMax] - ($column + 1) * $width}]
       set x [expr {$x0 + ($x - $x0) / $site * $site}]
+      set height [[[lindex $flops $placed] getMaster] getHeight]
+      set free 1
+      foreach box $taken {
+        lassign $box a b c d
+        if {$a < $x + $width && $c > $x && $b < $y + $height && $d > $y} {
+          set free 0
+          break
+        }
+      }
+      if {!$free} {
+        continue
+      }
       set inst [lindex $flops $placed]
       $inst setOrient $orient
       $inst setLocation $x $y

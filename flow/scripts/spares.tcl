@@ -176,6 +176,16 @@ proc create_spare_cells {} {
   }
   set points [lmap target $targets {lrange $target 0 1}]
 
+  # Step the groups around the cells that are placed already, such as the
+  # clamps fixed in the top's west margin
+  set taken {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ni {NONE UNPLACED} && ![[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+
   set protected {}
   set group 0
   set skipped 0
@@ -247,9 +257,19 @@ proc create_spare_cells {} {
         set cursor [expr {$a + ($cursor - $a) / $site_width * $site_width}]
         set end [expr {$cursor + $run}]
       }
+      set cell_width [[$inst getMaster] getWidth]
+      set cell_height [[$inst getMaster] getHeight]
+      foreach box $taken {
+        lassign $box left bottom right upper
+        if {$left < $cursor + $cell_width && $right > $cursor && $bottom < $row_y + $cell_height && $upper > $row_y} {
+          set shift [expr {$right - $cursor}]
+          set cursor [expr {$a + ($right - $a + $site_width - 1) / $site_width * $site_width}]
+          incr end $shift
+        }
+      }
       $inst setOrient $orient
       $inst setLocation $cursor $row_y
-      $inst setPlacementStatus PLACED
+      $inst setPlacementStatus FIRM
       incr cursor [[$inst getMaster] getWidth]
       if {$cursor >= $end && $row_number < 2} {
         incr row_number
