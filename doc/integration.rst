@@ -276,6 +276,25 @@ variation. The SDC of each mode is in the hand-off folder.
 In func_off the clamp enables are held at 0, which is the isolated array. The clock periods are 8.695 ns
 (clk) and 20 ns (pclk) in the functional modes and 40 ns in shift.
 
+Every path from or to a port keeps at least 0.25 ns of setup slack at the slow corner in the flat
+timing over both levels, so that the budgets hold through a later routing change of the block. The
+flow holds these paths to 0.3 ns above the budgets. The worst flat setup slack of each port group in
+run release-2.0 was:
+
+PORT_SLACK_TABLE
+
+Output stream
+~~~~~~~~~~~~~
+
+From release 2.0 the output stream is driven by a port stage of two registers beside the east-edge
+pins, a port register and a skid register. ``out_ready`` reaches only the enables of these registers,
+through two gate levels and a buffer tree, and the stage's ready towards the output buffer is a
+register. ``out_valid`` and ``out_data`` come straight from the port register. The protocol at the
+ports is unchanged (*Morbihan-AZC interface*, section Output stream), with one difference: release 1.x
+dropped ``out_valid`` for one cycle when a new sample was written as the last buffered one was taken,
+and 2.0 shows the new sample in the next cycle. Up to 18 samples now wait while ``out_ready`` is low,
+against 17 before. The latency from a corner-turn read to the port stays 13 cycles.
+
 Resets
 ------
 
@@ -351,20 +370,14 @@ A shift through all twelve chains on the final netlists passed in run release-1
 Hand-off views
 --------------
 
-``make handoff`` collects the views of release 1.2 into ``build/handoff`` from the final databases and
+``make handoff`` collects the views of release 2.0 into ``build/handoff`` from the final databases and
 the sign-off runs. It never runs the flow, and it stops if a view is missing or if a database, layout,
 mode SDC or partition view is not the file that sign-off checked. Its ``MANIFEST`` names the release,
-lists every file with its source and marks the estimates.
-
-Release 1.2 is two ECOs on the routed levels of release 1.0. The partition's views are taken from
-``build/azc_part_eco`` and its sign-off run ``build/signoff/azc_part_eco``, the top's from
-``build/azc_top_eco`` and ``build/signoff/azc_top_eco``, and both are handed over under the design
-names ``azc_part`` and ``azc_top``, as in release 1.0. The partition's ``lef/azc_part.lef`` is the
-abstract with the antenna areas of its pins (``build/azc_part_eco/azc_part_antenna.lef``), which the
-top's sign-off read. To hand over release 1.0, run ``make handoff HANDOFF_RELEASE=1.0``, which needs
-the sign-off runs of release 1.0's levels (``make signoff-part signoff-top``). Release 1.1 is handed
-over from its own commit, a7b1d18, with ``make signoff handoff`` there. ``HANDOFF_SIGNOFF`` selects
-another folder of sign-off runs under ``build/``.
+lists every file with its source and marks the estimates. The partition's ``lef/azc_part.lef`` is the
+abstract with the antenna areas of its pins (``build/azc_part/azc_part_antenna.lef``), which the top's
+flow and sign-off read. ``HANDOFF_SIGNOFF`` selects another folder of sign-off runs under ``build/``.
+Earlier releases are handed over from their own commits with ``make signoff handoff``: release 1.2 from
+commit ccf9105, 1.1 from a7b1d18, and 1.0 from 4a9424b with ``make handoff HANDOFF_RELEASE=1.0``.
 
 .. list-table::
    :header-rows: 1
@@ -390,53 +403,82 @@ another folder of sign-off runs under ``build/``.
      - ``reports/``
 
 The plain netlists leave out the fill cells and antenna diodes, and the ``.pg.v`` netlists contain every
-cell with its supply pins. A timer that reads the SPEF with the plain netlists warns about the missing
-diode pins and leaves out their load, about 1.1 fF a diode. The databases of run release-1.2 hold 636
-diodes on 633 nets of the top and 35 on 34 nets of the partition. The SDC files in ``sdc/`` source ``/opt/signoff/sdc.tcl``, which computes
+cell with its supply pins, the spare cells included. A timer that reads the SPEF with the plain netlists
+warns about the missing diode pins and leaves out their load, about 1.1 fF a diode. DIODE_COUNT_TEXT
+The SDC files in ``sdc/`` source ``/opt/signoff/sdc.tcl``, which computes
 the clock's mean arrival on the layout, while the files in ``sdc/effective/`` are self-contained with
 that arrival resolved for one corner. The three SPEF files of a level are one extraction with the
 capacitance scaled by 1.12 (slow), 1 (typical) and 0.88 (fast).
+
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a fault found after the masks are made can be fixed in the metal
+layers alone. The spares stand in groups, and every group holds one cell of each of eleven kinds and
+four ``sg13g2_tielo`` cells that tie the group's inputs low. The kinds are the gates that the block's
+last netlist fix used (``sg13g2_and2_1``, ``mux2_1``, ``nor2b_1``, ``or2_1``, ``or3_1``, ``inv_1``) and
+``nand2_1``, ``nor2_1``, ``xor2_1``, ``buf_2`` and the flip-flop with reset ``dfrbp_1``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - groups
+     - spares
+     - ties
+     - spare area (um2)
+     - leakage, typical corner
+     - share of the level's standard cells
+   * - partition, each of the four
+     - 33
+     - 363
+     - 132
+     - 5,089
+     - 63 nW
+     - SPARE_SHARE_PART
+   * - top
+     - 127
+     - 1,397
+     - 508
+     - 19,586
+     - 243 nW
+     - SPARE_SHARE_TOP
+
+The groups sit on every other point of a square lattice, 74 um apart in the partition and 81 um at the
+top, over the rows that the macros and placement blockages leave free: the partition's logic band, and
+the top's column and the south margin below it. The top has four more groups in the west margin, one
+beside each partition's input clamps. The partition's spares are on VDD_SW and the top's on VDD. Each
+name gives the group and the kind (``spare_12_mux2``, ``spare_12_tie_0``), and
+``flow/scripts/spare_report.tcl`` lists every group with its place. SPARE_DISTANCE_TEXT
+
+To use a spare in a metal-only fix, disconnect its inputs from the tie nets, connect them and its output
+to the nets of the fix, and route the changed nets. The gates and ties are marked dont_touch in the
+databases, which OpenROAD must clear before it connects them (ODB-0369). A spare flip-flop takes its
+clock from the nearest leaf net of the clock tree: a ``clk`` leaf everywhere except beside the register
+file, where a ``pclk`` leaf is near. Its ``RESET_B`` goes to the reset of the logic that it joins, the
+output of the domain's reset synchronizer, and its clock then needs a hold and skew check against the
+leaf that it joins. The spares are outside the scan chains, so a spare flip-flop that joins the logic
+is not scanned. The spares are in no timing path, since every input is tied and every output is open.
 
 Antenna areas of the partition pins
 -----------------------------------
 
 The partition's abstract gives every signal pin the gate area of the inputs that it reaches inside
 the partition and the diffusion area of its drivers and antenna diodes, summed over the pin's net.
-Your router must read them, or the nets into the partitions are not checked. Release 1.2 adds an
-antenna diode on four inputs, which now carry a diffusion area.
-
-.. list-table::
-   :header-rows: 1
-
-   * - pins
-     - gate area (um2)
-     - diffusion area (um2)
-   * - all 155 signal pins
-     - 15.76
-     - 48.34 (38.26 in release 1.0)
-   * - ``in_data[26]``, ``wt_data[11]``, ``wt_data[17]``
-     - 0.1092 each
-     - 2.0154 each, one diode
-   * - ``wt_data[15]``
-     - 0.1092
-     - 4.0308, two diodes
+Your router must read them, or the nets into the partitions are not checked. PIN_ANTENNA_TEXT
 
 The router's antenna check (``check_antennas``) leaves out the cells' Metal1 pin area, which the kit's
-deck counts. On the two partition inputs that failed the deck in release 1.0 the router read 197.2 and
-198.7 where the deck read 201.0 and 202.6, about 2% low, and on two top nets it read 0.5% below the
-deck's stricter reading. A full build of either level must therefore repair antennas down to 90% of
-the limit in its post-route loop (``repair_antennas -ratio_margin 10``, or the ECO stage's
-``ECO_ANTENNA_MARGIN`` of 10), and run the loop whenever a net is above that, not only when the router
-reports a violation. The flow of release 1.0 starts its loop only on a violation, so its levels leave
-the router with nets between 180 and 200, which the ECO stages of release 1.2 repair.
+deck counts. On two partition inputs that failed the deck in release 1.0 the router read 197.2 and
+198.7 where the deck read 201.0 and 202.6, about 2% low. From release 2.0 each level's flow therefore
+puts a diode beside every gate that the router reads above 90% of the limit after detailed routing,
+whether or not the router counts a violation, and repeats until none is left
+(``flow/scripts/antenna.tcl``, ``ANTENNA_MARGIN`` of 10). At the top the partition pins' areas are
+read into that check. Keep the same margin if you route nets into the block.
 
 Open items and estimates
 ------------------------
 
-Both levels of release 1.2 are signed off: ``signoff run --release`` passed at the partition and at
-the top on the build of run release-1.2. The tightest path is the flat one from ``out_ready`` to the
-output buffer, +0.008 ns at the slow corner over both levels (the top alone: +0.115 ns). Hold is
-+0.058 ns at the fast corner.
+OPEN_ITEMS_TEXT
 
 The following rest on estimates or were not checked:
 
@@ -453,8 +495,4 @@ The following rest on estimates or were not checked:
 * The kit has slow, typical and fast views of every SRAM used, but its fast views are at -55 C while
   the fast corner is at -40 C.
 * The kit's antenna deck and its strict copy, which counts a driver only where the lower layers join
-  it to the gate, find no marker on either level's GDS in release 1.2. The ECOs repaired every gate
-  that the router read above 90% of the limit. The ECO stages rerouted some neighbouring nets, three
-  clock leaf nets among them, and the partition's Liberty constraints on ``wt_data[0]``,
-  ``wt_data[31]`` and ``wt_valid`` moved by up to 37 ps at the slow corner, on the data side (run
-  release-1.2).
+  it to the gate, are run on both GDS by ``scripts/signoff/checks.sh``. ANTENNA_DECK_TEXT

@@ -48,6 +48,9 @@ export NORTH_MARGIN        = 34
 export TAP_BAND            = 30
 export COLUMN_WIDTH        = 460
 export COLUMN_UTILIZATION = 45
+# The outline of release 1.x, which the column's cells set at 45% in release 1.0.
+# The cells of release 2.0 would widen it by 0.96 um.
+export DIE_WIDTH           = 2337.68
 export MACRO_HALO          = 10
 export REMOVE_ABC_BUFFERS  = 1
 export PIN_LAYER_HOR       = Metal3

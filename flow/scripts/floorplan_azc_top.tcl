@@ -56,6 +56,13 @@ set needed_width [expr {($top_cell_area / ($::env(COLUMN_UTILIZATION) / 100.0) +
 set column_width [on_sites [expr {max($::env(COLUMN_WIDTH), ceil($needed_width))}]]
 set die_width [expr {$column_x + $column_width}]
 
+# Keep the released outline where the level sets one, even if the cells have
+# grown a little past the planned utilization
+if {[info exists ::env(DIE_WIDTH)] && $::env(DIE_WIDTH) ne ""} {
+  set column_width [on_sites [expr {$::env(DIE_WIDTH) - $column_x}]]
+  set die_width [expr {$column_x + $column_width}]
+}
+
 set file [open $::env(REPORTS)/floorplan.txt w]
 puts $file [format "partition outline                %10.2f x %.2f um" $part_width $part_height]
 puts $file [format "top cells after synthesis        %10.0f um2" $top_cell_area]
