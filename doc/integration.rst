@@ -7,12 +7,13 @@ four times, which form the switched domain on VDD_SW. VSS is shared. The partiti
 layout and netlist, so you place and route only the top. The partition's own views are handed over for
 flat analysis.
 
-Each figure below names the run that it comes from. Every figure is from run release-1, the clean
-build of release 1.0 (commit 4a9424b), in which both levels passed ``signoff run --release``, unless
-another run is named. Release 1.1 is a functional ECO of 17 cells on that top, which leaves its outline,
-pins, clock tree, grid and timing figures as they were (run eco-1). It changes one rule of the register
-interface (*Morbihan-AZC interface*, section Resets during a handshake): firmware no longer has to keep
-``presetn`` away from a START or STOP handshake.
+Each figure below names the run that it comes from. Every figure is from run release-2.0, the clean
+build of release 2.0 (commit RELEASE_COMMIT), in which both levels passed ``signoff run --release``,
+unless another run is named. Release 2.0 is built from its sources with the outline, pins, pin order,
+clocks, modes, budgets and grids of release 1.x, so it replaces release 1.2 without a change to the
+chip. What changed at the ports is the output stream's timing (section Output stream) and the rule of
+release 1.1 for resets during a handshake (*Morbihan-AZC interface*, section Resets during a
+handshake), which 2.0 keeps.
 
 Outline and pins
 ----------------
@@ -29,18 +30,18 @@ Outline and pins
      - 2,337.68 x 2,366.28
      - Metal1 to TopMetal2
      - west 136, south 113, east 50, north none
-     - release-1
+     - release-2.0
    * - ``azc_part``
      - 1,610 x 548.10
      - Metal1 to TopMetal1
      - west 34 (``in_``), east 121 (all others)
-     - release-1
+     - release-2.0
 
 The abstract blocks every layer that the block uses, so you cannot route across the top on any layer up
 to TopMetal2. Every signal pin touches the die edge. Pins on the west and east edges are on Metal3, and
 pins on the south edge on Metal2. The ports and their clocks are listed in *Morbihan-AZC interface*,
-section Top ports. The pins of the top lie as follows (run release-1, position along the edge from the
-southwest corner):
+section Top ports. The pins of the top lie as follows (run release-2.0, the same as in release 1.x,
+position along the edge from the southwest corner):
 
 .. list-table::
    :header-rows: 1
@@ -73,7 +74,7 @@ Supply taps
 
 Each rail enters the top at six TopMetal2 taps, three on the south edge and three on the north edge. A
 tap is an 8 x 8 um square, set back 4 to 16 um from the die edge. The centres are those of run
-release-1, and the sign-off IR analysis used exactly these points as sources (a project check,
+release-2.0, the same as in release 1.x, and the sign-off IR analysis used exactly these points as sources (a project check,
 ``scripts/signoff/power_taps.py``, holds the sign-off configuration to the taps of the layout).
 
 .. list-table::
@@ -377,7 +378,7 @@ lists every file with its source and marks the estimates. The partition's ``lef/
 abstract with the antenna areas of its pins (``build/azc_part/azc_part_antenna.lef``), which the top's
 flow and sign-off read. ``HANDOFF_SIGNOFF`` selects another folder of sign-off runs under ``build/``.
 Earlier releases are handed over from their own commits with ``make signoff handoff``: release 1.2 from
-commit ccf9105, 1.1 from a7b1d18, and 1.0 from 4a9424b with ``make handoff HANDOFF_RELEASE=1.0``.
+commit ccf9105, 1.1 from a7b1d18, and 1.0 from 4a9424b.
 
 .. list-table::
    :header-rows: 1

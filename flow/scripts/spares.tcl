@@ -116,6 +116,23 @@ proc spare_cluster_middle {cluster} {
   return [list [expr {round(double($x) / $count)}] [expr {round(double($y) / $count)}]]
 }
 
+# First site from x on in a row at which a cell of the given size overlaps none
+# of the boxes
+proc spare_clear_of {boxes x y width height origin site_width} {
+  set moved 1
+  while {$moved} {
+    set moved 0
+    foreach box $boxes {
+      lassign $box left bottom right upper
+      if {$left < $x + $width && $right > $x && $bottom < $y + $height && $upper > $y} {
+        set x [expr {$origin + ($right - $origin + $site_width - 1) / $site_width * $site_width}]
+        set moved 1
+      }
+    }
+  }
+  return $x
+}
+
 # Free segment of the row at y that holds x, or an empty list
 proc spare_segment_at {segments x y} {
   foreach segment $segments {
@@ -229,53 +246,51 @@ proc create_spare_cells {} {
       }
     }
 
-    # Lay the group out in up to three rows around the point, each run
-    # centred on the point and kept inside its free segment
+    # Lay the group out in runs on the rows nearest the point, each run centred
+    # on the point inside its free segment and clear of the cells placed already
     set width 0
     foreach inst $cells {
       incr width [[$inst getMaster] getWidth]
     }
     set run [expr {$width / 3 + 4 * $site_width}]
     set row_index [lsearch -exact $row_ys [lindex $home 0]]
-    set row_index [expr {min(max($row_index, 1), [llength $row_ys] - 2)}]
-    set placed_rows {}
-    foreach offset {-1 0 1} {
-      set row_y [lindex $row_ys [expr {$row_index + $offset}]]
+    set candidates {}
+    foreach offset {0 -1 1 -2 2 -3 3 -4 4} {
+      set index [expr {$row_index + $offset}]
+      if {$index < 0 || $index >= [llength $row_ys]} {
+        continue
+      }
+      set row_y [lindex $row_ys $index]
       set segment [spare_segment_at $segments $x $row_y]
-      if {![llength $segment]} {
-        set segment $home
-        set row_y [lindex $home 0]
+      if {[llength $segment]} {
+        lappend candidates [list $row_y {*}[lrange $segment 2 4]]
       }
-      lappend placed_rows [list $row_y {*}[lrange $segment 2 4]]
     }
-    set cursor ""
-    set row_number 0
-    foreach inst $cells {
-      lassign [lindex $placed_rows $row_number] row_y orient a b
-      if {$cursor eq ""} {
-        set cursor [expr {min(max($x - $run / 2, $a), $b - $run)}]
-        set cursor [expr {$a + ($cursor - $a) / $site_width * $site_width}]
-        set end [expr {$cursor + $run}]
-      }
-      set cell_width [[$inst getMaster] getWidth]
-      set cell_height [[$inst getMaster] getHeight]
-      foreach box $taken {
-        lassign $box left bottom right upper
-        if {$left < $cursor + $cell_width && $right > $cursor && $bottom < $row_y + $cell_height && $upper > $row_y} {
-          set shift [expr {$right - $cursor}]
-          set cursor [expr {$a + ($right - $a + $site_width - 1) / $site_width * $site_width}]
-          incr end $shift
+    set pending $cells
+    foreach row $candidates {
+      lassign $row row_y orient a b
+      set cursor [expr {min(max($x - $run / 2, $a), max($a, $b - $run))}]
+      set cursor [expr {$a + ($cursor - $a) / $site_width * $site_width}]
+      set end [expr {$cursor + $run}]
+      while {[llength $pending] && $cursor < $end} {
+        set inst [lindex $pending 0]
+        set cell_width [[$inst getMaster] getWidth]
+        set cell_height [[$inst getMaster] getHeight]
+        set cursor [spare_clear_of $taken $cursor $row_y $cell_width $cell_height $a $site_width]
+        if {$cursor + $cell_width > $b} {
+          break
         }
+        $inst setOrient $orient
+        $inst setLocation $cursor $row_y
+        $inst setPlacementStatus FIRM
+        lappend taken [list $cursor $row_y [expr {$cursor + $cell_width}] [expr {$row_y + $cell_height}]]
+        set pending [lrange $pending 1 end]
+        incr cursor $cell_width
+        incr created
       }
-      $inst setOrient $orient
-      $inst setLocation $cursor $row_y
-      $inst setPlacementStatus FIRM
-      incr cursor [[$inst getMaster] getWidth]
-      if {$cursor >= $end && $row_number < 2} {
-        incr row_number
-        set cursor ""
-      }
-      incr created
+    }
+    if {[llength $pending]} {
+      error "spares: group $group at $x $y has no room for [llength $pending] of its cells"
     }
     incr group
   }

@@ -9,93 +9,47 @@ positions and the gap pattern, and four identical partitions apply them. It is b
 four times) and the always-on top `azc_top` with the solver, the table SRAM, the isolation clamps, the
 four-way sum and the APB register file.
 
-![Final layout of the top, run release-1 (commit 4a9424b), cells by unit: the four partitions stacked on the west, the solver (red) filling the column, the output buffer (green) in its northeast, the snapshot (purple) and register file (teal) at the south, the table SRAM in the southeast corner; grey is filler and other top-level cells. Release 1.1 adds 17 cells and release 1.2 adds 12 diodes to this layout. The partition's picture is runs/azc_part_layout.png.](runs/azc_top_layout.png)
+![Final layout of the top, run release-2.0 (commit RELEASE_COMMIT), cells by unit: the four partitions stacked on the west, the solver filling the column, the output buffer in its northeast with its port stage at the east pins, the snapshot and register file at the south, the table SRAM in the southeast corner; grey is filler, spare cells and other top-level cells. The partition's picture is runs/azc_part_layout.png, and runs/azc_top_spares.png and runs/azc_part_spares.png mark the spare groups.](runs/azc_top_layout.png)
 
-## Release 1.2
+## Release 2.0
 
-Release 1.2 clears the antenna ratios that release 1.1 left close to the limit, and changes no
-function. The kit's antenna deck found 14 markers on the 1.0 partition's GDS alone, on the inputs
-`wt_data[17]` and `in_data[26]` (ratios 201.0 and 202.6 against 200), and a strict copy of the deck
-put two top nets just over the limit. The router's own check had read all four below 200, because it
-leaves out the cells' Metal1 pin area. Release 1.2 adds antenna diodes to the routed databases of
-release 1.0, at both levels, wherever the router reads a gate above 90% of the limit. The margin of 10%
-is five times the largest difference measured between the router and the deck (2%).
+Release 2.0 is the block for a second tapeout. Both levels are built by the flow from `rtl/`, with no
+ECO stage, and keep the outline, pins, pin order, clocks, modes, port budgets and grids of release 1.x,
+so 2.0 replaces 1.2 in the chip without a change there. The top's signal pins are those of release
+1.2 in name, layer and place. Release 2.0 changes five things, each for a weakness that 1.2's records
+listed.
 
-Both changes are ECO stages on the routed databases that `make` rebuilds from the frozen sources of
-release 1.0 (`flow/scripts/eco_release.tcl`, with `ECO_ANTENNA_MARGIN = 10`):
+- Sources. Release 1.1's change, which serves a START hit by `presetn` on the old snapshot or drops
+  it, is part of `rtl/azc_snapshot.sv`, and its bench test `presetn_handshake` is part of `tb/`. The
+  patches in `eco/` and the ECO stages have left the build. A full build from the sources of 1.2 gave
+  release 1.0's behaviour.
+- Spare cells. Both levels carry groups of eleven spare cells (AND2, MUX2, NOR2 with an inverted
+  input, OR2, OR3, an inverter, NAND2, NOR2, XOR2, a buffer and a flip-flop with reset) with their
+  inputs tied low, so that a fault found after the masks are made can be fixed in metal alone.
+  SPARES_TEXT
+- Antennas. After detailed routing each level's flow puts a diode beside every gate that the router
+  reads above 90% of the limit, whether or not the router counts a violation, and repeats until none
+  is left (`flow/scripts/antenna.tcl`). 1.2 did this only as an ECO stage on 1.0's routed databases.
+  ANTENNA_TEXT
+- Output stream. `out_ready` reached the output register with +0.008 ns of flat setup slack in
+  1.2, across 1.8 ns of wire buffers, since the register sat with the buffer's entries up to 1,000 um
+  from the pins. A port stage of a port register and a skid register now drives the port, its ready
+  towards the buffer is a register, and its flops are placed beside the `out_` pins before global
+  placement. The protocol is unchanged, the latency stays 13 cycles, and the one-cycle gap that 1.x
+  left when a sample was written as the last one was taken is gone. The flow holds every port path to
+  0.3 ns above its budget. PORT_TEXT
+- Placement. The top's setup after placement was -0.462 ns in 1.0, on an `xnor2_1` of the complex
+  unit that drove a 420 um wire (76 fF), which no size of the cell could repair. The placement's repair
+  now also splits wires over 200 um at the top. PLACED_TEXT
 
-- The partition (level `azc_part_eco`) gets 8 diodes on 7 nets. Its GDS, abstract with the pins'
-  antenna areas, Liberty views at three corners and netlists are written again from the patched
-  database. The abstract's geometry, pins and pin order are those of 1.0, and four inputs now state a
-  diffusion area.
-- The top (level `azc_top_eco`) keeps release 1.1's functional patch of 17 cells, reads the new
-  partition views, and gets 12 diodes on 12 nets, `geom_error` and `u_sum/net25565` among them.
+The changed design was given to a reviewer who had no part in it before it was built. The findings
+(V1 to V3) and the reasons for both RTL changes (F1, F2) are rows of
+[doc/design_review.rst](doc/design_review.rst), section Review of release 2.0, and a bench test for
+finding E4 of release 1.1 (`pwr_iso_ack` during `presetn`) now runs. FIGURES_WORSE_TEXT
 
-No other cell moves, is removed or is resized at either level, and the clock trees, grids, pins and
-outlines are those of 1.0. The worst setup and hold slack of each level are the same before and after
-in the flow's timing (partition +0.216 ns and +0.065 ns, top +0.127 ns and +0.098 ns), and the kit's
-antenna deck and its strict copy find no marker on either GDS. The router took up 10 neighbouring nets in the partition and 18 in the top
-beside the nets that the stage changed, three of them clock leaf nets. Sign-off judges the partition as
-`azc_part-eco` ([signoff/azc_part_eco.toml](signoff/azc_part_eco.toml)) and the top as `azc_top-eco`,
-each with a frozen table against 1.0 and goals of no moved, removed or resized cell.
-
-The added cells are all `sg13g2_antennanp` diodes, each placed beside the gate that it protects. The
-ratio is the router's worst cumulative one on the net, against 200 for metal and 20 for vias, and the
-slack is the worst over the slow and fast corners of the paths through the net, in the flow's timing of
-run release-1.2 (the stage's reports are in [runs/reports](runs/reports)).
-
-| cell | level | net | gate protected | ratio before | ratio after | setup slack (ns) | hold slack (ns) |
-|---|---|---|---|---|---|---|---|
-| `eco_diode_0` | partition | `in_data[26]` | `u_writer/hold7005/A` | 198.71, Metal5 | 9.82, Metal2 | 2.760 to 2.754 | 0.257 to 0.259 |
-| `eco_diode_1` | partition | `tile_data1[26]` | `u_reader/_4920_/B` | 182.53, Metal3 | 2.34, Metal2 | 5.285 to 5.318 | 0.263 to 0.255 |
-| `eco_diode_2` | partition | `wt_data[11]` | `hold6991/A` | 184.52, Metal5 | 15.94, Metal2 | 4.648 to 4.646 | 0.259 to 0.259 |
-| `eco_diode_3`, `eco_diode_7` | partition | `wt_data[15]` | `hold6927/A` | 184.06, Metal4 | 0.33 of 20, Via1 | 4.763 to 4.745 | 0.213 to 0.220 |
-| `eco_diode_4` | partition | `wt_data[17]` | `hold6982/A` | 197.15, Metal4 | 60.99, Metal2 | 4.673 to 4.672 | 0.251 to 0.251 |
-| `eco_diode_5` | partition | `u_tile1/net5998` | `u_tile1/wire7420/A` | 191.25, Metal4 | 0.11 of 20, Via1 | 6.348 to 6.414 | 0.528 to 0.507 |
-| `eco_diode_6` | partition | `u_weight0/net7464` | `u_weight0/u_macro/A_DIN[48]` | 184.80, Metal3 | 15.95, Metal2 | 6.393 to 6.404 | 0.371 to 0.363 |
-| `eco_diode_0` | top | `cfg_block_tiles[0]` | `u_snapshot/u_block_tiles/_118_/A_N` | 191.81, Metal4 | 0.20 of 20, Via1 | 5.891 to 5.860 | 0.637 to 0.643 |
-| `eco_diode_1` | top | `geom_error` | `u_regfile/u_geom_error_sync/meta$_DFF_PN0_/D` | 199.85, Metal3 | 14.03, Metal2 | 6.989 to 6.940 | 0.252 to 0.265 |
-| `eco_diode_2` | top | `net25306` | `wire26641/A` | 181.31, Metal2 | 176.58, Metal2 (another gate) | 2.895 to 2.847 | 0.229 to 0.239 |
-| `eco_diode_3` | top | `psum_data[10]` | `u_sum/part_q[0][10]$_DFF_P_/D` | 197.99, Metal4 | 0.16 of 20, Via1 | 6.075 to 6.115 | 0.381 to 0.373 |
-| `eco_diode_4` | top | `u_solver/_07617_` | `u_solver/_13983_/A_N` | 192.67, Metal4 | 4.99, Metal2 | 2.539 to 2.514 | 0.708 to 0.715 |
-| `eco_diode_5` | top | `u_solver/_08104_` | `u_solver/_14495_/A` | 190.63, Metal4 | 0.15 of 20, Via1 | 2.698 to 2.748 | 0.873 to 0.843 |
-| `eco_diode_6` | top | `u_sum/net25565` | `u_sum/pair_i[0][19]$_DFF_P_/D` | 199.75, Metal4 | 0.16 of 20, Via1 | 2.644 to 2.626 | 0.536 to 0.540 |
-| `eco_diode_7` | top | `u_outbuf/net25691` | `u_outbuf/_7779_/A` | 181.80, Metal4 | 0.15 of 20, Via1 | 0.324 to 0.311 | 0.737 to 0.739 |
-| `eco_diode_8` | top | `u_solver/net26532` | `u_solver/_17782_/A1` | 181.49, Metal3 | 0.15 of 20, Via1 | 6.249 to 6.243 | 0.552 to 0.554 |
-| `eco_diode_9` | top | `u_solver/net27120` | `u_solver/_11420_/A` | 183.43, Metal4 | 0.15 of 20, Via1 | 1.227 to 1.220 | 1.203 to 1.204 |
-| `eco_diode_10` | top | `u_solver/net27226` | `u_solver/fanout24169/A` | 183.27, Metal4 | 0.20 of 20, Via1 | 2.947 to 2.929 | 0.777 to 0.781 |
-| `eco_diode_11` | top | `net27237` | `fanout23889/A` | 181.39, Metal4 | 5.39, Metal3 | 4.155 to 4.172 | 0.470 to 0.463 |
-
-The first diode on `wt_data[15]` did not protect its gate: once the net was routed again to reach it,
-the router read the gate at 245.36 on Metal3, over the limit, so the stage's second round added
-`eco_diode_7` beside it.
-
-Release 1.2 is commit ccf9105. Release 1.1 is built from commit a7b1d18 with `make signoff`, and
-`make handoff` there hands it over. Release 1.0 is commit 4a9424b, and at the current commit
-`make signoff-part gds-top abstract-top signoff-top` rebuilds and signs off its levels, which
-`make handoff HANDOFF_RELEASE=1.0` then hands over.
-
-## Release 1.1
-
-Release 1.1 changes one behaviour at the register interface. A `presetn` pulse at any pclk cycle of a
-START handshake, the capture cycle included, no longer lets the engine run on a configuration that was not
-wholly the one in force before the reset: the START is either served on a snapshot taken before the reset
-or dropped, and STATUS.RUNNING says which. In 1.0 such a reset could start the engine on the reset
-values, or on a mix of old and reset values, so firmware had to keep `presetn` away from a busy
-handshake. A STOP is served or lost, as before. The behaviour is given in
-[doc/interface.rst](doc/interface.rst), section Resets during a handshake.
-
-The change is a functional ECO on the routed top of release 1.0, which `make` rebuilds from the frozen
-RTL in `rtl/` and the flow's scripts. `eco/rtl.patch` and `eco/bench.patch` are applied to a copy of the
-RTL and bench, and `eco/netlist_patch.tcl` adds 17 cells to the routed top: seven AND2, five MUX2, two
-NOR2 with an inverted input, an OR2, an OR3 and an inverter, on the one-hot state of the handshake, its
-table port and the capture enable. Release 1.2 keeps this patch as it is. Setup and hold are the same
-before and after (+0.127 ns and +0.098 ns in the flow's timing). Sign-off's `rtl` check proves that the
-patched layout is the 1.1 RTL, and `equiv` that it is the 1.0 synthesis with the same patch.
-
-The new bench test (`presetn_handshake`, run after `resets_min`) sweeps `presetn` over every pclk cycle
-of a START and of a STOP handshake and compares every start's output with the model. It fails on the 1.0
-RTL and passes on 1.1 (see [runs/eco-1.rst](runs/eco-1.rst)).
+Release 2.0 is commit RELEASE_COMMIT. Earlier releases are built from their own commits: release 1.2
+from ccf9105 and 1.1 from a7b1d18, each with `make signoff` and then `make handoff`, and release 1.0
+from 4a9424b with `make -j2 signoff` and `signoff run --release` at both levels, as run release-1 did.
 
 ## Targets and results
 
@@ -173,17 +127,6 @@ Open, and what was left out:
 - The flat setup margin is small: +0.008 ns at the slow corner, from `out_ready` into the output
   buffer, with the port's 4.35 ns budget.
 
-## Release 1.0
-
-Release 1.0 is commit 4a9424b, whose flow inputs are those of 539e5f8. Its figures come from run
-release-1: `make -j2 signoff` from a clean clone with an empty `build/`, then `signoff run --release`
-at both levels on that build (see [runs/release-1.rst](runs/release-1.rst)). Both levels are signed off:
-`signoff run --release` gives SIGNOFF PASS for `azc_part` (30 checks) and `azc_top` (31 checks).
-`make handoff HANDOFF_RELEASE=1.0 HANDOFF_SIGNOFF=signoff_release` builds its hand-off folder from
-these runs (76 files). Release 1.1 keeps every figure of release 1.0 within sign-off's recording
-tolerance; the one that moved is the share of control mutants caught, from 90.0% to 85.0%, on another
-draw of the changed RTL.
-
 ## Using the repository
 
 The tools are those installed on the build machine: Yosys with read_slang, OpenROAD and
@@ -193,17 +136,14 @@ to judge every level (`signoff help` describes it).
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, run by `.ci/run`: model tests, unit benches, sign-off of the sources, bench, coverage and mutants of the partition and of the top of releases 1.0 and 1.2, the lock and design checks of the 1.2 partition, the partition flow through placement, the floorplan check and its fault, and early sign-off at every level |
-| `make place-part place-top` | synthesis, floorplan, scan flop swap, power grid, placement and repair of each level |
-| `make final-part gds-part abstract-part` | stitching, clock tree, routing, ECO, fill, GDS and the hand-off views (LEF, Liberty per corner, netlist) of the partition |
-| `make views-part-eco` | release 1.2's partition: the antenna ECO on the routed 1.0 partition, its GDS and its views |
-| `make final-eco gds-eco abstract-eco` | release 1.2's top: the functional ECO and antenna diodes on the routed 1.0 top, its GDS and its views |
-| `make signoff-part-eco`, `make signoff-eco` | the whole sign-off run of release 1.2's partition and top |
-| `make signoff-part`, `make signoff-top` | the whole sign-off run of release 1.0's partition and top |
-| `make signoff` | release 1.2 from its sources: both levels of 1.0 to GDS, the ECOs and the hand-off views, the sign-off command at the partition (beside the top's ECO) and at the top, and the project's checks (`scripts/signoff/checks.sh`): scan shift, the four-state power test and latency on the final netlists, partition utilization, the IR sources against the layout's taps and the kit's antenna deck and its strict copy on both GDS beside the top's sign-off, then flat timing and the clock tree over both levels at each corner and mode and the IR drop of both levels added up. It fails at the end if any step missed. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` after a change that moves the recorded figures, and `SIGNOFF_ARGS=--release` makes both sign-off runs release runs |
-| `make handoff` | the hand-off folder `build/handoff/` of release 1.2 (`HANDOFF_RELEASE=1.0` for 1.0) from the final databases and sign-off runs (GDS, LEF, Liberty per corner, netlists with and without physical cells, SPEF per corner, SDC per mode, UPF, pin orders, sign-off reports, and a MANIFEST that marks the estimates); it never runs the flow and stops on a missing view or on a view that is not the file that sign-off checked |
-| `make pictures` | the layout pictures of both levels in `runs/` from their final databases |
+| `make ci` | the test command, run by `.ci/run`: model tests, unit benches, sign-off of the sources, bench, coverage and mutants of both levels, the partition flow through placement, the floorplan check and its fault, and early sign-off at both levels |
+| `make place-part place-top` | synthesis, floorplan, scan flop swap, power grid, spare groups, placement and repair of each level |
+| `make final-part gds-part abstract-part antenna-part` | stitching, clock tree, routing, repair and antenna diodes on the routed partition, fill, GDS and the hand-off views (LEF, Liberty per corner, netlist, abstract with the pins' antenna areas) |
 | `make gds-top abstract-top` | the top from stitching to GDS and its own LEF and Liberty views |
+| `make signoff-part`, `make signoff-top` | the whole sign-off run of each level |
+| `make signoff` | both levels from their sources to GDS and the hand-off views, the sign-off command at the partition (beside the top's back end) and at the top, and the project's checks (`scripts/signoff/checks.sh`): scan shift, the four-state power test and latency on the final netlists, partition utilization, the spare report and pictures of both levels, the IR sources against the layout's taps and the kit's antenna deck and its strict copy on both GDS beside the top's sign-off, then flat timing with the port groups and the clock tree over both levels at each corner and mode and the IR drop of both levels added up. It fails at the end if any step missed. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` after a change that moves the recorded figures, and `SIGNOFF_ARGS=--release` makes both sign-off runs release runs |
+| `make handoff` | the hand-off folder `build/handoff/` of release 2.0 from the final databases and sign-off runs (GDS, LEF, Liberty per corner, netlists with and without physical cells, SPEF per corner, SDC per mode, UPF, pin orders, sign-off reports, and a MANIFEST that marks the estimates); it never runs the flow and stops on a missing view or on a view that is not the file that sign-off checked |
+| `make pictures` | the layout pictures of both levels in `runs/` from their final databases |
 | `python3 model/gen_cases.py` | regenerate the testbench vectors from the reference model (`--check` compares) |
 | `sh tests/power/run.sh` | four-state test of the power sequence (Icarus) |
 | `sh scripts/signoff/scan_shift.sh NETLIST...` | scan shift through every chain |
