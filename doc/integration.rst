@@ -438,11 +438,11 @@ last netlist fix used (``sg13g2_and2_1``, ``mux2_1``, ``nor2b_1``, ``or2_1``, ``
      - 63 nW
      - SPARE_SHARE_PART
    * - top
-     - 127
-     - 1,397
-     - 508
-     - 19,586
-     - 243 nW
+     - 114
+     - 1,254
+     - 456
+     - SPARE_AREA_TOP
+     - SPARE_LEAK_TOP
      - SPARE_SHARE_TOP
 
 The groups sit on every other point of a square lattice, 74 um apart in the partition and 81 um at the

@@ -11,15 +11,6 @@ set_input_delay {*}$clk_at -max 0.0 [get_ports scan_en]
 # so that path never carries a transition; cut it here, where scan_en is free.
 set_false_path -from [get_ports scan_en] -to [get_ports {scan_out[*]}]
 
-# The scan ports carry data only in shift, which sign-off times at a 40 ns period
-# with 8 ns port budgets. At the functional period here their half-period budgets
-# gave misses of up to 0.9 ns that no mode has, and the repair spent itself on
-# them. They get the whole period instead.
-set_input_delay {*}$clk_at -max 0.0 $clk_test_ports
-set_output_delay {*}$clk_at -max 0.0 $clk_test_outputs
-set_input_delay {*}$pclk_at -max 0.0 [get_ports scan_in[11]]
-set_output_delay {*}$pclk_at -max 0.0 [get_ports scan_out[11]]
-
 # Hold every functional port path to 0.3 ns of setup slack in the flow, so that
 # at least 0.25 ns remain in the flat timing at sign-off, where a later routing
 # change would otherwise eat into the neighbouring blocks' budgets.
@@ -30,3 +21,11 @@ set_input_delay {*}$clk_at -max [expr {4.35 + $port_margin}] [get_ports out_read
 set_output_delay {*}$clk_at -max [expr {4.35 + $port_margin}] [get_ports {out_valid out_data[*]}]
 set_input_delay {*}$pclk_at -max [expr {8.0 + $port_margin}] $pclk_ports
 set_output_delay {*}$pclk_at -max [expr {8.0 + $port_margin}] $pclk_outputs
+
+# The scan inputs and outputs keep the functional mode's half-period budgets
+# with the same margin. With the whole period here, scan_in[6] reached the
+# first flop of u_part3's chain 0.142 ns late in sign-off's functional mode.
+set_input_delay {*}$clk_at -max [expr {$clk_half + $port_margin}] $clk_test_ports
+set_output_delay {*}$clk_at -max [expr {$clk_half + $port_margin}] $clk_test_outputs
+set_input_delay {*}$pclk_at -max [expr {$pclk_half + $port_margin}] [get_ports scan_in[11]]
+set_output_delay {*}$pclk_at -max [expr {$pclk_half + $port_margin}] [get_ports scan_out[11]]

@@ -133,15 +133,41 @@ if {$diodes} {
   set violations [detailed_route_num_drvs]
 }
 
-# Finish the routing without the pass limit where the limited passes left
-# violations. On the top they left 13, shorts among them, after the diodes'
-# routes in one development run.
-if {$violations && [llength $route_limit]} {
-  detailed_route -output_drc $::env(REPORTS)/eco_drc.rpt -verbose 1
-  set violations [detailed_route_num_drvs]
-  if {[read_antenna_ratios final] || [llength [pins_over_margin $::env(ANTENNA_MARGIN)]]} {
-    error "eco: the last route left gate pins above [expr {100 - $::env(ANTENNA_MARGIN)}]% of the antenna limit"
+# Route again the nets of the violations that the passes leave, with their
+# wires destroyed, for up to three rounds. On the top the router left 12 to 15
+# shorts and spacing errors at two or three pins beside the partitions or in
+# the solver, which further passes on the same wires did not clear.
+set drc_report $::env(REPORTS)/[expr {$diodes ? "antenna_drc.rpt" : "eco_drc.rpt"}]
+for {set round 0} {$round < 3 && $violations} {incr round} {
+  set nets {}
+  set input [open $drc_report]
+  while {[gets $input line] >= 0} {
+    foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+      set net [$block findNet [string map {\\ ""} $name]]
+      if {$net eq "NULL"} {
+        set net [$block findNet $name]
+      }
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
   }
+  close $input
+  if {![dict size $nets]} {
+    break
+  }
+  puts "eco: round $round of routing again [dict size $nets] nets of $violations violations"
+  dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  set drc_report $::env(REPORTS)/eco_drc.rpt
+  detailed_route -output_drc $drc_report -verbose 1
+  set violations [detailed_route_num_drvs]
+}
+if {[read_antenna_ratios final] || [llength [pins_over_margin $::env(ANTENNA_MARGIN)]]} {
+  error "eco: the last route left gate pins above [expr {100 - $::env(ANTENNA_MARGIN)}]% of the antenna limit"
 }
 save_stage
 
