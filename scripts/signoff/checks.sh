@@ -58,21 +58,25 @@ check power_netlist env NETLIST="$top_netlist $part_netlist" OUT_DIR="$out/power
 # Partition utilization
 check utilization env DB="$root/build/$part_run/final.odb" openroad -exit -no_init -threads 1 "$root/scripts/signoff/utilization.tcl"
 
-# Spare cells of both levels, each cell outside the placement blockages within
-# 175 um of a complete group, and a picture of each level with its groups
+# Spare cells of both levels and a picture of each level with its groups. Each
+# cell outside the placement blockages must lie within two lattice pitches of a
+# complete group, where the checkerboard leaves a corner empty, plus 20 um for
+# a group's spread about its point: 168 um in the partition (74 um pitch) and
+# 182 um at the top (81 um).
 spares() {
   level=$1
   run=$2
+  limit=$3
   mkdir -p "$out/spares"
   DB="$root/build/$run/final.odb" BOXES="$out/spares/${level}_layout.boxes" \
     openroad -exit -no_init -threads 1 "$root/flow/scripts/layout_boxes.tcl" || return 1
   DB="$root/build/$run/final.odb" REPORT="$out/spares/$level.txt" BOXES="$out/spares/${level}_spares.boxes" \
-    SPARE_DISTANCE=175 openroad -exit -no_init -threads 1 "$root/flow/scripts/spare_report.tcl" || return 1
+    SPARE_DISTANCE=$limit openroad -exit -no_init -threads 1 "$root/flow/scripts/spare_report.tcl" || return 1
   "${PYTHON_EXE:-python3}" "$root/flow/scripts/picture.py" "$out/spares/${level}_layout.boxes" \
     "$out/spares/${level}_spares.png" "$out/spares/${level}_spares.boxes"
 }
-check spares_part spares azc_part "$part_run"
-check spares_top spares azc_top "$top_run"
+check spares_part spares azc_part "$part_run" 168
+check spares_top spares azc_top "$top_run" 182
 
 # IR sources of the top's configuration on the layout's supply taps, and a
 # fault run with one tap moved by 10 um
