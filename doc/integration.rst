@@ -7,13 +7,14 @@ four times, which form the switched domain on VDD_SW. VSS is shared. The partiti
 layout and netlist, so you place and route only the top. The partition's own views are handed over for
 flat analysis.
 
-Each figure below names the run that it comes from. Every figure is from run release-2.0, the clean
-build of release 2.0 (commit RELEASE_COMMIT), in which both levels passed ``signoff run --release``,
-unless another run is named. Release 2.0 is built from its sources with the outline, pins, pin order,
-clocks, modes, budgets and grids of release 1.x, so it replaces release 1.2 without a change to the
-chip. What changed at the ports is the output stream's timing (section Output stream) and the rule of
-release 1.1 for resets during a handshake (*Morbihan-AZC interface*, section Resets during a
-handshake), which 2.0 keeps.
+Each figure below names the run that it comes from. Release 2.0 is built from its sources with the
+outline, pins, pin order, clocks, modes, budgets and grids of release 1.x, so it replaces release 1.2
+without a change to the chip. What changed at the ports is the output stream's timing (section Output
+stream). Release 2.0 is not signed off yet (see Open items). The figures of its builds are from runs
+build-2.0 (commit 0dfef21) and build-2.0b (commit f004f36, the top), and the power, IR drop, clock
+and scan tables below still give run release-1, the signed-off build of release 1.0, until 2.0's
+release run replaces them. Release 1.1's rule for resets during a handshake (*Morbihan-AZC interface*,
+section Resets during a handshake) is part of 2.0.
 
 Outline and pins
 ----------------
@@ -30,17 +31,17 @@ Outline and pins
      - 2,337.68 x 2,366.28
      - Metal1 to TopMetal2
      - west 136, south 113, east 50, north none
-     - release-2.0
+     - build-2.0b
    * - ``azc_part``
      - 1,610 x 548.10
      - Metal1 to TopMetal1
      - west 34 (``in_``), east 121 (all others)
-     - release-2.0
+     - build-2.0
 
 The abstract blocks every layer that the block uses, so you cannot route across the top on any layer up
 to TopMetal2. Every signal pin touches the die edge. Pins on the west and east edges are on Metal3, and
 pins on the south edge on Metal2. The ports and their clocks are listed in *Morbihan-AZC interface*,
-section Top ports. The pins of the top lie as follows (run release-2.0, the same as in release 1.x,
+section Top ports. The pins of the top lie as follows (run build-2.0b, the same as in release 1.x,
 position along the edge from the southwest corner):
 
 .. list-table::
@@ -74,7 +75,7 @@ Supply taps
 
 Each rail enters the top at six TopMetal2 taps, three on the south edge and three on the north edge. A
 tap is an 8 x 8 um square, set back 4 to 16 um from the die edge. The centres are those of run
-release-2.0, the same as in release 1.x, and the sign-off IR analysis used exactly these points as sources (a project check,
+build-2.0b, the same as in release 1.x, and the sign-off IR analysis used exactly these points as sources (a project check,
 ``scripts/signoff/power_taps.py``, holds the sign-off configuration to the taps of the layout).
 
 .. list-table::
@@ -280,9 +281,49 @@ In func_off the clamp enables are held at 0, which is the isolated array. The cl
 Every path from or to a port keeps at least 0.25 ns of setup slack at the slow corner in the flat
 timing over both levels, so that the budgets hold through a later routing change of the block. The
 flow holds these paths to 0.3 ns above the budgets. The worst flat setup slack of each port group in
-run release-2.0 was:
+run build-2.0b was:
 
-PORT_SLACK_TABLE
+.. list-table::
+   :header-rows: 1
+
+   * - port group
+     - func (ns)
+     - func_off (ns)
+     - shift (ns)
+   * - channel inputs ``inC_valid``, ``inC_data``
+     - +1.049
+     - +2.446
+     - +28.254
+   * - ``inC_ready``
+     - +0.942
+     - held low
+     - +29.505
+   * - ``out_ready``
+     - +0.903
+     - +0.903
+     - +28.558
+   * - ``out_valid``, ``out_data``
+     - +3.440
+     - +3.440
+     - +31.095
+   * - APB
+     - +6.472
+     - +6.472
+     - +26.472
+   * - power control
+     - +7.401
+     - +7.401
+     - +7.401
+   * - test ports
+     - +0.353
+     - +0.353
+     - +27.704
+   * - ``rst_n``, ``presetn``
+     - +6.112
+     - +6.112
+     - +24.517
+
+In release 1.2 ``out_ready`` had +0.008 ns.
 
 Output stream
 ~~~~~~~~~~~~~
@@ -405,7 +446,8 @@ commit ccf9105, 1.1 from a7b1d18, and 1.0 from 4a9424b.
 
 The plain netlists leave out the fill cells and antenna diodes, and the ``.pg.v`` netlists contain every
 cell with its supply pins, the spare cells included. A timer that reads the SPEF with the plain netlists
-warns about the missing diode pins and leaves out their load, about 1.1 fF a diode. DIODE_COUNT_TEXT
+warns about the missing diode pins and leaves out their load, about 1.1 fF a diode. The databases hold 29 diodes on 29 nets of the partition (run build-2.0) and 623 on 619 nets of the
+top, 616 of them at the partition edges (run build-2.0b).
 The SDC files in ``sdc/`` source ``/opt/signoff/sdc.tcl``, which computes
 the clock's mean arrival on the layout, while the files in ``sdc/effective/`` are self-contained with
 that arrival resolved for one corner. The three SPEF files of a level are one extraction with the
@@ -436,21 +478,26 @@ last netlist fix used (``sg13g2_and2_1``, ``mux2_1``, ``nor2b_1``, ``or2_1``, ``
      - 132
      - 5,089
      - 63 nW
-     - SPARE_SHARE_PART
+     - 1.73% by count, 1.65% by area (2.36% and 1.96% with the ties)
    * - top
      - 114
      - 1,254
      - 456
-     - SPARE_AREA_TOP
-     - SPARE_LEAK_TOP
-     - SPARE_SHARE_TOP
+     - 17,582
+     - 218 nW
+     - 1.92% by count, 1.83% by area (2.62% and 2.17% with the ties)
 
 The groups sit on every other point of a square lattice, 74 um apart in the partition and 81 um at the
 top, over the rows that the macros and placement blockages leave free: the partition's logic band, and
 the top's column and the south margin below it. The top has four more groups in the west margin, one
 beside each partition's input clamps. The partition's spares are on VDD_SW and the top's on VDD. Each
 name gives the group and the kind (``spare_12_mux2``, ``spare_12_tie_0``), and
-``flow/scripts/spare_report.tcl`` lists every group with its place. SPARE_DISTANCE_TEXT
+``flow/scripts/spare_report.tcl`` lists every group with its place. Every standard cell outside the
+placement blockages lies within 143.2 um of a complete group in the partition (run build-2.0) and
+163.7 um at the top (run build-2.0b), against bounds of 168 um and 182 um. The cells in the top's
+blockages (the clock trunk and port buffers below and west of the stack, 419 cells) are up to
+992 um from a group. The spares cost the leakage in the table and their area, which the
+partition's routed utilization of 68.3% includes.
 
 To use a spare in a metal-only fix, disconnect its inputs from the tie nets, connect them and its output
 to the nets of the fix, and route the changed nets. The gates and ties are marked dont_touch in the
@@ -466,7 +513,9 @@ Antenna areas of the partition pins
 
 The partition's abstract gives every signal pin the gate area of the inputs that it reaches inside
 the partition and the diffusion area of its drivers and antenna diodes, summed over the pin's net.
-Your router must read them, or the nets into the partitions are not checked. PIN_ANTENNA_TEXT
+Your router must read them, or the nets into the partitions are not checked. In release 2.0 the 155 signal pins carry
+16.58 um2 of gate area and 46.33 um2 of diffusion area in all (run build-2.0), and each pin's own
+values are in ``lef/azc_part.lef`` of the hand-off folder.
 
 The router's antenna check (``check_antennas``) leaves out the cells' Metal1 pin area, which the kit's
 deck counts. On two partition inputs that failed the deck in release 1.0 the router read 197.2 and
@@ -479,7 +528,12 @@ read into that check. Keep the same margin if you route nets into the block.
 Open items and estimates
 ------------------------
 
-OPEN_ITEMS_TEXT
+Release 2.0 is not signed off yet. Its partition passed sign-off in run build-2.0, and its top, rebuilt
+in run build-2.0b, passed sign-off with the figures recorded (``signoff run --record``), as did the partition. Its release run, a clean ``make signoff SIGNOFF_ARGS=--release`` at one
+commit, has not been made. Until then the signed-off release is 1.2, whose integration notes are those
+of commit 7f85c38. The tightest flat paths of release 2.0 are a hold path at the fast corner
+(+0.022 ns, the scan data input of ``u_sum/sum_data[15]``) and the scan ports at the slow corner
+(+0.353 ns).
 
 The following rest on estimates or were not checked:
 
@@ -496,4 +550,6 @@ The following rest on estimates or were not checked:
 * The kit has slow, typical and fast views of every SRAM used, but its fast views are at -55 C while
   the fast corner is at -40 C.
 * The kit's antenna deck and its strict copy, which counts a driver only where the lower layers join
-  it to the gate, are run on both GDS by ``scripts/signoff/checks.sh``. ANTENNA_DECK_TEXT
+  it to the gate, are run on both GDS by ``scripts/signoff/checks.sh``. The kit's deck finds no marker on
+  either GDS of release 2.0. The strict copy finds 10 at one place inside tile bank 0 of the partition,
+  in both GDS, with ratios up to 212.8 against 200, which is open.

@@ -39,3 +39,9 @@ release-1.2,ccf9105,azc_part,antenna ECO,0.216,0.000,0.065,,0,,,8 diodes at 7 ne
 release-1.2,ccf9105,azc_part,sign-off,0.382,,0.056,0,0,302312,,clean make signoff at one commit; azc_part-eco release run SIGNOFF PASS with 31 checks; 1.0 partition rebuilt bit for bit
 release-1.2,ccf9105,azc_top,functional and antenna ECO,0.127,0.000,0.098,,0,,,release 1.1's 17 cells and 12 diodes on the rebuilt 1.0 top; 65 nets routed again (18 beside); 0 moved
 release-1.2,ccf9105,azc_top,sign-off,0.115,,0.058,0,0,933443,,clean make signoff at one commit; azc_top-eco release run SIGNOFF PASS with 32 checks; 1.0 top rebuilt bit for bit
+build-2.0,0dfef21,azc_part,placement,0.443,0.000,0.029,,,,62.1,33 spare groups held through global placement; setup before repair (1.2: 0.359)
+build-2.0,0dfef21,azc_part,sign-off,0.470,,0.063,0,0,308488,,clean make signoff at one commit; signoff run --record SIGNOFF PASS with 29 checks; 29 diodes on 29 nets; utilization 68.3%
+build-2.0,0dfef21,azc_top,placement,-0.002,-0.002,0.029,,,,50.7,114 spare groups and the port stage's flops held through global placement; 200 um wire split
+build-2.0,0dfef21,azc_top,sign-off,-0.142,,0.060,0,0,971865,,signoff run --record SIGNOFF FAIL on slack only: scan_in[6] to u_part3/scan_in[0] in func and func_off
+build-2.0b,f004f36,azc_top,placement,-0.030,-0.124,0.029,,,,50.1,scan ports at their half-period budgets in the flow; 114 spare groups; port stage beside the out_ pins
+build-2.0b,f004f36,azc_top,sign-off,0.190,,0.022,0,0,962069,,top rebuilt on build-2.0's partition; signoff run --record SIGNOFF PASS with 30 checks; flat port groups at +0.353 ns or more; strict antenna deck 10 markers in the partition

@@ -9,15 +9,20 @@ positions and the gap pattern, and four identical partitions apply them. It is b
 four times) and the always-on top `azc_top` with the solver, the table SRAM, the isolation clamps, the
 four-way sum and the APB register file.
 
-![Final layout of the top, run release-2.0 (commit RELEASE_COMMIT), cells by unit: the four partitions stacked on the west, the solver filling the column, the output buffer in its northeast with its port stage at the east pins, the snapshot and register file at the south, the table SRAM in the southeast corner; grey is filler, spare cells and other top-level cells. The partition's picture is runs/azc_part_layout.png, and runs/azc_top_spares.png and runs/azc_part_spares.png mark the spare groups.](runs/azc_top_layout.png)
+![Layout of the top, run build-2.0b (commit f004f36, not signed off), cells by unit: the four partitions stacked on the west, the solver filling the column, the output buffer in its northeast with its port stage at the east pins, the snapshot and register file at the south, the table SRAM in the southeast corner; grey is filler, spare cells and other top-level cells. runs/azc_top_spares.png and runs/azc_part_spares.png mark the spare groups, and runs/azc_part_layout.png shows the partition.](runs/azc_top_layout.png)
+
+The signed-off release is 1.2 (commit ccf9105). Release 2.0, the block for a second tapeout, is built
+from its sources at this commit. Both of its levels gave SIGNOFF PASS in sign-off runs of their own,
+which recorded their figures (runs build-2.0 and build-2.0b), but its release run has not been made,
+and the strict copy of the kit's antenna deck still finds markers in the partition. Release 2.0 is
+therefore not signed off yet (see What is closed and what is open).
 
 ## Release 2.0
 
-Release 2.0 is the block for a second tapeout. Both levels are built by the flow from `rtl/`, with no
-ECO stage, and keep the outline, pins, pin order, clocks, modes, port budgets and grids of release 1.x,
-so 2.0 replaces 1.2 in the chip without a change there. The top's signal pins are those of release
-1.2 in name, layer and place. Release 2.0 changes five things, each for a weakness that 1.2's records
-listed.
+Release 2.0 builds both levels from `rtl/` with the flow alone, with no ECO stage, and keeps the
+outline, pins, pin order, clocks, modes, port budgets and grids of release 1.x, so that it can replace
+1.2 in the chip without a change there. The top's 299 signal pins are those of release 1.2 in name,
+layer and place. It changes five things, each for a weakness that 1.2's records listed.
 
 - Sources. Release 1.1's change, which serves a START hit by `presetn` on the old snapshot or drops
   it, is part of `rtl/azc_snapshot.sv`, and its bench test `presetn_handshake` is part of `tb/`. The
@@ -25,107 +30,108 @@ listed.
   release 1.0's behaviour.
 - Spare cells. Both levels carry groups of eleven spare cells (AND2, MUX2, NOR2 with an inverted
   input, OR2, OR3, an inverter, NAND2, NOR2, XOR2, a buffer and a flip-flop with reset) with their
-  inputs tied low, so that a fault found after the masks are made can be fixed in metal alone.
-  SPARES_TEXT
+  inputs tied low, so that a fault found after the masks are made can be fixed in metal alone. A
+  partition holds 33 groups (363 spares, 1.73% of its standard cells) and the top 114 (1,254 spares),
+  placed on a lattice before global placement ([flow/floorplan.rst](flow/floorplan.rst), section
+  Spare cells; [doc/integration.rst](doc/integration.rst), section Spare cells).
 - Antennas. After detailed routing each level's flow puts a diode beside every gate that the router
-  reads above 90% of the limit, whether or not the router counts a violation, and repeats until none
-  is left (`flow/scripts/antenna.tcl`). 1.2 did this only as an ECO stage on 1.0's routed databases.
-  ANTENNA_TEXT
-- Output stream. `out_ready` reached the output register with +0.008 ns of flat setup slack in
-  1.2, across 1.8 ns of wire buffers, since the register sat with the buffer's entries up to 1,000 um
-  from the pins. A port stage of a port register and a skid register now drives the port, its ready
-  towards the buffer is a register, and its flops are placed beside the `out_` pins before global
-  placement. The protocol is unchanged, the latency stays 13 cycles, and the one-cycle gap that 1.x
-  left when a sample was written as the last one was taken is gone. The flow holds every port path to
-  0.3 ns above its budget. PORT_TEXT
+  reads above 90% of the limit, whether or not the router counts a violation, and repeats until none is
+  left (`flow/scripts/antenna.tcl`). 1.2 did this only as an ECO stage on 1.0's routed databases.
+- Output stream. `out_ready` reached the output register with +0.008 ns of flat setup slack in 1.2,
+  across 1.8 ns of wire buffers, since the register sat with the buffer's entries up to 1,000 um from
+  the pins. A port stage of a port register and a skid register now drives the port, its ready towards
+  the buffer is a register, and its flops are placed beside the `out_` pins before global placement.
+  The protocol is unchanged, the latency stays 13 cycles, and the one-cycle gap that 1.x left when a
+  sample was written as the last one was taken is gone. The flow holds every port path to 0.3 ns above
+  its budget, and the flat timing check requires 0.25 ns on each port group.
 - Placement. The top's setup after placement was -0.462 ns in 1.0, on an `xnor2_1` of the complex
   unit that drove a 420 um wire (76 fF), which no size of the cell could repair. The placement's repair
-  now also splits wires over 200 um at the top. PLACED_TEXT
+  now also splits wires over 200 um at the top.
 
 The changed design was given to a reviewer who had no part in it before it was built. The findings
 (V1 to V3) and the reasons for both RTL changes (F1, F2) are rows of
-[doc/design_review.rst](doc/design_review.rst), section Review of release 2.0, and a bench test for
-finding E4 of release 1.1 (`pwr_iso_ack` during `presetn`) now runs. FIGURES_WORSE_TEXT
+[doc/design_review.rst](doc/design_review.rst), section Review of release 2.0. A bench test for finding
+E4 of release 1.1 (`pwr_iso_ack` during `presetn`) now runs, and it corrected the documented low time
+of the acknowledge to four pclk edges.
 
-Release 2.0 is commit RELEASE_COMMIT. Earlier releases are built from their own commits: release 1.2
-from ccf9105 and 1.1 from a7b1d18, each with `make signoff` and then `make handoff`, and release 1.0
-from 4a9424b with `make -j2 signoff` and `signoff run --release` at both levels, as run release-1 did.
+## Targets and results of release 2.0
 
-## Targets and results
-
-Each figure names the commit and the run that produced it. The runs are described in [runs/](runs/)
-and listed in [runs/runs.csv](runs/runs.csv); sign-off's own figures are in
-[runs/signoff.csv](runs/signoff.csv). Run release-1.2 built release 1.2 in one piece: `make signoff
-SIGNOFF_ARGS=--release` from a clean checkout of commit ccf9105 with an empty `build/` (see
-[runs/release-1.2.rst](runs/release-1.2.rst)). It rebuilt the databases of release 1.0 (run
-release-1, commit 4a9424b) bit for bit before the ECOs. The figures of release 1.1 are in
-[runs/release-1.1.rst](runs/release-1.1.rst).
+The figures come from two builds, described in [runs/build-2.0.rst](runs/build-2.0.rst). Run build-2.0
+is the clean `make signoff` of commit 0dfef21, whose partition is also the partition of run build-2.0b,
+and build-2.0b rebuilt the top from the sources of commit f004f36 on it. The sign-off runs of both were
+`signoff run --record`, not release runs, and the figures that they recorded are in
+[runs/signoff.csv](runs/signoff.csv).
 
 | target | limit | measured | commit, run |
 |---|---|---|---|
-| setup slack, slow corner, partition | 0 at sign-off | +0.382 ns, func and shift (pass) | ccf9105, release-1.2 (sign-off) |
-| hold slack, fast corner, partition | 0 at sign-off | +0.056 ns (pass) | ccf9105, release-1.2 (sign-off) |
-| setup slack, slow corner, top | 0 at sign-off | +0.115 ns in func and func_off, +5.623 ns in shift (pass); [worst paths](runs/reports/azc_top_signoff_worst_paths.txt), and the [partition's](runs/reports/azc_part_signoff_worst_paths.txt) | ccf9105, release-1.2 (sign-off) |
-| hold slack, fast corner, top | 0 at sign-off | +0.058 ns, every mode (pass) | ccf9105, release-1.2 (sign-off) |
-| setup slack after placement, slow corner, func | -0.43 ns (5% of the period) | partition +0.359 ns (pass); top -0.462 ns after repair (misses by 0.032 ns, on the complex unit's k2 multiplier paths); the same sources with the partition's earlier placed views reached +0.006 ns in run backend-5. Releases 1.1 and 1.2 keep this placement | 539e5f8, release-1; 73d927b, backend-5 |
-| flat timing over both levels, every mode | 0 | slow corner: setup +0.008 ns in func and func_off (from `out_ready` into the output buffer), +5.623 ns in shift, hold +0.212 ns; fast corner: setup +2.496 ns, hold +0.070 ns in func and +0.058 ns in shift (pass) | ccf9105, release-1.2 (scripts/signoff/flat_timing.tcl) |
-| clock insertion and skew over both levels | at most 5.1 ns and 0.7 ns | every mode passes; clk over 14,097 registers of both levels: slow 3.891 ns and 0.351 ns, typical 2.469 ns and 0.224 ns, fast 1.714 ns and 0.181 ns; pclk 0.852 ns and 0.132 ns at slow | ccf9105, release-1.2 (scripts/signoff/clock_tree.tcl) |
-| clock slew at register pins, top | 150 ps at sign-off | 73.3 ps (pass); port skew 0.115 ns on pclk and 0.077 ns on clk at the slow corner (pass) | ccf9105, release-1.2 (sign-off) |
-| static IR drop, each level | 0.8% at workload power | top VDD 0.682%, VSS 0.700%, VDD_SW 0.129% (pass); partition VDD 0.231%, VSS 0.211% (pass) | ccf9105, release-1.2 (sign-off) |
-| static IR drop, both levels added, at 1.25 times the workload power | 2% a rail | VDD 0.852%, VDD_SW 0.486%, VSS 1.230% (pass), the sums of both levels scaled to the busy window and by 1.25 | ccf9105, release-1.2 (scripts/signoff/ir_total.py) |
-| DRC, LVS, routing | clean | partition: DRC 0, LVS pass, router's check 0; top: DRC 0 (with the kit's extra rules), LVS pass, router's check 0 (pass) | ccf9105, release-1.2 (sign-off) |
-| antennas | no violation | the kit's KLayout deck and its strict copy find no marker on either GDS (14 on the 1.0 partition's GDS alone before the ECO); sign-off's check passes at both levels, at the top with the partition pins' antenna areas (400 partition inputs judged); the router reads no gate above 90% of the limit at either level after the ECOs | ccf9105, release-1.2 (sign-off, scripts/signoff/antenna_deck.py, the ECO stages' reports) |
-| RTL comparison, equivalence, gate simulation, crossings | pass | pass at both levels; the top's final netlist equals the 1.1 RTL (`rtl`) and the 1.0 synthesis with the patch (`equiv`) | ccf9105, release-1.2 (sign-off) |
-| layout outside the ECOs | unchanged | ports, pins, pin order, outline, clock tree and placement of 1.0 at both levels, and the partition's logic (frozen checks); partition: 8 diodes added, none moved, removed or resized, 17 nets routed again; top: 17 cells and 12 diodes added, none moved, removed or resized, 70 nets routed again | ccf9105, release-1.2 (sign-off) |
-| partition utilization | 52% | 51.6% at synthesis (the floorplan is sized on it), 60.8% placed, 66.9% routed (pass: 51.0% to 68.9%) | ccf9105, release-1.2 (scripts/signoff/utilization.tcl) |
-| line cycles x lanes | at most 2,048 | 2,048 x 1 (pass) | ccf9105, release-1.2 (bench workload) |
-| solver cycles x lanes | at most 2,048 | 2,008 x 1 (pass) | ccf9105, release-1.2 (bench workload) |
-| latency, corner-turn read to output port | at most 15 cycles | 13 cycles on the RTL and on the final netlists (pass) | ccf9105, release-1.2 (scripts/signoff/checks.sh) |
-| four-state power-up on the final netlists | outputs and always-on registers known with VDD_SW unknown, a correct line after power-up | with VDD_SW unknown for 304 clk cycles (8,080 registers, 16 SRAMs and 216 output bits of the partitions at X), none of 100 top output bits and 6,431 always-on registers became unknown (5,627 of the registers are known at power-down); after power-up 517 output samples matched the reference model; a netlist with one clamp removed fails (pass) | ccf9105, release-1.2 (tests/power) |
-| scan shift through every chain | pass | 12 chains of both levels (1,010 registers in each partition chain, 2,009, 2,005 and 2,003 on clk and 414 on pclk in the top) shift a 1010 and a random pattern with no mismatch, and the partition's 2 chains alone (pass) | ccf9105, release-1.2 (scripts/signoff/scan_shift.sh) |
-| coverage, lines and branches | 90% each | top 99.4% and 98.0%; partition 100% and 99.0% (pass) | ccf9105, release-1.2 (sign-off) |
-| mutants, all and control | 85% and 70% | top 93.3% and 85.0% (the 1.1 RTL draws other mutants than 1.0's 93.3% and 90.0%); partition 100% and 75% (pass) | ccf9105, release-1.2 (sign-off) |
-| partition cells | about 15,000 | 15,062 at synthesis without ABC's buffers, 15,049 at sign-off (buffers and ties aside), L = 1 | ccf9105, release-1.2 |
-| top cells, own logic | about 45,000 (size bar 90,000) | 46,260 at synthesis without ABC's buffers (31,626 in the solver), 46,249 at sign-off with the ECO's 17 | ccf9105, release-1.2 |
-| cells in all | about 105,000 planned (the requirements estimate 75,000) | 106,508 at synthesis without ABC's buffers; 63,102 placed cells in the top and 20,435 in each partition after scan, repair, the clock tree and the ECOs, fill aside | ccf9105, release-1.2 |
-| partition outline | rectangular, at most 882,500 um2 | die 1,610 x 548.10 um (882,441 um2), core 1,600.32 x 532.98 um (pass) | ccf9105, release-1.2 |
-| top outline | rectangular, channels at most 30 um | die 2,337.68 x 2,366.28 um, core 2,337.60 x 2,305.80 um, channels 26.46 um | ccf9105, release-1.2 |
-| power, workload with the solver busy, typical corner | | 176.26 mW, top and four partitions (25.81 mW each, from the partition's own bench run) | ccf9105, release-1.2 (sign-off) |
+| setup slack, slow corner, partition | 0 at sign-off | +0.470 ns, func and shift (pass; release 1.2 +0.382 ns) | 0dfef21, build-2.0 (sign-off) |
+| hold slack, fast corner, partition | 0 at sign-off | +0.063 ns (pass) | 0dfef21, build-2.0 (sign-off) |
+| setup slack, slow corner, top | 0 at sign-off | +0.190 ns in func and func_off, +5.477 ns in shift (pass); build-2.0 missed by 0.142 ns on `scan_in[6]` | f004f36, build-2.0b (sign-off) |
+| hold slack, fast corner, top | 0 at sign-off | +0.022 ns (pass) | f004f36, build-2.0b (sign-off) |
+| setup slack after placement, slow corner, func | -0.43 ns (5% of the period) | partition +0.443 ns (pass); top -0.030 ns (pass; 1.0 -0.462 ns) | 0dfef21, build-2.0; f004f36, build-2.0b |
+| flat setup slack from or to each port group, slow corner | +0.25 ns (release 2.0) | channel inputs +1.049, `in*_ready` +0.942, `out_ready` +0.903 (1.2: +0.008), `out_valid`/`out_data` +3.440, APB +6.472, power control +7.401, test +0.353, resets +6.112 ns in func; func_off and shift no lower (pass) | f004f36, build-2.0b (scripts/signoff/flat_timing.tcl) |
+| flat timing over both levels, every mode | 0 | slow corner: setup +0.190 ns in func and func_off, +5.477 ns in shift, hold +0.168 ns; fast corner: setup +2.661 ns, hold +0.022 ns in func and shift (pass) | f004f36, build-2.0b (scripts/signoff/flat_timing.tcl) |
+| clock insertion and skew over both levels | at most 5.1 ns and 0.7 ns | clk over 14,146 registers: slow 3.865 ns and 0.494 ns, typical 2.467 ns and 0.321 ns, fast 1.706 ns and 0.239 ns; pclk 0.855 ns and 0.137 ns at slow (pass, func) | f004f36, build-2.0b (scripts/signoff/clock_tree.tcl) |
+| clock slew and port skew, top | 150 ps; 0.5 ns | 68.5 ps; port skew 0.263 ns at the slow corner (pass) | f004f36, build-2.0b (sign-off) |
+| static IR drop, each level | 0.8% at workload power | top VDD 0.688%, VSS 0.679%, VDD_SW 0.129% (pass); both levels added at 1.25 times the power VDD 0.860%, VDD_SW 0.548%, VSS 1.227% (pass); partition VDD 0.277%, VSS 0.230% (pass) | 0dfef21, build-2.0; f004f36, build-2.0b (sign-off) |
+| DRC, LVS, routing | clean | partition: DRC 0, LVS pass, router's check 0; top: DRC 0 (with the kit's extra rules), LVS pass, routing pass | 0dfef21, build-2.0; f004f36, build-2.0b (sign-off) |
+| antennas | no marker | the kit's deck finds no marker on either GDS; its strict copy finds 10 at one place inside tile bank 0 of the partition (ratio 212.8), in both GDS (open); sign-off's antenna check passes at both levels | 0dfef21, build-2.0; f004f36, build-2.0b (scripts/signoff/antenna_deck.py, sign-off) |
+| RTL comparison, equivalence, gate simulation, crossings | pass | pass at both levels; the top's netlist equals the 2.0 RTL, which holds release 1.1's change | f004f36, build-2.0b; 0dfef21, build-2.0 (sign-off) |
+| outline and pins | those of release 1.x | top die 2,337.68 x 2,366.28 um, 299 signal pins equal to 1.2's in name, layer and place; partition die 1,610 x 548.10 um (pass) | f004f36, build-2.0b; 0dfef21, build-2.0 |
+| partition utilization | 52% | 51.6% at synthesis, 62.1% placed, 68.3% routed with the spares (pass: 51.0% to 68.9%) | 0dfef21, build-2.0 (scripts/signoff/utilization.tcl) |
+| spare cells | about 2% of each level's cells, every unit near a group | partition 33 groups, 363 spares (1.73% by count), farthest cell 143.2 um; top 114 groups, 1,254 spares (1.92%), farthest cell outside the blockages 163.7 um (pass: 168 and 182 um) | 0dfef21, build-2.0; f004f36, build-2.0b (flow/scripts/spare_report.tcl) |
+| line cycles x lanes, solver cycles x lanes | at most 2,048 | 2,048 x 1 and 2,008 x 1 (pass) | f004f36, build-2.0b (bench workload) |
+| latency, corner-turn read to output port | at most 15 cycles | 13 cycles on the RTL and on the final netlists (pass) | 0dfef21, build-2.0 (scripts/signoff/checks.sh) |
+| four-state power-up, scan shift through every chain on the final netlists | pass | partition chains pass (build-2.0); both levels' 12 chains shift a 1010 and a random pattern; with VDD_SW unknown for 304 cycles none of 100 top output bits and 6,594 always-on registers became unknown (5,790 known at power-down), 517 samples after power-up matched the model, and a netlist with one clamp removed fails (pass, build-2.0b) | 0dfef21, build-2.0; f004f36, build-2.0b |
+| coverage, lines and branches; mutants, all and control | 90% each; 85% and 70% | top 99.4% and 98.0%, 93.3% and 85.0%; partition 100% and 99.0%, 100% and 75% (pass) | f004f36, build-2.0b; 0dfef21, build-2.0 (sign-off) |
+| cells | about 15,000 a partition, 45,000 in the top | partition 15,049 logic cells, 20,944 placed with scan, tree, repair and spares; top 45,977 logic cells, 65,327 placed | 0dfef21, build-2.0; f004f36, build-2.0b |
+| power, workload with the solver busy, typical corner | | 176.34 mW, top and four partitions (25.89 mW each; release 1.2 176.26 mW) | f004f36, build-2.0b (sign-off) |
 
 ## What is closed and what is open
 
-Closed: release 1.2 is signed off. In run release-1.2, `make signoff SIGNOFF_ARGS=--release` rebuilt
-everything from a clean checkout of commit ccf9105 in 115 minutes, and its release runs gave
-SIGNOFF PASS for `azc_part-eco` (31 checks) and `azc_top-eco` (32 checks, the frozen
-tables and goals included). `scripts/signoff/checks.sh` passed all 32 of its checks, the kit's
-antenna deck and its strict copy on both GDS among them, and [signoff/pending](signoff/pending) is
-empty. The rebuilt databases of release 1.0 are those of run release-1, bit for bit. `make handoff`
-built release 1.2's hand-off folder from the run (76 files).
+Closed at release 2.0's builds: sign-off of the partition (SIGNOFF PASS, 29 checks, run build-2.0)
+and of the top (SIGNOFF PASS, 30 checks, run build-2.0b), both as recording runs; the project's
+checks on those builds except the strict antenna deck (scan shift, four-state power, latency,
+utilization, spares, supply taps, the kit's antenna deck, flat timing with every port group at
++0.25 ns or more, the clock tree and the IR drop of both levels); the outline and pins of 1.x; placed
+setup within 5% of the period at both levels; spare groups at both levels; the antenna repair in the
+flow. [signoff/pending](signoff/pending) lists the strict antenna deck's markers.
 
-Open, and what was left out:
+Open:
 
-- The ECO stage cannot hold other nets' wires: the router took up 10 nets beside the repair in the
-  partition and 18 beside the patch and the repair in the top, three of them clock leaf nets. The
-  clock trees' cells, places and sinks are those of 1.0 (frozen check), and the sign-off figures of
-  the clock tree are unchanged within 1 ps.
-- The flow of release 1.0 starts its post-route antenna loop only when the router reports a violation,
-  so a full build of either level from its sources leaves nets between 90% and 100% of the limit, which
-  only the ECO stages repair. A future full build needs the margin in that loop; the integration
-  notes say so.
-- Nine mutants survive: the eight that the 1.0 draws left at the top and the partition, and 111 of the
-  1.1 draw (the toggle of the sequencer's solve bank stuck). [tests/mutants.rst](tests/mutants.rst)
-  gives each one's reason. No input can show 111 at the ports at L = 1: the mutant never holds a solve
-  that the design starts, and the solve that it may start early is discarded by the drain.
-- Finding E4 of the review of release 1.1 (`pwr_iso_ack` falls while `presetn` is asserted, a 1.0
-  behaviour) is documented in [doc/design_review.rst](doc/design_review.rst) but has no bench test.
-- Setup after placement at the top is -0.462 ns in run release-1, 0.032 ns short of the 5% bar, on the
-  complex unit's paths into its stage-2 k2 registers (an `xnor2_1` driving 76 fF that the placement's
-  repair left). Releases 1.1 and 1.2 keep that placement, and the layout meets setup from the tree
-  onwards.
-- The complex unit has no placement region: the global placer could not take one in this floorplan
-  (GPL-0301, and a diverging placement with the blockages removed; see run backend-5).
-- The flat setup margin is small: +0.008 ns at the slow corner, from `out_ready` into the output
-  buffer, with the port's 4.35 ns budget.
+- The release run. No `make signoff SIGNOFF_ARGS=--release` of release 2.0 has been made. The clean
+  make of run build-2.0 built both levels in one piece, but its sign-off steps stopped at once, since
+  a release run compares with `runs/signoff.csv` and cannot record. `runs/signoff.csv` now holds the
+  figures of runs build-2.0 (partition) and build-2.0b (top), so the next release run can compare.
+- The top's figures come from build-2.0b, which rebuilt the top at f004f36 on the partition of
+  build-2.0 (commit 0dfef21, whose partition sources and flow are those of f004f36).
+- The strict copy of the kit's antenna deck finds 10 markers at one place inside tile bank 0 of the
+  partition (ratio 212.8 against 200), in both GDS, over a flip-flop of the bank's row register where
+  the partition's supply grid meets the bank's VDDARRAY! pin. The kit's deck finds none, and the
+  router reads no gate above 88.4% of the limit. The cause was not worked out.
+- both levels' 12 chains shift a 1010 and a random pattern; with VDD_SW unknown for 304 cycles none of 100 top output bits and 6,594 always-on registers became unknown (5,790 known at power-down), 517 samples after power-up matched the model, and a netlist with one clamp removed fails (pass, build-2.0b)_OPEN
+- Margins that are worse than release 1.2's by more than sign-off's 2% recording tolerance: flat hold
+  at the fast corner +0.022 ns (1.2: +0.070 ns), on the scan data input of `u_sum/sum_data[15]`,
+  where the ECO's hold repair stopped; the skew of `clk` over both levels, 0.494 ns at the slow corner
+  (1.2: 0.351 ns), whose cause was not analysed; the top's port skew (see the table). Setup margins
+  are better than 1.2's at both levels and at every port.
+- The top's ECO leaves a few router violations (5 in build-2.0b, at pins that the router's passes
+  cannot reach). Sign-off's routing check and the kit's DRC judge the layout and pass.
+- A partition holds 33 spare groups, 1.73% of its cells, below the 2% aimed at, because its logic band
+  is 3.4 lattice pitches high. Two groups at the ends of the band are spread over up to 113 um.
+- The power, IR drop, clock and scan tables of [doc/integration.rst](doc/integration.rst) still give
+  release 1.0's figures, until the release run of 2.0.
+- Mutant survivors are listed with their reasons in [tests/mutants.rst](tests/mutants.rst). The
+  second draw of the 2.0 RTL first left one more, the port register's data without its reset, which a
+  bench check of `out_data` after every clk reset now catches.
+
+Release 1.2 remains the signed-off release. In run release-1.2, `make signoff SIGNOFF_ARGS=--release`
+rebuilt it from a clean checkout of commit ccf9105 in 115 minutes and gave SIGNOFF PASS for
+`azc_part-eco` (31 checks) and `azc_top-eco` (32 checks), with every project check passed (see
+[runs/release-1.2.rst](runs/release-1.2.rst) and the README of that commit). Earlier releases are
+built from their own commits: release 1.2 from ccf9105 and 1.1 from a7b1d18, each with `make signoff`
+and then `make handoff`, and release 1.0 from 4a9424b with `make -j2 signoff` and `signoff run
+--release` at both levels, as run release-1 did.
 
 ## Using the repository
 
