@@ -155,8 +155,9 @@ Registers
 
 Registers are 32 bits wide at word addresses. A register access completes with ``apb_pready`` high in
 its first access cycle, except within four rising pclk edges after ``presetn`` rises, where it waits
-until the pclk reset is released and completes at the latest at the fourth edge. Fields not listed read
-as zero and ignore writes.
+until the pclk reset is released and completes at the latest at the fourth edge. Outside those four
+edges, a read of any register but TABLE returns the values at the pclk edge that ends its setup phase.
+Fields not listed read as zero and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -261,11 +262,12 @@ Errors
 
 * an address outside the map, or ``apb_paddr[1:0]`` not zero;
 * a write to STATUS, SOLVER_CYCLES or ID;
-* a PERIOD write of a value other than 1, 2, 4 or 8, or a BLOCK_TILES write of 0 (the register keeps its
-  value);
+* a PERIOD write of a value other than 1, 2, 4 or 8, or a BLOCK_TILES write of 0, judged on the field
+  alone with the bits above it ignored (PERIOD 0x11 is taken as 1, and BLOCK_TILES 0x100 is refused),
+  after which the register keeps its value;
 * a write to a configuration register while BUSY is 1;
 * a CTRL write with START while CLK_READY is 0;
-* a TABLE access while RUNNING is 1 or CLK_READY is 0.
+* a TABLE access while RUNNING is 1, CLK_READY is 0 or BUSY is 1.
 
 A TABLE access that is accepted holds ``apb_pready`` low until the clk domain has done it, about 6 pclk
 cycles. If ``rst_n`` is asserted meanwhile, the access completes with PSLVERR within 3 pclk cycles of the
@@ -287,7 +289,8 @@ Where requests meet
    * - configuration write during a START handshake
      - PSLVERR, the register keeps its value
    * - START while running
-     - ignored, no error
+     - ignored without an error, also while a STOP finishes the tile in progress, so write START once
+       RUNNING reads 0
    * - START right after STOP
      - waits until the solver has finished the line that the STOP discarded, so BUSY can stay high for up
        to one line time (2,048 clk cycles, about 900 pclk cycles)
@@ -301,7 +304,8 @@ Where requests meet
    * - ``rst_n`` alone
      - clk domain reset; engine stopped, array isolated, buffered outputs discarded with ``out_valid``
        low and ``out_data`` zero until the next output, pending table access answered with PSLVERR;
-       configuration registers keep their values
+       configuration registers keep their values. A START or STOP not yet served is dropped. GEOM_ERROR
+       and SNAP_UPSET read 0, and SOLVER_CYCLES reads 0 or its last value, until the next START.
    * - ``presetn`` alone
      - register file and handshakes reset; a running engine continues from its snapshot; a TABLE access is
        refused until RUNNING has been synchronized after the reset. A table write whose request was raised
@@ -314,8 +318,10 @@ Where requests meet
      - the writer fills one bank while the reader reads the other; a bank is written again only after its
        release
    * - power request during traffic
-     - inputs blocked at once; full tiles are finished, the rest discarded; acknowledge after the buffer
-       drains
+     - inputs blocked at once. A running engine finishes every full tile, and the rest is discarded. A
+       stopped engine's tiles are discarded, and a START in its handshake (BUSY 1) may take effect after
+       the drain, so wait for BUSY 0 after START to keep the tiles. The acknowledge follows once the buffer
+       has drained.
 
 Resets during a handshake
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -444,6 +450,8 @@ Every output is registered.
      - scan chains
 
 Commands arrive at most one every 4/L cycles. The sequencer sends the commands of a line with consecutive
-n, so the tap pulse j never decreases within a line. ``psum_valid`` follows each command after a fixed
-number of cycles, the same in every partition. Weight words are stored at {phase, tap[1]}, tap[0]
-selecting bits [31:0] (even) or [63:32] (odd).
+n, so the tap pulse j never decreases within a line. ``psum_valid`` follows each command by 11 cycles in
+every partition (a command taken at clk edge k gives a partial sum taken at edge k+11). Weight words are
+stored at {phase, tap[1]}, tap[0] selecting bits [31:0] (even) or [63:32] (odd). A weight table may be
+written from the second edge after the last command that reads it until the edge before the first
+command that reads it next.

@@ -324,9 +324,11 @@ C5). ``pwr_iso_ack`` is high in ISOLATED.
 
 1. In ON, a synchronized high ``pwr_iso_req`` moves it to DRAIN. The channel inputs are blocked at once
    (``inC_ready`` low, no ``in_valid`` into the partitions).
-2. In DRAIN the engine finishes every tile that is full in all four partitions and then discards the
-   rest, including a tile that is full in only some channels. The controller waits until no line is
-   active, no command is in flight and the output buffer is empty (review case C4).
+2. In DRAIN a running engine finishes every tile that is full in all four partitions and then discards
+   the rest, including a tile that is full in only some channels. A stopped engine's tiles are discarded,
+   and a START in its handshake (BUSY 1) may take effect after the drain, so wait for BUSY 0 after START
+   to keep the tiles. The controller waits until no line is active, no command is in flight and the
+   output buffer and its port stage are empty (review case C4).
 3. It then closes the clamps, holds the partitions in reset, resets the sequencer, the solver's line
    state and the credits, and enters ISOLATED. ``pwr_iso_ack`` rises through a pclk synchronizer, after
    which the supply may be switched off.
@@ -336,9 +338,9 @@ C5). ``pwr_iso_ack`` is high in ISOLATED.
 
 When the controller leaves reset with the request high it stays in ISOLATED without draining. If
 ``out_ready`` stays low in DRAIN, the acknowledge waits for the buffer to empty. A request that falls
-during DRAIN returns the controller to ON: the inputs open again and the take goes on with no sample
-lost, and the acknowledge stays low. A request that rises again during WAKE returns it to ISOLATED,
-and the acknowledge stays high.
+during DRAIN (as seen after its 2 to 3 cycle synchronizer) returns the controller to ON: the inputs open
+again and the take goes on with no sample lost, and the acknowledge stays low. A request that rises
+again during WAKE returns it to ISOLATED, and the acknowledge stays high.
 
 Configuration and upsets
 ------------------------

@@ -109,7 +109,6 @@ Open:
   partition (ratio 212.8 against 200), in both GDS, over a flip-flop of the bank's row register where
   the partition's supply grid meets the bank's VDDARRAY! pin. The kit's deck finds none, and the
   router reads no gate above 88.4% of the limit. The cause was not worked out.
-- both levels' 12 chains shift a 1010 and a random pattern; with VDD_SW unknown for 304 cycles none of 100 top output bits and 6,594 always-on registers became unknown (5,790 known at power-down), 517 samples after power-up matched the model, and a netlist with one clamp removed fails (pass, build-2.0b)_OPEN
 - Margins that are worse than release 1.2's by more than sign-off's 2% recording tolerance: flat hold
   at the fast corner +0.022 ns (1.2: +0.070 ns), on the scan data input of `u_sum/sum_data[15]`,
   where the ECO's hold repair stopped; the skew of `clk` over both levels, 0.494 ns at the slow corner
