@@ -12,7 +12,7 @@ TOP        = $(LEVEL_MAKE) LEVEL=azc_top
 .PHONY: all synth-part floorplan-part scan-part pdn-part place-part stitch-part cts-part groute-part route-part \
   eco-part final-part gds-part early-part abstract-part antenna-part \
   synth-top floorplan-top scan-top pdn-top place-top stitch-top cts-top groute-top route-top eco-top final-top gds-top abstract-top \
-  check-floorplan check-floorplan-fault signoff-early-part signoff-early-top signoff-part signoff-top
+  check-floorplan check-floorplan-fault check-table-inputs signoff-early-part signoff-early-top signoff-part signoff-top
 
 all: gds-part abstract-part gds-top
 
@@ -97,6 +97,25 @@ check-floorplan-fault: place-part
 	  grep "^FAIL" build/check_fault/check.log; echo "check-floorplan-fault: the check failed as expected"; \
 	fi
 
+# Registers that drive the table SRAM, on the top's synthesized netlist, and a
+# netlist whose SRAM enable has an asynchronous clear, on which the check must fail
+.PHONY: check-table-inputs
+check-table-inputs: synth-top
+	python3 scripts/signoff/table_inputs.py build/azc_top/1_synth.v
+	@mkdir -p build/check_fault
+	@if python3 scripts/signoff/table_inputs.py tests/cases/netlists/table_inputs_fault.v > build/check_fault/table_inputs.log 2>&1; then \
+	  cat build/check_fault/table_inputs.log; echo "check-table-inputs: the check passed a cleared enable"; exit 1; \
+	else \
+	  grep -A1 "^  u_enable" build/check_fault/table_inputs.log; echo "check-table-inputs: the check failed as expected"; \
+	fi
+
+# Timing views of the routed levels against each level's own timing
+.PHONY: view-arcs-part view-arcs-top
+view-arcs-part:
+	@$(PART) view-arcs
+view-arcs-top:
+	@$(TOP) view-arcs
+
 # Early sign-off of the placed levels
 signoff-early-part: place-part
 	signoff run signoff/azc_part.toml --early build/azc_part/6_repair.odb --out build/signoff_early_part
@@ -179,6 +198,6 @@ ci-signoff:
 	signoff run signoff/azc_top.toml --only lock,design,bench,coverage,mutants --out build/ci/top
 
 ci-flow: place-part synth-top
-	$(MAKE) --no-print-directory check-floorplan check-floorplan-fault
+	$(MAKE) --no-print-directory check-floorplan check-floorplan-fault check-table-inputs
 	signoff run signoff/azc_part.toml --early build/azc_part/6_repair.odb --out build/ci/part_early
 	signoff run signoff/azc_top.toml --early build/azc_top/1_synth.v --out build/ci/top_early

@@ -451,7 +451,10 @@ top, 616 of them at the partition edges (run build-2.0b).
 The SDC files in ``sdc/`` source ``/opt/signoff/sdc.tcl``, which computes
 the clock's mean arrival on the layout, while the files in ``sdc/effective/`` are self-contained with
 that arrival resolved for one corner. The three SPEF files of a level are one extraction with the
-capacitance scaled by 1.12 (slow), 1 (typical) and 0.88 (fast).
+capacitance scaled by 1.12 (slow), 1 (typical) and 0.88 (fast). Each Liberty view of a level rests on
+the flow's extraction with the same scale at its corner, as the level's own timing there does, and
+the top's views on the routed partition's views. ``make view-arcs-part view-arcs-top`` compares the
+clock-to-output arc of ``psum_valid`` and of ``out_valid`` in each view with the level's own timing.
 
 Spare cells
 -----------

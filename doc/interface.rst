@@ -271,7 +271,8 @@ Errors
 
 A TABLE access that is accepted holds ``apb_pready`` low until the clk domain has done it, about 6 pclk
 cycles. If ``rst_n`` is asserted meanwhile, the access completes with PSLVERR within 3 pclk cycles of the
-reset reaching the pclk side (review finding R4), and a read returns zero.
+reset reaching the pclk side (review finding R4), and a read returns zero. A TABLE write that gets
+PSLVERR because of ``rst_n`` leaves its word with the old or the new value and changes no other word.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~

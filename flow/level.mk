@@ -194,27 +194,42 @@ $(OUT)/final.gds: $(OUT)/final.odb $(SCRIPTS)/gds.sh $(GDS_INPUTS)
 	@echo "== $(LEVEL) gds"
 	$(LATE_ENV) sh $(SCRIPTS)/gds.sh $(OUT)/final.odb $@ > $(LOGS)/final_gds.log 2>&1 || { tail -20 $(LOGS)/final_gds.log; exit 1; }
 
-# Abstract, timing views and netlist of the routed level, one corner a session
+# Abstract, timing views and netlist of the routed level, one corner a session,
+# on the views and the extraction of each corner that the level's late stages read
 VIEW_SOURCE ?= $(OUT)/final.odb
 $(OUT)/hash/abstract.sha: $(VIEW_SOURCE) FORCE
-	@$(HASH) $@ "" $(VIEW_SOURCE) $(SCRIPTS)/abstract.tcl $(SCRIPTS)/timing_model.tcl $(COMMON) $(SDC_FILE) \
-	  $(LIBERTY) $(TYP_LIB_FILES)
+	@$(HASH) $@ "$(if $(RC_CORNER_SCALE),RC_CORNER_SCALE=$(RC_CORNER_SCALE))" $(VIEW_SOURCE) $(SCRIPTS)/abstract.tcl \
+	  $(SCRIPTS)/timing_model.tcl $(COMMON) $(SDC_FILE) $(LATE_LIBERTY) $(LATE_TYP_LIB_FILES)
 
 $(OUT)/$(DESIGN_NAME).lef: $(OUT)/hash/abstract.sha
-	$(call openroad_stage,abstract.tcl,$(VIEW_SOURCE),$@)
+	$(call openroad_stage,abstract.tcl,$(VIEW_SOURCE),$@,$(LATE_ENV))
 
 $(OUT)/$(DESIGN_NAME).v: $(OUT)/hash/abstract.sha
 	@mkdir -p $(LOGS)
-	INPUT=$(VIEW_SOURCE) OUTPUT=$@.tmp $(OPENROAD) $(SCRIPTS)/netlist.tcl > $(LOGS)/netlist.log 2>&1 \
+	$(LATE_ENV) INPUT=$(VIEW_SOURCE) OUTPUT=$@.tmp $(OPENROAD) $(SCRIPTS)/netlist.tcl > $(LOGS)/netlist.log 2>&1 \
 	  || { tail -20 $(LOGS)/netlist.log; exit 1; }
 	@mv $@.tmp $@
 
 $(OUT)/$(DESIGN_NAME)_%.lib: $(OUT)/hash/abstract.sha
 	@mkdir -p $(LOGS)
 	@echo "== $(LEVEL) timing model, $* corner"
-	VIEW_CORNER=$* INPUT=$(VIEW_SOURCE) OUTPUT=$@.tmp $(OPENROAD) $(SCRIPTS)/timing_model.tcl \
+	$(LATE_ENV) VIEW_CORNER=$* INPUT=$(VIEW_SOURCE) OUTPUT=$@.tmp $(OPENROAD) $(SCRIPTS)/timing_model.tcl \
 	  > $(LOGS)/timing_model_$*.log 2>&1 || { tail -20 $(LOGS)/timing_model_$*.log; exit 1; }
 	@mv $@.tmp $@
+
+# Clock-to-output arc of each corner's timing view against the level's own
+# timing at that corner, one corner a session
+.PHONY: view-arcs
+view-arcs:
+	@mkdir -p $(LOGS)
+	@for corner in slow typ fast; do \
+	  $(LATE_ENV) VIEW_CORNER=$$corner INPUT=$(VIEW_SOURCE) VIEW=$(OUT)/$(DESIGN_NAME)_$$corner.lib \
+	    VIEW_PORT=$(VIEW_ARC_PORT) $(OPENROAD) $(PROJECT_DIR)/scripts/signoff/view_arcs.tcl \
+	    > $(LOGS)/view_arcs_$$corner.log 2>&1; \
+	  result=$$?; \
+	  grep -hE "^(view_arcs|PASS|FAIL)" $(LOGS)/view_arcs_$$corner.log; \
+	  [ $$result -eq 0 ] || { tail -3 $(LOGS)/view_arcs_$$corner.log; exit 1; }; \
+	done
 
 # Abstract with each pin's antenna areas from the level's own layout, for a
 # parent that checks the nets into the level

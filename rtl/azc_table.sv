@@ -59,6 +59,8 @@ module azc_table (
   logic [1:0]  wait_count;
   logic [31:0] held_rdata;
   logic [2:0]  engine_pipe;
+  logic        apb_start;
+  logic        engine_start;
 
   // Hold the access on pclk. No reset, so that a request raised before presetn keeps stable data.
   logic        held_write;
@@ -154,17 +156,11 @@ module azc_table (
   // never served.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      cstate       <= C_WAIT_LOW;
-      ack          <= 1'b0;
-      wait_count   <= '0;
-      sram_enable  <= 1'b0;
-      sram_write   <= 1'b0;
-      sram_address <= '0;
-      sram_wdata   <= '0;
-      engine_pipe  <= '0;
+      cstate      <= C_WAIT_LOW;
+      ack         <= 1'b0;
+      wait_count  <= '0;
+      engine_pipe <= '0;
     end else begin
-      sram_enable <= 1'b0;
-      sram_write  <= 1'b0;
       engine_pipe <= {engine_pipe[1:0], 1'b0};
       case (cstate)
         C_WAIT_LOW: begin
@@ -175,11 +171,7 @@ module azc_table (
 
         C_IDLE: begin
           if (request_sync) begin
-            cstate       <= C_ACCESS;
-            sram_enable  <= 1'b1;
-            sram_write   <= held_write;
-            sram_address <= held_addr;
-            sram_wdata   <= held_wdata;
+            cstate <= C_ACCESS;
           end else if (engine_req) begin
             cstate <= C_ENGINE;
           end
@@ -211,12 +203,28 @@ module azc_table (
           if (!engine_req) begin
             cstate <= C_IDLE;
           end else if (engine_read) begin
-            sram_enable  <= 1'b1;
-            sram_address <= {4'd0, engine_addr};
-            engine_pipe  <= {engine_pipe[1:0], 1'b1};
+            engine_pipe <= {engine_pipe[1:0], 1'b1};
           end
         end
       endcase
+    end
+  end
+
+  // Drive the macro from registers that change only at clk edges. An asynchronous clear here would reach
+  // the macro inside its sampling window after the edge that takes a write, and write a partly cleared
+  // word to a partly cleared address. These registers have no reset. The enable follows the state, which
+  // rst_n clears, so it falls at the first clk edge of a reset.
+  assign apb_start    = (cstate == C_IDLE) && request_sync;
+  assign engine_start = (cstate == C_ENGINE) && engine_req && engine_read;
+
+  always_ff @(posedge clk) begin
+    sram_enable <= apb_start || engine_start;
+    sram_write  <= apb_start && held_write;
+    if (apb_start) begin
+      sram_address <= held_addr;
+      sram_wdata   <= held_wdata;
+    end else if (engine_start) begin
+      sram_address <= {4'd0, engine_addr};
     end
   end
 

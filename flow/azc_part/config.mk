@@ -84,6 +84,11 @@ export ECO_MAX_WIRE_LENGTH = 300
 export ECO_BUFFER_MARGIN = 0.0
 export ECO_SETUP_MARGIN  = 0.45
 export ECO_HOLD_MARGIN   = 0.08
+# Corner extraction: the slow and fast corners read the extraction with its
+# capacitance scaled, as the top does
+export RC_CORNER_SCALE   = slow 1.12 fast 0.88
+# Port whose clock-to-output arc the views are checked on (make view-arcs)
+export VIEW_ARC_PORT     = psum_valid
 # Antenna diodes at every gate that the router reads above 90% of the limit.
 # The router read two of the kit deck's ratios 2% low, and the margin is five
 # times that.

@@ -145,6 +145,8 @@ export ECO_SKEW_LAST_CELL = sg13g2_buf_2
 # unit's data operands
 export ECO_EARLY_PINS    = u_solver/u_cmac/stage1_swap*/CLK u_solver/busy*/CLK
 export RC_CORNER_SCALE   = slow 1.12 fast 0.88
+# Port whose clock-to-output arc the views are checked on (make view-arcs)
+export VIEW_ARC_PORT     = out_valid
 # 0.08 left a table SRAM data input 4 ps short at sign-off in run backend-4, and
 # 0.12 gave +0.062 ns with 243 hold buffers
 export ECO_HOLD_MARGIN   = 0.10

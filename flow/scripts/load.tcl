@@ -39,23 +39,29 @@ proc set_dont_use_cells {} {
   set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 }
 
-# Read a level's extraction. Where the level sets RC_CORNER_SCALE (corner and
-# factor pairs), each corner reads a copy with its capacitance scaled, which is
-# how the kit's slow and fast extraction corners differ from the nominal one.
+# Read a level's extraction for every corner defined. Where the level sets
+# RC_CORNER_SCALE (corner and factor pairs), a corner in it reads a copy with its
+# capacitance scaled, which is how the kit's slow and fast extraction corners
+# differ from the nominal one. The copy's name holds the process id, since the
+# views of several corners are written side by side.
 proc read_corner_parasitics {spef} {
-  if {![info exists ::env(RC_CORNER_SCALE)] || $::env(RC_CORNER_SCALE) eq ""} {
-    read_spef $spef
-    return
+  set scales {}
+  if {[info exists ::env(RC_CORNER_SCALE)]} {
+    set scales $::env(RC_CORNER_SCALE)
   }
-  foreach {corner scale} $::env(RC_CORNER_SCALE) {
-    set scaled [regsub {\.spef$} $spef _$corner.spef]
+  foreach name [sta::scenes] {
+    if {![dict exists $scales $name]} {
+      read_spef -corner $name $spef
+      continue
+    }
+    set scaled [regsub {\.spef$} $spef _$name.[pid].spef]
     set input [open $spef]
     set output [open $scaled w]
     set header 1
     while {[gets $input line] >= 0} {
       if {$header && [string match {\*C_UNIT *} $line]} {
         lassign $line keyword value unit
-        set line "*C_UNIT [expr {$value * $scale}] $unit"
+        set line "*C_UNIT [expr {$value * [dict get $scales $name]}] $unit"
         set header 0
       }
       puts $output $line
@@ -65,7 +71,8 @@ proc read_corner_parasitics {spef} {
     if {$header} {
       error "read_corner_parasitics: no C_UNIT line in $spef"
     }
-    read_spef -corner $corner $scaled
+    read_spef -corner $name $scaled
+    file delete $scaled
   }
 }
 

@@ -12,9 +12,9 @@ read_libraries $corner
 read_db $::env(INPUT)
 read_constraints
 
-# Extract the routed level, estimate a placed one
+# Extract the routed level at this corner's scale, estimate a placed one
 if {$routed} {
-  read_spef [regsub {\.odb$} $::env(INPUT) .spef]
+  read_corner_parasitics [regsub {\.odb$} $::env(INPUT) .spef]
 } else {
   estimate_parasitics -placement
 }

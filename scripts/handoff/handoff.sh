@@ -309,10 +309,13 @@ for level in $levels; do
   grep -q '^ *ANTENNAGATEAREA' "$(source_file "$lef")" && what="$what, with the antenna areas of its pins"
   entry lef/$design.lef "$what" "$lef"
 
-  # Timing models
+  # Timing models, each on the flow's extraction scaled as the level's own timing at its corner
+  scales=$(sed -n 's/^export RC_CORNER_SCALE *= *//p' "$root/flow/$level/config.mk")
+  [ -n "$scales" ] || fail "flow/$level/config.mk sets no RC_CORNER_SCALE"
   for corner in slow typ fast; do
+    scale=$(echo "$scales" | awk -v corner=$corner '{ for (i = 1; i < NF; i += 2) if ($i == corner) print $(i + 1) }')
     copy "$build/$level/${design}_$corner.lib" lib/${design}_$corner.lib
-    entry lib/${design}_$corner.lib "timing model of $design at the $corner corner (write_timing_model on the flow's extraction)" \
+    entry lib/${design}_$corner.lib "timing model of $design at the $corner corner (write_timing_model on the flow's extraction with its capacitance scaled by ${scale:-1}, as the level's own timing at that corner reads it)" \
       "build/$level/${design}_$corner.lib" "$estimate"
   done
 

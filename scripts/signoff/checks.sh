@@ -55,6 +55,12 @@ check latency_netlist env NETLIST="$top_netlist $part_netlist" OUT_DIR="$out/lat
 # Four-state power test on the final netlists
 check power_netlist env NETLIST="$top_netlist $part_netlist" OUT_DIR="$out/power" sh "$root/tests/power/run.sh" &
 
+# Registers that drive the table SRAM, and each level's timing views against its
+# own timing at every corner
+check table_inputs python3 "$root/scripts/signoff/table_inputs.py" "$top_netlist"
+check view_arcs_part make --no-print-directory -C "$root" -f flow/level.mk LEVEL=azc_part PROJECT_DIR="$root" view-arcs
+check view_arcs_top make --no-print-directory -C "$root" -f flow/level.mk LEVEL=azc_top PROJECT_DIR="$root" view-arcs
+
 # Partition utilization
 check utilization env DB="$root/build/$part_run/final.odb" openroad -exit -no_init -threads 1 "$root/scripts/signoff/utilization.tcl"
 
