@@ -80,6 +80,11 @@ export HOLD_DELAY_CELL   = sg13g2_dlygate4sd3_1
 
 # Repair on the routed level
 export ECO_DESIGN_MARGIN = 30
+# Capacitance is repaired on placement estimates, which read weight table 0's
+# A_DOUT[21] at 40.0 fF where the routed extraction gave 59.8 fF and sign-off
+# 66.5 fF at the slow corner, over the macro's 64 fF. 1.5 times the estimate
+# and the slow corner's 1.12 need a margin of 41%.
+export ECO_CAP_MARGIN    = 45
 export ECO_MAX_WIRE_LENGTH = 300
 export ECO_BUFFER_MARGIN = 0.0
 export ECO_SETUP_MARGIN  = 0.45

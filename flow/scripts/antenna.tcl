@@ -1,29 +1,101 @@
 # Antenna repair with a margin on the routed level
 
+# Cumulative area ratio of each macro pin's own metal, by layer, from the
+# ANTENNAMAXAREACAR statements of the macros' LEFs (oxide model 1), as a
+# dictionary of master, pin and routing level
+proc macro_pin_ratios {} {
+  set tech [ord::get_db_tech]
+  set ratios {}
+  foreach path $::env(ADDITIONAL_LEFS) {
+    set macro ""
+    set pin ""
+    set model OXIDE1
+    set input [open $path]
+    while {[gets $input line] >= 0} {
+      set words [regexp -all -inline {\S+} $line]
+      switch -- [lindex $words 0] {
+        MACRO {
+          set macro [lindex $words 1]
+          set pin ""
+        }
+        PIN {
+          set pin [lindex $words 1]
+          set model OXIDE1
+        }
+        END {
+          if {[lindex $words 1] eq $pin} {
+            set pin ""
+          }
+        }
+        ANTENNAMODEL {
+          set model [lindex $words 1]
+        }
+        ANTENNAMAXAREACAR {
+          if {$pin ne "" && $model eq "OXIDE1"} {
+            set level [[$tech findLayer [lindex $words 3]] getRoutingLevel]
+            dict set ratios $macro $pin $level [lindex $words 1]
+          }
+        }
+      }
+    }
+    close $input
+  }
+  return $ratios
+}
+
+# Cumulative ratio of a macro pin's own metal at and below a routing level
+proc macro_pin_ratio {master pin level} {
+  if {![dict exists $::macro_ratios $master $pin]} {
+    return 0.0
+  }
+  set ratio 0.0
+  set below 0
+  dict for {stated value} [dict get $::macro_ratios $master $pin] {
+    if {$stated <= $level && $stated > $below} {
+      set below $stated
+      set ratio $value
+    }
+  }
+  return $ratio
+}
+
 # Read the router's antenna check of every net. Each gate pin gets its worst
 # ratio over the layers as a share of the limit, with the ratio, the limit and
-# the layer, in ::pin_ratios. Returns the number of violations that the check
-# counts against the limit itself.
+# the layer, in ::pin_ratios. The router leaves out a macro's own metal on its
+# pins, so a macro pin's cumulative ratio on a metal layer gets the ratio that
+# the macro's LEF states for it: the 512x64's A_ADDR[7] holds 62.7 on Metal2,
+# and a net that the router read at 146.6 was at 209.6 in the strict deck.
+# Returns the number of violations that the check counts against the limit
+# itself.
 proc read_antenna_ratios {label} {
+  if {![info exists ::macro_ratios]} {
+    set ::macro_ratios [macro_pin_ratios]
+  }
+  set tech [ord::get_db_tech]
   set file $::env(REPORTS)/antenna_$label.rpt
   set violations [check_antennas -verbose -report_file $file]
   set ::pin_ratios {}
   set net ""
   set pin ""
+  set master ""
   set value ""
   set input [open $file]
   while {[gets $input line] >= 0} {
     if {[regexp {^Net: (\S+)} $line -> net]} {
       set pin ""
       set value ""
-    } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} {
+    } elseif {[regexp {^\s+Pin:\s+(\S+)\s+\((\S+)\)} $line -> pin master]} {
       set value ""
     } elseif {[regexp {^\s+Layer: (\S+)} $line -> layer]} {
       set value ""
     } elseif {[regexp {area ratio:\s+([-0-9.]+)$} $line -> value]} {
-    } elseif {[regexp {Required ratio:\s+([-0-9.]+) } $line -> limit]} {
+    } elseif {[regexp {Required ratio:\s+([-0-9.]+) \((.*)\)} $line -> limit kind]} {
       if {$net eq "" || $pin eq "" || $value eq ""} {
         error "antenna: unexpected line in $file: $line"
+      }
+      set level [[$tech findLayer $layer] getRoutingLevel]
+      if {$kind eq "Cumulative area" && $level > 0} {
+        set value [expr {$value + [macro_pin_ratio $master [lindex [split $pin /] end] $level]}]
       }
       if {$limit > 0} {
         set entry [list [expr {$value / $limit}] $value $limit $layer $net]

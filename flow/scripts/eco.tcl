@@ -40,7 +40,11 @@ set wire_limit {}
 if {[info exists ::env(ECO_MAX_WIRE_LENGTH)] && $::env(ECO_MAX_WIRE_LENGTH) ne ""} {
   set wire_limit [list -max_wire_length $::env(ECO_MAX_WIRE_LENGTH)]
 }
-repair_design -slew_margin $::env(ECO_DESIGN_MARGIN) -cap_margin $::env(ECO_DESIGN_MARGIN) {*}$wire_limit
+set cap_margin $::env(ECO_DESIGN_MARGIN)
+if {[info exists ::env(ECO_CAP_MARGIN)] && $::env(ECO_CAP_MARGIN) ne ""} {
+  set cap_margin $::env(ECO_CAP_MARGIN)
+}
+repair_design -slew_margin $::env(ECO_DESIGN_MARGIN) -cap_margin $cap_margin {*}$wire_limit
 read_corner_parasitics $spef
 
 # Delay the clocks that the level names for useful skew, and advance others

@@ -21,7 +21,10 @@ report_tns
 report_checks -path_delay min -group_path_count 3 -digits 3
 report_checks -path_delay max -group_path_count 1 -digits 3
 report_clock_latency -include_internal_latency
+report_check_types -max_capacitance -max_slew -violators
 lassign [instance_areas] cells macros
 stage_result [format "final, worst setup %.3f ns, TNS %.3f ns, worst hold %.3f ns, cell area %.0f um2 without fill" \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
   [sta::time_sta_ui [sta::worst_slack_cmd min]] $cells]
+stage_result "final, [sta::max_capacitance_violation_count] capacitance and [sta::max_slew_violation_count] slew violations"
+
