@@ -526,7 +526,10 @@ deck counts. On two partition inputs that failed the deck in release 1.0 the rou
 puts a diode beside every gate that the router reads above 90% of the limit after detailed routing,
 whether or not the router counts a violation, and repeats until none is left
 (``flow/scripts/antenna.tcl``, ``ANTENNA_MARGIN`` of 10). At the top the partition pins' areas are
-read into that check. Keep the same margin if you route nets into the block.
+read into that check. The check also leaves out an SRAM's own metal on its pins, which the SRAM's LEF
+states as ``ANTENNAMAXAREACAR`` (62.7 on Metal2 for ``A_ADDR[7]`` of the 512x64), so the flow adds that
+ratio to every cumulative ratio of an SRAM pin. Keep the same margin and the SRAMs' ratios if you route
+nets into the block.
 
 Open items and estimates
 ------------------------

@@ -4,18 +4,18 @@ azc_part,bench_busy_start_ns,20998
 azc_part,bench_lanes,1
 azc_part,bench_line_cycles,2048
 azc_part,bench_solver_cycles,2008
-azc_part,cell_area_um2,308488
+azc_part,cell_area_um2,308502
 azc_part,core_area_um2,852939
 azc_part,die_area_um2,882441
 azc_part,excepted_endpoints,0
 azc_part,exceptions,3
-azc_part,hold_slack_ns,0.063298
+azc_part,hold_slack_ns,0.069037
 azc_part,period_ns,8.695
-azc_part,power_mw,25.8919
-azc_part,setup_slack_ns,0.469912
+azc_part,power_mw,25.9114
+azc_part,setup_slack_ns,0.373579
 azc_part,synth_cells,15946
 azc_part,timed_endpoints,9692
-azc_part,wire_length_um,935039
+azc_part,wire_length_um,938766
 azc_part-eco,bench_busy_end_ns,448392
 azc_part-eco,bench_busy_start_ns,20998
 azc_part-eco,bench_lanes,1
@@ -38,21 +38,21 @@ azc_top,bench_busy_start_ns,20998
 azc_top,bench_lanes,1
 azc_top,bench_line_cycles,2048
 azc_top,bench_solver_cycles,2008
-azc_top,cell_area_um2,962069
+azc_top,cell_area_um2,966502
 azc_top,core_area_um2,5.39004e+06
 azc_top,die_area_um2,5.53161e+06
 azc_top,excepted_endpoints,2308
 azc_top,exceptions,25
-azc_top,hold_slack_ns,0.021768
+azc_top,hold_slack_ns,0.056919
 azc_top,line_cycles_times_lanes,2048
 azc_top,max_delays_ns,8
 azc_top,period_ns,8.695
-azc_top,power_mw,176.337
-azc_top,setup_slack_ns,0.189694
+azc_top,power_mw,176.382
+azc_top,setup_slack_ns,0.169638
 azc_top,solver_cycles_times_lanes,2008
-azc_top,synth_cells,49336
-azc_top,timed_endpoints,44989
-azc_top,wire_length_um,2.66871e+06
+azc_top,synth_cells,49320
+azc_top,timed_endpoints,44863
+azc_top,wire_length_um,2.67161e+06
 azc_top-eco,bench_busy_end_ns,448392
 azc_top-eco,bench_busy_start_ns,20998
 azc_top-eco,bench_lanes,1

@@ -141,12 +141,14 @@ to judge every level (`signoff help` describes it).
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, run by `.ci/run`: model tests, unit benches, sign-off of the sources, bench, coverage and mutants of both levels, the partition flow through placement, the floorplan check and its fault, and early sign-off at both levels |
+| `make ci` | the test command, run by `.ci/run`: model tests, unit benches, sign-off of the sources, bench, coverage and mutants of both levels, the partition flow through placement, the floorplan check and its fault, the table SRAM's input check on the synthesized top and its fault, and early sign-off at both levels |
+| `make check-table-inputs` | every input of the table SRAM traced back to registers without an asynchronous clear or set, on the synthesized top, and a fault netlist on which the check must fail |
+| `make view-arcs-part view-arcs-top` | each corner's Liberty view of a routed level against the level's own timing at that corner, on the clock-to-output arc of `psum_valid` or `out_valid` |
 | `make place-part place-top` | synthesis, floorplan, scan flop swap, power grid, spare groups, placement and repair of each level |
 | `make final-part gds-part abstract-part antenna-part` | stitching, clock tree, routing, repair and antenna diodes on the routed partition, fill, GDS and the hand-off views (LEF, Liberty per corner, netlist, abstract with the pins' antenna areas) |
 | `make gds-top abstract-top` | the top from stitching to GDS and its own LEF and Liberty views |
 | `make signoff-part`, `make signoff-top` | the whole sign-off run of each level |
-| `make signoff` | both levels from their sources to GDS and the hand-off views, the sign-off command at the partition (beside the top's back end) and at the top, and the project's checks (`scripts/signoff/checks.sh`): scan shift, the four-state power test and latency on the final netlists, partition utilization, the spare report and pictures of both levels, the IR sources against the layout's taps and the kit's antenna deck and its strict copy on both GDS beside the top's sign-off, then flat timing with the port groups and the clock tree over both levels at each corner and mode and the IR drop of both levels added up. It fails at the end if any step missed. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` after a change that moves the recorded figures, and `SIGNOFF_ARGS=--release` makes both sign-off runs release runs |
+| `make signoff` | both levels from their sources to GDS and the hand-off views, the sign-off command at the partition (beside the top's back end) and at the top, and the project's checks (`scripts/signoff/checks.sh`): scan shift, the four-state power test, latency and the table SRAM's inputs on the final netlists, each level's Liberty views against its own timing, partition utilization, the spare report and pictures of both levels, the IR sources against the layout's taps and the kit's antenna deck and its strict copy on both GDS beside the top's sign-off, then flat timing with the port groups and the clock tree over both levels at each corner and mode and the IR drop of both levels added up. It fails at the end if any step missed. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` after a change that moves the recorded figures, and `SIGNOFF_ARGS=--release` makes both sign-off runs release runs |
 | `make handoff` | the hand-off folder `build/handoff/` of release 2.0 from the final databases and sign-off runs (GDS, LEF, Liberty per corner, netlists with and without physical cells, SPEF per corner, SDC per mode, UPF, pin orders, sign-off reports, and a MANIFEST that marks the estimates); it never runs the flow and stops on a missing view or on a view that is not the file that sign-off checked |
 | `make pictures` | the layout pictures of both levels in `runs/` from their final databases |
 | `python3 model/gen_cases.py` | regenerate the testbench vectors from the reference model (`--check` compares) |
