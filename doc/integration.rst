@@ -10,10 +10,8 @@ flat analysis.
 Each figure below names the run that it comes from. Release 2.0 is built from its sources with the
 outline, pins, pin order, clocks, modes, budgets and grids of release 1.x, so it replaces release 1.2
 without a change to the chip. What changed at the ports is the output stream's timing (section Output
-stream). Release 2.0 is not signed off yet (see Open items). The figures of its builds are from runs
-build-2.0 (commit 0dfef21) and build-2.0b (commit f004f36, the top), and the power, IR drop, clock
-and scan tables below still give run release-1, the signed-off build of release 1.0, until 2.0's
-release run replaces them. Release 1.1's rule for resets during a handshake (*Morbihan-AZC interface*,
+stream). The figures below are from run build-2.0c (commit 8749e5d), which built and signed off both
+levels of release 2.0 from their sources. Release 2.0 is not signed off until its release run (see Open items). Release 1.1's rule for resets during a handshake (*Morbihan-AZC interface*,
 section Resets during a handshake) is part of 2.0.
 
 Outline and pins
@@ -31,17 +29,17 @@ Outline and pins
      - 2,337.68 x 2,366.28
      - Metal1 to TopMetal2
      - west 136, south 113, east 50, north none
-     - build-2.0b
+     - build-2.0c
    * - ``azc_part``
      - 1,610 x 548.10
      - Metal1 to TopMetal1
      - west 34 (``in_``), east 121 (all others)
-     - build-2.0
+     - build-2.0c
 
 The abstract blocks every layer that the block uses, so you cannot route across the top on any layer up
 to TopMetal2. Every signal pin touches the die edge. Pins on the west and east edges are on Metal3, and
 pins on the south edge on Metal2. The ports and their clocks are listed in *Morbihan-AZC interface*,
-section Top ports. The pins of the top lie as follows (run build-2.0b, the same as in release 1.x,
+section Top ports. The pins of the top lie as follows (run build-2.0c, the same as in release 1.x,
 position along the edge from the southwest corner):
 
 .. list-table::
@@ -75,7 +73,7 @@ Supply taps
 
 Each rail enters the top at six TopMetal2 taps, three on the south edge and three on the north edge. A
 tap is an 8 x 8 um square, set back 4 to 16 um from the die edge. The centres are those of run
-build-2.0b, the same as in release 1.x, and the sign-off IR analysis used exactly these points as sources (a project check,
+build-2.0c, the same as in release 1.x, and the sign-off IR analysis used exactly these points as sources (a project check,
 ``scripts/signoff/power_taps.py``, holds the sign-off configuration to the taps of the layout).
 
 .. list-table::
@@ -103,7 +101,7 @@ TopMetal1 on the north and south edges), and those shapes appear as supply pins 
 table. Connect the rails at the taps only, since the IR drop was analysed for that case. Both supplies
 are 1.2 V nominal, so no level shifters are needed. VDD_SW is switched outside the block.
 
-The top and partitions draw 176.26 mW at the typical corner on the workload with the solver busy
+The top and partitions draw 176.38 mW at the typical corner on the workload with the solver busy
 (20,998 to 448,392 ns of the bench's workload run). The static drops add over the two levels:
 
 .. list-table::
@@ -116,20 +114,20 @@ The top and partitions draw 176.26 mW at the typical corner on the workload with
      - at 1.25 times the power (%)
      - limit (%)
    * - VDD
-     - 0.682
+     - 0.652
      -
-     - 0.682
-     - 0.852
+     - 0.652
+     - 0.815
      - 2.0
    * - VDD_SW
      - 0.139
-     - 0.250
-     - 0.389
-     - 0.486
+     - 0.300
+     - 0.440
+     - 0.549
      - 2.0
    * - VSS
-     - 0.756
-     - 0.228
+     - 0.735
+     - 0.249
      - 0.984
      - 1.230
      - 2.0
@@ -208,20 +206,20 @@ every register of the clock.
      - typical insertion, skew (ns)
      - fast insertion, skew (ns)
    * - ``clk``
-     - 14,097
-     - 3.891, 0.351
-     - 2.469, 0.224
-     - 1.714, 0.181
+     - 14,146
+     - 3.880, 0.445
+     - 2.448, 0.263
+     - 1.696, 0.201
    * - ``pclk``
      - 414
-     - 0.852, 0.132
-     - 0.534, 0.084
-     - 0.354, 0.058
+     - 0.879, 0.134
+     - 0.553, 0.087
+     - 0.368, 0.061
 
 The port budgets count from the mean arrival of the clock at the top's own registers, not from the
 clock pin, and the SDC refers them to the register whose clock is nearest that mean. That arrival was
-3.424 ns (slow), 2.169 ns (typical) and 1.481 ns (fast) on ``clk``, and 0.799 ns, 0.499 ns and
-0.330 ns on ``pclk``, with the port registers within 0.077 ns of it on ``clk`` and 0.115 ns on
+3.367 ns (slow), 2.134 ns (typical) and 1.456 ns (fast) on ``clk``, and 0.820 ns, 0.513 ns and
+0.338 ns on ``pclk``, with the port registers within 0.086 ns of it on ``clk`` and 0.117 ns on
 ``pclk`` in the functional modes (sign-off). To use the budgets as they
 stand, balance your clock so that the neighbouring registers see the clock at that mean arrival. The
 specification's limits are 5.1 ns insertion and 0.7 ns skew.
@@ -281,7 +279,7 @@ In func_off the clamp enables are held at 0, which is the isolated array. The cl
 Every path from or to a port keeps at least 0.25 ns of setup slack at the slow corner in the flat
 timing over both levels, so that the budgets hold through a later routing change of the block. The
 flow holds these paths to 0.3 ns above the budgets. The worst flat setup slack of each port group in
-run build-2.0b was:
+run build-2.0c was:
 
 .. list-table::
    :header-rows: 1
@@ -291,37 +289,37 @@ run build-2.0b was:
      - func_off (ns)
      - shift (ns)
    * - channel inputs ``inC_valid``, ``inC_data``
-     - +1.049
-     - +2.446
-     - +28.254
+     - +0.860
+     - +2.427
+     - +28.065
    * - ``inC_ready``
-     - +0.942
+     - +1.387
      - held low
-     - +29.505
+     - +29.469
    * - ``out_ready``
-     - +0.903
-     - +0.903
-     - +28.558
+     - +0.458
+     - +0.458
+     - +28.113
    * - ``out_valid``, ``out_data``
-     - +3.440
-     - +3.440
-     - +31.095
+     - +3.379
+     - +3.379
+     - +31.034
    * - APB
-     - +6.472
-     - +6.472
-     - +26.472
+     - +6.385
+     - +6.385
+     - +26.385
    * - power control
      - +7.401
      - +7.401
      - +7.401
    * - test ports
-     - +0.353
-     - +0.353
-     - +27.704
+     - +0.406
+     - +0.406
+     - +27.500
    * - ``rst_n``, ``presetn``
-     - +6.112
-     - +6.112
-     - +24.517
+     - +6.770
+     - +6.770
+     - +24.538
 
 In release 1.2 ``out_ready`` had +0.008 ns.
 
@@ -379,35 +377,35 @@ During shift, hold ``test_mode``, ``scan_en`` and both resets high, and run ``cl
      - ``u_part0``, VDD_SW
      - clk
      - 1,010 each
-     - release-1
+     - build-2.0c
    * - 2, 3
      - ``u_part1``, VDD_SW
      - clk
      - 1,010 each
-     - release-1
+     - build-2.0c
    * - 4, 5
      - ``u_part2``, VDD_SW
      - clk
      - 1,010 each
-     - release-1
+     - build-2.0c
    * - 6, 7
      - ``u_part3``, VDD_SW
      - clk
      - 1,010 each
-     - release-1
+     - build-2.0c
    * - 8, 9, 10
      - top, VDD
      - clk
-     - 2,009, 2,005, 2,003
-     - release-1
+     - 2,025, 2,021, 2,020
+     - build-2.0c
    * - 11
      - top, VDD
      - pclk
      - 414
-     - release-1
+     - build-2.0c
 
-A shift through all twelve chains on the final netlists passed in run release-1
-(``scripts/signoff/scan_shift.sh``).
+A shift of a 1010 and a random pattern through all twelve chains on the final netlists passed in run
+build-2.0c (``scripts/signoff/scan_shift.sh``).
 
 Hand-off views
 --------------
@@ -446,8 +444,8 @@ commit ccf9105, 1.1 from a7b1d18, and 1.0 from 4a9424b.
 
 The plain netlists leave out the fill cells and antenna diodes, and the ``.pg.v`` netlists contain every
 cell with its supply pins, the spare cells included. A timer that reads the SPEF with the plain netlists
-warns about the missing diode pins and leaves out their load, about 1.1 fF a diode. The databases hold 29 diodes on 29 nets of the partition (run build-2.0) and 623 on 619 nets of the
-top, 616 of them at the partition edges (run build-2.0b).
+warns about the missing diode pins and leaves out their load, about 1.1 fF a diode. The databases hold 31 diodes on 31 nets of the partition and 626 on 623 nets of the
+top, 616 of them at the partition edges (run build-2.0c).
 The SDC files in ``sdc/`` source ``/opt/signoff/sdc.tcl``, which computes
 the clock's mean arrival on the layout, while the files in ``sdc/effective/`` are self-contained with
 that arrival resolved for one corner. The three SPEF files of a level are one extraction with the
@@ -496,9 +494,9 @@ the top's column and the south margin below it. The top has four more groups in 
 beside each partition's input clamps. The partition's spares are on VDD_SW and the top's on VDD. Each
 name gives the group and the kind (``spare_12_mux2``, ``spare_12_tie_0``), and
 ``flow/scripts/spare_report.tcl`` lists every group with its place. Every standard cell outside the
-placement blockages lies within 143.2 um of a complete group in the partition (run build-2.0) and
-163.7 um at the top (run build-2.0b), against bounds of 168 um and 182 um. The cells in the top's
-blockages (the clock trunk and port buffers below and west of the stack, 419 cells) are up to
+placement blockages lies within 143.2 um of a complete group in the partition and 171.9 um at the
+top (run build-2.0c), against bounds of 168 um and 182 um. The cells in the top's
+blockages (the clock trunk and port buffers below and west of the stack, 398 cells) are up to
 992 um from a group. The spares cost the leakage in the table and their area, which the
 partition's routed utilization of 68.3% includes.
 
@@ -517,7 +515,7 @@ Antenna areas of the partition pins
 The partition's abstract gives every signal pin the gate area of the inputs that it reaches inside
 the partition and the diffusion area of its drivers and antenna diodes, summed over the pin's net.
 Your router must read them, or the nets into the partitions are not checked. In release 2.0 the 155 signal pins carry
-16.58 um2 of gate area and 46.33 um2 of diffusion area in all (run build-2.0), and each pin's own
+16.58 um2 of gate area and 48.34 um2 of diffusion area in all (run build-2.0c), and each pin's own
 values are in ``lef/azc_part.lef`` of the hand-off folder.
 
 The router's antenna check (``check_antennas``) leaves out the cells' Metal1 pin area, which the kit's
@@ -534,12 +532,12 @@ nets into the block.
 Open items and estimates
 ------------------------
 
-Release 2.0 is not signed off yet. Its partition passed sign-off in run build-2.0, and its top, rebuilt
-in run build-2.0b, passed sign-off with the figures recorded (``signoff run --record``), as did the partition. Its release run, a clean ``make signoff SIGNOFF_ARGS=--release`` at one
-commit, has not been made. Until then the signed-off release is 1.2, whose integration notes are those
-of commit 7f85c38. The tightest flat paths of release 2.0 are a hold path at the fast corner
-(+0.022 ns, the scan data input of ``u_sum/sum_data[15]``) and the scan ports at the slow corner
-(+0.353 ns).
+Release 2.0 is not signed off yet. Both of its levels passed sign-off in run build-2.0c as recording
+runs, and its release run, a clean ``make signoff SIGNOFF_ARGS=--release`` at one commit, has not
+ended. Until then the signed-off release is 1.2, whose integration notes are those of commit 7f85c38.
+The tightest flat margins of release 2.0 are hold at the fast corner
+(+0.057 ns in shift, +0.082 ns in func) and setup from the test ports and from ``out_ready`` at the
+slow corner (+0.406 ns and +0.458 ns).
 
 The following rest on estimates or were not checked:
 
@@ -556,6 +554,9 @@ The following rest on estimates or were not checked:
 * The kit has slow, typical and fast views of every SRAM used, but its fast views are at -55 C while
   the fast corner is at -40 C.
 * The kit's antenna deck and its strict copy, which counts a driver only where the lower layers join
-  it to the gate, are run on both GDS by ``scripts/signoff/checks.sh``. The kit's deck finds no marker on
-  either GDS of release 2.0. The strict copy finds 10 at one place inside tile bank 0 of the partition,
-  in both GDS, with ratios up to 212.8 against 200, which is open.
+  it to the gate, are run on both GDS by ``scripts/signoff/checks.sh``. Neither finds a marker on either
+  GDS of run build-2.0c.
+* The partition's abstract gives its pins' gate and diffusion areas but not the partition's own metal
+  on them, which the SRAMs' LEFs state as ``ANTENNAMAXAREACAR``. A router that reads the abstract
+  therefore leaves that metal out. The top puts a diode beside every partition input (616 at the
+  partition edges), and the strict deck on the top's GDS, which holds both levels, finds no marker.

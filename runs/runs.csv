@@ -45,3 +45,8 @@ build-2.0,0dfef21,azc_top,placement,-0.002,-0.002,0.029,,,,50.7,114 spare groups
 build-2.0,0dfef21,azc_top,sign-off,-0.142,,0.060,0,0,971865,,signoff run --record SIGNOFF FAIL on slack only: scan_in[6] to u_part3/scan_in[0] in func and func_off
 build-2.0b,f004f36,azc_top,placement,-0.030,-0.124,0.029,,,,50.1,scan ports at their half-period budgets in the flow; 114 spare groups; port stage beside the out_ pins
 build-2.0b,f004f36,azc_top,sign-off,0.190,,0.022,0,0,962069,,top rebuilt on build-2.0's partition; signoff run --record SIGNOFF PASS with 30 checks; flat port groups at +0.353 ns or more; strict antenna deck 10 markers in the partition
+build-2.0c-first,1f3ac88,azc_part,sign-off,,,,,,,,stopped in DRC after electrical failed: u_weight0/u_macro/A_DOUT[21] 66.49 fF against 64 fF at the slow corner; 26 other checks passed, DRC not finished; strict antenna deck no marker (diode on A_ADDR[7] from the router's own 196.7)
+build-2.0c,8749e5d,azc_part,placement,0.443,0.000,0.029,,,280666,62.1,partition placement of 1f3ac88 (sources and flow unchanged to 8749e5d before the ECO)
+build-2.0c,8749e5d,azc_part,sign-off,0.374,,0.069,0,0,308502,68.3,signoff run --record SIGNOFF PASS 29 checks; ECO_CAP_MARGIN 45; 15 antenna diodes with the SRAM pin ratios; flow's own slow timing +0.37 ns from registers
+build-2.0c,8749e5d,azc_top,placement,-0.034,-0.090,0.031,,,910401,50.3,table SRAM registers without reset
+build-2.0c,8749e5d,azc_top,sign-off,0.170,,0.057,0,0,966502,,signoff run --record SIGNOFF PASS 30 checks; flat hold fast +0.082 func and +0.057 shift; clk skew 0.445 ns; project checks 19 early and 18 late pass
