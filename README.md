@@ -9,20 +9,20 @@ positions and the gap pattern, and four identical partitions apply them. It is b
 four times) and the always-on top `azc_top` with the solver, the table SRAM, the isolation clamps, the
 four-way sum and the APB register file.
 
-![Layout of the top, run build-2.0b (commit f004f36, not signed off), cells by unit: the four partitions stacked on the west, the solver filling the column, the output buffer in its northeast with its port stage at the east pins, the snapshot and register file at the south, the table SRAM in the southeast corner; grey is filler, spare cells and other top-level cells. runs/azc_top_spares.png and runs/azc_part_spares.png mark the spare groups, and runs/azc_part_layout.png shows the partition.](runs/azc_top_layout.png)
+![Layout of the top, run build-2.0c (commit 8749e5d), cells by unit: the four partitions stacked on the west, the solver filling the column, the output buffer in its northeast with its port stage at the east pins, the snapshot and register file at the south, the table SRAM in the southeast corner; grey is filler, spare cells and other top-level cells. runs/azc_top_spares.png and runs/azc_part_spares.png mark the spare groups, and runs/azc_part_layout.png shows the partition.](runs/azc_top_layout.png)
 
 The signed-off release is 1.2 (commit ccf9105). Release 2.0, the block for a second tapeout, is built
-from its sources at this commit. Both of its levels gave SIGNOFF PASS in sign-off runs of their own,
-which recorded their figures (runs build-2.0 and build-2.0b), but its release run has not been made,
-and the strict copy of the kit's antenna deck still finds markers in the partition. Release 2.0 is
-therefore not signed off yet (see What is closed and what is open).
+from its sources at this commit. Both of its levels gave SIGNOFF PASS in run build-2.0c, in sign-off
+runs that recorded their figures, and every project check passed on that build. Its release run has
+not ended, so release 2.0 is not signed off yet (see What is closed and what is open).
 
 ## Release 2.0
 
 Release 2.0 builds both levels from `rtl/` with the flow alone, with no ECO stage, and keeps the
 outline, pins, pin order, clocks, modes, port budgets and grids of release 1.x, so that it can replace
 1.2 in the chip without a change there. The top's 299 signal pins are those of release 1.2 in name,
-layer and place. It changes five things, each for a weakness that 1.2's records listed.
+layer and place. It changes the following, each for a weakness that 1.2's records or a later
+check found.
 
 - Sources. Release 1.1's change, which serves a START hit by `presetn` on the old snapshot or drops
   it, is part of `rtl/azc_snapshot.sv`, and its bench test `presetn_handshake` is part of `tb/`. The
@@ -36,7 +36,19 @@ layer and place. It changes five things, each for a weakness that 1.2's records 
   Spare cells; [doc/integration.rst](doc/integration.rst), section Spare cells).
 - Antennas. After detailed routing each level's flow puts a diode beside every gate that the router
   reads above 90% of the limit, whether or not the router counts a violation, and repeats until none is
-  left (`flow/scripts/antenna.tcl`). 1.2 did this only as an ECO stage on 1.0's routed databases.
+  left (`flow/scripts/antenna.tcl`). 1.2 did this only as an ECO stage on 1.0's routed databases. The
+  router leaves out an SRAM's own metal on its pins, which left 10 markers of the kit deck's strict copy
+  on `A_ADDR[7]` of tile bank 0 in the first builds of 2.0, so the repair adds the ratio that the SRAM's
+  LEF states for each pin.
+- Table SRAM inputs. The registers that drive the table SRAM have no asynchronous reset, so that a
+  `rst_n` that falls just before the edge that takes a TABLE write can no longer write a partly cleared
+  word to a partly cleared address. A netlist check (`scripts/signoff/table_inputs.py`) traces every
+  input of the SRAM back to its registers.
+- Timing views. Each level's Liberty view of a corner rests on that corner's extraction, scaled as the
+  level's own timing reads it, and the top's views on the routed partition's views. Views written as
+  before were 42 ps (partition) and 100 ps (top) optimistic at the slow corner on the checked arcs.
+  The partition's flow now times at the same corner scale as the top's, and repairs capacitance to a
+  45% margin, since its placement estimates read an SRAM output net 1.5 times low.
 - Output stream. `out_ready` reached the output register with +0.008 ns of flat setup slack in 1.2,
   across 1.8 ns of wire buffers, since the register sat with the buffer's entries up to 1,000 um from
   the pins. A port stage of a port register and a skid register now drives the port, its ready towards
@@ -56,73 +68,68 @@ of the acknowledge to four pclk edges.
 
 ## Targets and results of release 2.0
 
-The figures come from two builds, described in [runs/build-2.0.rst](runs/build-2.0.rst). Run build-2.0
-is the clean `make signoff` of commit 0dfef21, whose partition is also the partition of run build-2.0b,
-and build-2.0b rebuilt the top from the sources of commit f004f36 on it. The sign-off runs of both were
-`signoff run --record`, not release runs, and the figures that they recorded are in
-[runs/signoff.csv](runs/signoff.csv).
+The figures come from run build-2.0c ([runs/build-2.0c.rst](runs/build-2.0c.rst)), which built both
+levels from the sources and flow of commit 8749e5d, signed them off as recording runs (`signoff run
+--record`, whose figures are in [runs/signoff.csv](runs/signoff.csv)) and ran the project's checks on
+them. The release run of release 2.0 has not ended.
 
 | target | limit | measured | commit, run |
 |---|---|---|---|
-| setup slack, slow corner, partition | 0 at sign-off | +0.470 ns, func and shift (pass; release 1.2 +0.382 ns) | 0dfef21, build-2.0 (sign-off) |
-| hold slack, fast corner, partition | 0 at sign-off | +0.063 ns (pass) | 0dfef21, build-2.0 (sign-off) |
-| setup slack, slow corner, top | 0 at sign-off | +0.190 ns in func and func_off, +5.477 ns in shift (pass); build-2.0 missed by 0.142 ns on `scan_in[6]` | f004f36, build-2.0b (sign-off) |
-| hold slack, fast corner, top | 0 at sign-off | +0.022 ns (pass) | f004f36, build-2.0b (sign-off) |
-| setup slack after placement, slow corner, func | -0.43 ns (5% of the period) | partition +0.443 ns (pass); top -0.030 ns (pass; 1.0 -0.462 ns) | 0dfef21, build-2.0; f004f36, build-2.0b |
-| flat setup slack from or to each port group, slow corner | +0.25 ns (release 2.0) | channel inputs +1.049, `in*_ready` +0.942, `out_ready` +0.903 (1.2: +0.008), `out_valid`/`out_data` +3.440, APB +6.472, power control +7.401, test +0.353, resets +6.112 ns in func; func_off and shift no lower (pass) | f004f36, build-2.0b (scripts/signoff/flat_timing.tcl) |
-| flat timing over both levels, every mode | 0 | slow corner: setup +0.190 ns in func and func_off, +5.477 ns in shift, hold +0.168 ns; fast corner: setup +2.661 ns, hold +0.022 ns in func and shift (pass) | f004f36, build-2.0b (scripts/signoff/flat_timing.tcl) |
-| clock insertion and skew over both levels | at most 5.1 ns and 0.7 ns | clk over 14,146 registers: slow 3.865 ns and 0.494 ns, typical 2.467 ns and 0.321 ns, fast 1.706 ns and 0.239 ns; pclk 0.855 ns and 0.137 ns at slow (pass, func) | f004f36, build-2.0b (scripts/signoff/clock_tree.tcl) |
-| clock slew and port skew, top | 150 ps; 0.5 ns | 68.5 ps; port skew 0.263 ns at the slow corner (pass) | f004f36, build-2.0b (sign-off) |
-| static IR drop, each level | 0.8% at workload power | top VDD 0.688%, VSS 0.679%, VDD_SW 0.129% (pass); both levels added at 1.25 times the power VDD 0.860%, VDD_SW 0.548%, VSS 1.227% (pass); partition VDD 0.277%, VSS 0.230% (pass) | 0dfef21, build-2.0; f004f36, build-2.0b (sign-off) |
-| DRC, LVS, routing | clean | partition: DRC 0, LVS pass, router's check 0; top: DRC 0 (with the kit's extra rules), LVS pass, routing pass | 0dfef21, build-2.0; f004f36, build-2.0b (sign-off) |
-| antennas | no marker | the kit's deck finds no marker on either GDS; its strict copy finds 10 at one place inside tile bank 0 of the partition (ratio 212.8), in both GDS (open); sign-off's antenna check passes at both levels | 0dfef21, build-2.0; f004f36, build-2.0b (scripts/signoff/antenna_deck.py, sign-off) |
-| RTL comparison, equivalence, gate simulation, crossings | pass | pass at both levels; the top's netlist equals the 2.0 RTL, which holds release 1.1's change | f004f36, build-2.0b; 0dfef21, build-2.0 (sign-off) |
-| outline and pins | those of release 1.x | top die 2,337.68 x 2,366.28 um, 299 signal pins equal to 1.2's in name, layer and place; partition die 1,610 x 548.10 um (pass) | f004f36, build-2.0b; 0dfef21, build-2.0 |
-| partition utilization | 52% | 51.6% at synthesis, 62.1% placed, 68.3% routed with the spares (pass: 51.0% to 68.9%) | 0dfef21, build-2.0 (scripts/signoff/utilization.tcl) |
-| spare cells | about 2% of each level's cells, every unit near a group | partition 33 groups, 363 spares (1.73% by count), farthest cell 143.2 um; top 114 groups, 1,254 spares (1.92%), farthest cell outside the blockages 163.7 um (pass: 168 and 182 um) | 0dfef21, build-2.0; f004f36, build-2.0b (flow/scripts/spare_report.tcl) |
-| line cycles x lanes, solver cycles x lanes | at most 2,048 | 2,048 x 1 and 2,008 x 1 (pass) | f004f36, build-2.0b (bench workload) |
-| latency, corner-turn read to output port | at most 15 cycles | 13 cycles on the RTL and on the final netlists (pass) | 0dfef21, build-2.0 (scripts/signoff/checks.sh) |
-| four-state power-up, scan shift through every chain on the final netlists | pass | partition chains pass (build-2.0); both levels' 12 chains shift a 1010 and a random pattern; with VDD_SW unknown for 304 cycles none of 100 top output bits and 6,594 always-on registers became unknown (5,790 known at power-down), 517 samples after power-up matched the model, and a netlist with one clamp removed fails (pass, build-2.0b) | 0dfef21, build-2.0; f004f36, build-2.0b |
-| coverage, lines and branches; mutants, all and control | 90% each; 85% and 70% | top 99.4% and 98.0%, 93.3% and 85.0%; partition 100% and 99.0%, 100% and 75% (pass) | f004f36, build-2.0b; 0dfef21, build-2.0 (sign-off) |
-| cells | about 15,000 a partition, 45,000 in the top | partition 15,049 logic cells, 20,944 placed with scan, tree, repair and spares; top 45,977 logic cells, 65,327 placed | 0dfef21, build-2.0; f004f36, build-2.0b |
-| power, workload with the solver busy, typical corner | | 176.34 mW, top and four partitions (25.89 mW each; release 1.2 176.26 mW) | f004f36, build-2.0b (sign-off) |
+| setup slack, slow corner, partition | 0 at sign-off | +0.374 ns in func (pass; release 1.2 +0.382 ns) | 8749e5d, build-2.0c (sign-off) |
+| hold slack, fast corner, partition | 0 at sign-off | +0.069 ns (pass) | 8749e5d, build-2.0c (sign-off) |
+| setup slack, slow corner, top | 0 at sign-off | +0.170 ns in func and func_off, +5.577 ns in shift (pass) | 8749e5d, build-2.0c (sign-off) |
+| hold slack, fast corner, top | 0 at sign-off | +0.097 ns in func, +0.057 ns in shift (removal at the `presetn` synchronizer) (pass) | 8749e5d, build-2.0c (sign-off) |
+| setup slack after placement, slow corner, func | -0.43 ns (5% of the period) | partition +0.443 ns (pass); top -0.034 ns (pass; 1.0 -0.462 ns) | 8749e5d, build-2.0c |
+| flat setup slack from or to each port group, slow corner | +0.25 ns (release 2.0) | channel inputs +0.860, `in*_ready` +1.387, `out_ready` +0.458 (1.2: +0.008), `out_valid`/`out_data` +3.379, APB +6.385, power control +7.401, test +0.406, resets +6.770 ns in func; func_off and shift no lower (pass) | 8749e5d, build-2.0c (scripts/signoff/flat_timing.tcl) |
+| flat timing over both levels, every mode | 0 | slow corner: setup +0.170 ns in func and func_off, +5.577 ns in shift, hold +0.242 ns; fast corner: setup +2.615 ns, hold +0.082 ns in func and +0.057 ns in shift (pass) | 8749e5d, build-2.0c (scripts/signoff/flat_timing.tcl) |
+| clock insertion and skew over both levels | at most 5.1 ns and 0.7 ns | clk over 14,146 registers: slow 3.880 ns and 0.445 ns, typical 2.448 ns and 0.263 ns, fast 1.696 ns and 0.201 ns; pclk 0.879 ns and 0.134 ns at slow (pass, func) | 8749e5d, build-2.0c (scripts/signoff/clock_tree.tcl) |
+| clock slew and port skew, top | 150 ps; 0.5 ns (1.2 ns in shift) | 81.6 ps; port skew 0.086 ns in func and 0.292 ns in shift at the slow corner (pass) | 8749e5d, build-2.0c (sign-off) |
+| static IR drop, each level | 0.8% at workload power | top VDD 0.652%, VSS 0.681%, VDD_SW 0.129% (pass); partition VDD 0.278%, VSS 0.230% (pass); both levels added at 1.25 times the power VDD 0.815%, VDD_SW 0.549%, VSS 1.230% against 2% (pass) | 8749e5d, build-2.0c (sign-off, scripts/signoff/ir_total.py) |
+| DRC, LVS, routing | clean | partition: DRC 0, LVS pass, router's check 0; top: DRC 0 (with the kit's extra rules), LVS pass, routing pass | 8749e5d, build-2.0c (sign-off) |
+| antennas | no marker | the kit's deck and its strict copy find no marker on either GDS; sign-off's antenna check passes at both levels | 8749e5d, build-2.0c (scripts/signoff/antenna_deck.py, sign-off) |
+| table SRAM inputs; timing views against each level's own timing | pass | every input of the table SRAM comes from 42 registers without an asynchronous clear; the clock-to-output arcs of both levels' views equal their own timing within 0.1 ps at every corner (pass) | 8749e5d, build-2.0c (scripts/signoff/table_inputs.py, view_arcs.tcl) |
+| RTL comparison, equivalence, gate simulation, crossings | pass | pass at both levels; the top's netlist equals the 2.0 RTL | 8749e5d, build-2.0c (sign-off) |
+| outline and pins | those of release 1.x | top die 2,337.68 x 2,366.28 um, 299 signal pins equal to 1.2's in name, layer and place; partition die 1,610 x 548.10 um (pass) | 8749e5d, build-2.0c |
+| partition utilization | 52% | 51.6% at synthesis, 62.1% placed, 68.3% routed with the spares (pass: 51.0% to 68.9%) | 8749e5d, build-2.0c (scripts/signoff/utilization.tcl) |
+| spare cells | about 2% of each level's cells, every unit near a group | partition 33 groups, 363 spares (1.73% by count), farthest cell 143.2 um; top 114 groups, 1,254 spares (1.91%), farthest cell outside the blockages 171.9 um (pass: 168 and 182 um) | 8749e5d, build-2.0c (flow/scripts/spare_report.tcl) |
+| line cycles x lanes, solver cycles x lanes | at most 2,048 | 2,048 x 1 and 2,008 x 1 (pass) | 8749e5d, build-2.0c (bench workload) |
+| latency, corner-turn read to output port | at most 15 cycles | 13 cycles on the RTL and on the final netlists (pass) | 8749e5d, build-2.0c (scripts/signoff/checks.sh) |
+| four-state power-up, scan shift through every chain on the final netlists | pass | both levels' 12 chains and the partition's 2 alone shift a 1010 and a random pattern; with VDD_SW unknown none of 100 top output bits and 6,594 always-on registers became unknown (5,790 known at power-down), 517 samples after power-up matched the model, and a netlist with one clamp removed fails (pass) | 8749e5d, build-2.0c (scripts/signoff/checks.sh) |
+| coverage, lines and branches; mutants, all and control | 90% each; 85% and 70% | top 99.4% and 98.0%, 93.3% and 90.0%; partition 100% and 99.0%, 100% and 75% (pass) | 8749e5d, build-2.0c (sign-off) |
+| cells | about 15,000 a partition, 45,000 in the top | partition 15,062 logic cells, 20,967 placed with scan, tree, repair and spares; top 45,998 logic cells, 65,744 placed | 8749e5d, build-2.0c |
+| power, workload with the solver busy, typical corner | | 176.38 mW, top and four partitions (25.91 mW each; release 1.2 176.26 mW) | 8749e5d, build-2.0c (sign-off) |
 
 ## What is closed and what is open
 
-Closed at release 2.0's builds: sign-off of the partition (SIGNOFF PASS, 29 checks, run build-2.0)
-and of the top (SIGNOFF PASS, 30 checks, run build-2.0b), both as recording runs; the project's
-checks on those builds except the strict antenna deck (scan shift, four-state power, latency,
-utilization, spares, supply taps, the kit's antenna deck, flat timing with every port group at
-+0.25 ns or more, the clock tree and the IR drop of both levels); the outline and pins of 1.x; placed
-setup within 5% of the period at both levels; spare groups at both levels; the antenna repair in the
-flow. [signoff/pending](signoff/pending) lists the strict antenna deck's markers.
+Closed at run build-2.0c: sign-off of the partition (SIGNOFF PASS, 29 checks) and of the top (SIGNOFF
+PASS, 30 checks), both as recording runs; every project check on that build, 19 on the netlists and
+layouts and 18 on the sign-off runs (scan shift, four-state power, latency, the table SRAM's inputs,
+the views against each level's own timing, utilization, spares, supply taps, the kit's antenna deck and
+its strict copy, flat timing with every port group at +0.25 ns or more, the clock tree and the IR drop
+of both levels); the outline and pins of 1.x; placed setup within 5% of the period at both levels.
+[signoff/pending](signoff/pending) is empty.
 
 Open:
 
-- The release run. No `make signoff SIGNOFF_ARGS=--release` of release 2.0 has been made. The clean
-  make of run build-2.0 built both levels in one piece, but its sign-off steps stopped at once, since
-  a release run compares with `runs/signoff.csv` and cannot record. `runs/signoff.csv` now holds the
-  figures of runs build-2.0 (partition) and build-2.0b (top), so the next release run can compare.
-- The top's figures come from build-2.0b, which rebuilt the top at f004f36 on the partition of
-  build-2.0 (commit 0dfef21, whose partition sources and flow are those of f004f36).
-- The strict copy of the kit's antenna deck finds 10 markers at one place inside tile bank 0 of the
-  partition (ratio 212.8 against 200), in both GDS, over a flip-flop of the bank's row register where
-  the partition's supply grid meets the bank's VDDARRAY! pin. The kit's deck finds none, and the
-  router reads no gate above 88.4% of the limit. The cause was not worked out.
-- Margins that are worse than release 1.2's by more than sign-off's 2% recording tolerance: flat hold
-  at the fast corner +0.022 ns (1.2: +0.070 ns), on the scan data input of `u_sum/sum_data[15]`,
-  where the ECO's hold repair stopped; the skew of `clk` over both levels, 0.494 ns at the slow corner
-  (1.2: 0.351 ns), whose cause was not analysed; the top's port skew (see the table). Setup margins
-  are better than 1.2's at both levels and at every port.
-- The top's ECO leaves a few router violations (5 in build-2.0b, at pins that the router's passes
-  cannot reach). Sign-off's routing check and the kit's DRC judge the layout and pass.
+- The release run. A clean `make signoff SIGNOFF_ARGS=--release` of commit 8749e5d, which holds the
+  figures of run build-2.0c in `runs/signoff.csv`, had not ended at this commit.
+- The flows' own final timing reads -0.233 ns in the partition, on `scan_en` into the scan enables,
+  and -0.582 ns at the top against its 0.3 ns port margin, from `u_part3/scan_out[0]` to
+  `scan_out[6]`. Both paths exist only with `scan_en` free, as the flows time it for hold repair.
+  Sign-off holds `scan_en` at 0 in the functional modes, where the top gates `scan_out` with it, and
+  times 40 ns in shift. The ECOs still spend repair on them.
+- `out_ready` keeps +0.458 ns of flat setup slack, against +0.903 ns in build-2.0b and the 0.25 ns that
+  the flat check requires. The change was not analysed.
+- The top's ECO leaves 14 router violations at pins that its passes cannot reach. Sign-off's routing
+  check and the kit's DRC judge the layout and pass.
+- The first loads of the weight tables' outputs sit up to 244 um from the SRAM pins, although the plan
+  registers SRAM data at the pins. The partition's capacitance margin of 45% covers the routed loads
+  (0 violations in the flow, sign-off passes), and the registers were not moved.
+- The partition's abstract gives its pins' gate and diffusion areas but not its own metal on them. The
+  top puts a diode beside every partition input, and the strict deck on the top's GDS finds no marker.
 - A partition holds 33 spare groups, 1.73% of its cells, below the 2% aimed at, because its logic band
   is 3.4 lattice pitches high. Two groups at the ends of the band are spread over up to 113 um.
-- The power, IR drop, clock and scan tables of [doc/integration.rst](doc/integration.rst) still give
-  release 1.0's figures, until the release run of 2.0.
-- Mutant survivors are listed with their reasons in [tests/mutants.rst](tests/mutants.rst). The
-  second draw of the 2.0 RTL first left one more, the port register's data without its reset, which a
-  bench check of `out_data` after every clk reset now catches.
+- Mutant survivors are listed with their reasons in [tests/mutants.rst](tests/mutants.rst).
 
 Release 1.2 remains the signed-off release. In run release-1.2, `make signoff SIGNOFF_ARGS=--release`
 rebuilt it from a clean checkout of commit ccf9105 in 115 minutes and gave SIGNOFF PASS for
