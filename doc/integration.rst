@@ -11,7 +11,8 @@ Each figure below names the run that it comes from. Release 2.0 is built from it
 outline, pins, pin order, clocks, modes, budgets and grids of release 1.x, so it replaces release 1.2
 without a change to the chip. What changed at the ports is the output stream's timing (section Output
 stream). The figures below are from run build-2.0c (commit 8749e5d), which built and signed off both
-levels of release 2.0 from their sources. Release 2.0 is not signed off until its release run (see Open items). Release 1.1's rule for resets during a handshake (*Morbihan-AZC interface*,
+levels of release 2.0 from their sources. Release 2.0 is signed off in run release-2.0, the release run of commit 8749e5d, which rebuilt
+the databases of build-2.0c bit for bit. Release 1.1's rule for resets during a handshake (*Morbihan-AZC interface*,
 section Resets during a handshake) is part of 2.0.
 
 Outline and pins
@@ -532,10 +533,8 @@ nets into the block.
 Open items and estimates
 ------------------------
 
-Release 2.0 is not signed off yet. Both of its levels passed sign-off in run build-2.0c as recording
-runs, and its release run, a clean ``make signoff SIGNOFF_ARGS=--release`` at one commit, has not
-ended. Until then the signed-off release is 1.2, whose integration notes are those of commit 7f85c38.
-The tightest flat margins of release 2.0 are hold at the fast corner
+Release 2.0 is signed off (run release-2.0). The integration notes of release 1.2 are those of
+commit 7f85c38.The tightest flat margins of release 2.0 are hold at the fast corner
 (+0.057 ns in shift, +0.082 ns in func) and setup from the test ports and from ``out_ready`` at the
 slow corner (+0.406 ns and +0.458 ns).
 

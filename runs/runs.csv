@@ -50,3 +50,5 @@ build-2.0c,8749e5d,azc_part,placement,0.443,0.000,0.029,,,280666,62.1,partition 
 build-2.0c,8749e5d,azc_part,sign-off,0.374,,0.069,0,0,308502,68.3,signoff run --record SIGNOFF PASS 29 checks; ECO_CAP_MARGIN 45; 15 antenna diodes with the SRAM pin ratios; flow's own slow timing +0.37 ns from registers
 build-2.0c,8749e5d,azc_top,placement,-0.034,-0.090,0.031,,,910401,50.3,table SRAM registers without reset
 build-2.0c,8749e5d,azc_top,sign-off,0.170,,0.057,0,0,966502,,signoff run --record SIGNOFF PASS 30 checks; flat hold fast +0.082 func and +0.057 shift; clk skew 0.445 ns; project checks 19 early and 18 late pass
+release-2.0,8749e5d,azc_part,sign-off,0.374,,0.069,0,0,308502,68.3,make signoff SIGNOFF_ARGS=--release from a clean clone; SIGNOFF PASS 30 checks with the record compared; final.odb equal to build-2.0c's
+release-2.0,8749e5d,azc_top,sign-off,0.170,,0.057,0,0,966502,,SIGNOFF PASS 31 checks with the record compared; 11_eco.odb equal to build-2.0c's; project checks 19 and 18 pass; make handoff 76 files

@@ -11,10 +11,11 @@ four-way sum and the APB register file.
 
 ![Layout of the top, run build-2.0c (commit 8749e5d), cells by unit: the four partitions stacked on the west, the solver filling the column, the output buffer in its northeast with its port stage at the east pins, the snapshot and register file at the south, the table SRAM in the southeast corner; grey is filler, spare cells and other top-level cells. runs/azc_top_spares.png and runs/azc_part_spares.png mark the spare groups, and runs/azc_part_layout.png shows the partition.](runs/azc_top_layout.png)
 
-The signed-off release is 1.2 (commit ccf9105). Release 2.0, the block for a second tapeout, is built
-from its sources at this commit. Both of its levels gave SIGNOFF PASS in run build-2.0c, in sign-off
-runs that recorded their figures, and every project check passed on that build. Its release run has
-not ended, so release 2.0 is not signed off yet (see What is closed and what is open).
+Release 2.0, the block for a second tapeout, is signed off. In run release-2.0, `make signoff
+SIGNOFF_ARGS=--release` rebuilt it from a clean checkout of commit 8749e5d in 164 minutes and gave
+SIGNOFF PASS for `azc_part` (30 checks) and `azc_top` (31 checks), each comparing its figures with the
+record, and every project check passed ([runs/release-2.0.rst](runs/release-2.0.rst)). It replaces
+release 1.2 (commit ccf9105) in the chip without a change there.
 
 ## Release 2.0
 
@@ -71,7 +72,8 @@ of the acknowledge to four pclk edges.
 The figures come from run build-2.0c ([runs/build-2.0c.rst](runs/build-2.0c.rst)), which built both
 levels from the sources and flow of commit 8749e5d, signed them off as recording runs (`signoff run
 --record`, whose figures are in [runs/signoff.csv](runs/signoff.csv)) and ran the project's checks on
-them. The release run of release 2.0 has not ended.
+them. Run release-2.0, the release run of the same commit, rebuilt both levels' databases bit for bit
+and gave the same sign-off figures.
 
 | target | limit | measured | commit, run |
 |---|---|---|---|
@@ -101,7 +103,8 @@ them. The release run of release 2.0 has not ended.
 
 ## What is closed and what is open
 
-Closed at run build-2.0c: sign-off of the partition (SIGNOFF PASS, 29 checks) and of the top (SIGNOFF
+Closed: release 2.0's release run (run release-2.0), SIGNOFF PASS for both levels as release runs with
+every project check passed. At run build-2.0c, of the same sources: sign-off of the partition (SIGNOFF PASS, 29 checks) and of the top (SIGNOFF
 PASS, 30 checks), both as recording runs; every project check on that build, 19 on the netlists and
 layouts and 18 on the sign-off runs (scan shift, four-state power, latency, the table SRAM's inputs,
 the views against each level's own timing, utilization, spares, supply taps, the kit's antenna deck and
@@ -111,8 +114,6 @@ of both levels); the outline and pins of 1.x; placed setup within 5% of the peri
 
 Open:
 
-- The release run. A clean `make signoff SIGNOFF_ARGS=--release` of commit 8749e5d, which holds the
-  figures of run build-2.0c in `runs/signoff.csv`, had not ended at this commit.
 - The flows' own final timing reads -0.233 ns in the partition, on `scan_en` into the scan enables,
   and -0.582 ns at the top against its 0.3 ns port margin, from `u_part3/scan_out[0]` to
   `scan_out[6]`. Both paths exist only with `scan_en` free, as the flows time it for hold repair.
@@ -131,11 +132,11 @@ Open:
   is 3.4 lattice pitches high. Two groups at the ends of the band are spread over up to 113 um.
 - Mutant survivors are listed with their reasons in [tests/mutants.rst](tests/mutants.rst).
 
-Release 1.2 remains the signed-off release. In run release-1.2, `make signoff SIGNOFF_ARGS=--release`
+Release 1.2 was the signed-off release before 2.0. In run release-1.2, `make signoff SIGNOFF_ARGS=--release`
 rebuilt it from a clean checkout of commit ccf9105 in 115 minutes and gave SIGNOFF PASS for
 `azc_part-eco` (31 checks) and `azc_top-eco` (32 checks), with every project check passed (see
 [runs/release-1.2.rst](runs/release-1.2.rst) and the README of that commit). Earlier releases are
-built from their own commits: release 1.2 from ccf9105 and 1.1 from a7b1d18, each with `make signoff`
+built from their own commits: release 2.0 from 8749e5d, 1.2 from ccf9105 and 1.1 from a7b1d18, each with `make signoff`
 and then `make handoff`, and release 1.0 from 4a9424b with `make -j2 signoff` and `signoff run
 --release` at both levels, as run release-1 did.
 
