@@ -97,8 +97,9 @@ check-floorplan-fault: place-part
 	  grep "^FAIL" build/check_fault/check.log; echo "check-floorplan-fault: the check failed as expected"; \
 	fi
 
-# Registers that drive the table SRAM, on the top's synthesized netlist, and a
-# netlist whose SRAM enable has an asynchronous clear, on which the check must fail
+# Registers that drive the table SRAM and the registers that feed them, on the top's
+# synthesized netlist, and two netlists on which the check must fail: one whose SRAM
+# enable has an asynchronous clear, one whose enable is fed by a register that has one
 .PHONY: check-table-inputs
 check-table-inputs: synth-top
 	python3 scripts/signoff/table_inputs.py build/azc_top/1_synth.v
@@ -107,6 +108,11 @@ check-table-inputs: synth-top
 	  cat build/check_fault/table_inputs.log; echo "check-table-inputs: the check passed a cleared enable"; exit 1; \
 	else \
 	  grep -A1 "^  u_enable" build/check_fault/table_inputs.log; echo "check-table-inputs: the check failed as expected"; \
+	fi
+	@if python3 scripts/signoff/table_inputs.py tests/cases/netlists/table_inputs_cone_fault.v > build/check_fault/table_inputs_cone.log 2>&1; then \
+	  cat build/check_fault/table_inputs_cone.log; echo "check-table-inputs: the check passed an enable fed by a cleared register"; exit 1; \
+	else \
+	  grep "^  u_request" build/check_fault/table_inputs_cone.log; echo "check-table-inputs: the check failed as expected"; \
 	fi
 
 # Timing views of the routed levels against each level's own timing

@@ -61,6 +61,9 @@ module azc_table (
   logic [2:0]  engine_pipe;
   logic        apb_start;
   logic        engine_start;
+  logic        table_rst_n;
+  logic        engine_read_held;
+  logic [3:0]  engine_addr_held;
 
   // Hold the access on pclk. No reset, so that a request raised before presetn keeps stable data.
   logic        held_write;
@@ -134,12 +137,26 @@ module azc_table (
   assign complete_rdata = held_write ? 32'd0 : held_rdata;
   assign busy           = waiting;
 
-  // Mark the clk domain out of reset
+  // Reset the clk side at clk edges. rst_n is asserted between edges, and the registers that drive the
+  // macro must never see it change their inputs near an edge, or a TABLE write cut by the reset could
+  // write a mix of the old and the new address and data. The state below is therefore cleared
+  // synchronously, one or two edges after rst_n, and a write that has begun completes whole.
+  azc_sync #(
+    .RESET_VALUE(1'b0)
+  ) u_reset_sync (
+    .clk  (clk),
+    .rst_n(1'b1),
+    .d    (rst_n),
+    .q    (table_rst_n)
+  );
+
+  // Mark the clk domain out of reset. The flag falls with rst_n at once, and rises only when the state
+  // below has left its reset, so that no request can reach it earlier.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       clk_ready <= 1'b0;
     end else begin
-      clk_ready <= 1'b1;
+      clk_ready <= table_rst_n;
     end
   end
 
@@ -147,21 +164,27 @@ module azc_table (
     .RESET_VALUE(1'b0)
   ) u_request_sync (
     .clk  (clk),
-    .rst_n(rst_n),
+    .rst_n(1'b1),
     .d    (request),
     .q    (request_sync)
   );
 
+  // Hold the engine's read for one cycle. The engine is cleared by rst_n between edges.
+  always_ff @(posedge clk) begin
+    engine_read_held <= engine_read;
+    engine_addr_held <= engine_addr;
+  end
+
   // Serve one request at a time. Out of reset, wait for the request to be low, so that a stale one is
   // never served.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!table_rst_n) begin
       cstate      <= C_WAIT_LOW;
       ack         <= 1'b0;
       wait_count  <= '0;
       engine_pipe <= '0;
     end else begin
-      engine_pipe <= {engine_pipe[1:0], 1'b0};
+      engine_pipe <= {engine_pipe[1:0], engine_start};
       case (cstate)
         C_WAIT_LOW: begin
           if (!request_sync) begin
@@ -202,20 +225,15 @@ module azc_table (
         default: begin
           if (!engine_req) begin
             cstate <= C_IDLE;
-          end else if (engine_read) begin
-            engine_pipe <= {engine_pipe[1:0], 1'b1};
           end
         end
       endcase
     end
   end
 
-  // Drive the macro from registers that change only at clk edges. An asynchronous clear here would reach
-  // the macro inside its sampling window after the edge that takes a write, and write a partly cleared
-  // word to a partly cleared address. These registers have no reset. The enable follows the state, which
-  // rst_n clears, so it falls at the first clk edge of a reset.
+  // Drive the macro from registers whose inputs come only from registers that rst_n does not clear
   assign apb_start    = (cstate == C_IDLE) && request_sync;
-  assign engine_start = (cstate == C_ENGINE) && engine_req && engine_read;
+  assign engine_start = (cstate == C_ENGINE) && engine_read_held;
 
   always_ff @(posedge clk) begin
     sram_enable <= apb_start || engine_start;
@@ -224,7 +242,7 @@ module azc_table (
       sram_address <= held_addr;
       sram_wdata   <= held_wdata;
     end else if (engine_start) begin
-      sram_address <= {4'd0, engine_addr};
+      sram_address <= {4'd0, engine_addr_held};
     end
   end
 

@@ -140,15 +140,60 @@ def main():
                     stack.extend(cell["connections"][input_pin])
     print(f"table_inputs: {walked} bits walked back to {len(registers)} registers", flush=True)
 
+    # Walk back from the data input of each of those registers to the registers and ports that feed it
+    sources = set()
+    walked = 0
+    for register in sorted(registers):
+        cell = cells[register]
+        if "D" not in cell["connections"]:
+            misses.setdefault(f"{register} ({cell['type']}, no D pin)", set()).add("D")
+            continue
+        stack = list(cell["connections"]["D"])
+        seen = set()
+        while stack:
+            bit = stack.pop()
+            if bit in ("0", "1", "x", "z") or bit in seen or constant(bit, "1") or constant(bit, "0"):
+                continue
+            seen.add(bit)
+            walked += 1
+            if bit in ports:
+                misses.setdefault(f"port {ports[bit]}", set()).add(f"{register}/D")
+                continue
+            if bit not in drivers:
+                misses.setdefault(f"undriven bit {bit}", set()).add(f"{register}/D")
+                continue
+            name, _ = drivers[bit]
+            source = cells[name]
+            if source["type"] in sequential:
+                sources.add(name)
+                for reset in sorted(sequential[source["type"]]):
+                    for reset_bit in source["connections"].get(reset, []):
+                        if not constant(reset_bit, "1"):
+                            misses.setdefault(f"{name} ({source['type']}, {reset} not tied high)", set()).add(
+                                f"{register}/D")
+                continue
+            if "port_directions" not in source:
+                misses.setdefault(f"{name} ({source['type']}, not a kit cell)", set()).add(f"{register}/D")
+                continue
+            for input_pin, direction in source["port_directions"].items():
+                if direction == "input":
+                    stack.extend(source["connections"][input_pin])
+    print(f"table_inputs: {walked} bits walked back from their D pins to {len(sources)} registers", flush=True)
+
     if not registers and not misses:
         error("no register drives the macro, so nothing was judged")
+    if not sources and not misses:
+        error("no register feeds the registers that drive the macro, so nothing was judged")
     if misses:
         for source in sorted(misses):
-            print(f"  {source} -> {', '.join(sorted(misses[source]))}")
-        print(f"FAIL table_inputs: {len(misses)} of the sources of the table SRAM's inputs can change them between clk edges")
+            targets = sorted(misses[source])
+            more = f" and {len(targets) - 8} more" if len(targets) > 8 else ""
+            print(f"  {source} -> {', '.join(targets[:8])}{more}")
+        print(f"FAIL table_inputs: {len(misses)} of the sources of the table SRAM's inputs, or of their registers' "
+              "D inputs, can change them between clk edges")
         sys.exit(1)
     print(f"PASS table_inputs: every input of the table SRAM comes from {len(registers)} registers without "
-          "an asynchronous clear or set")
+          f"an asynchronous clear or set, whose D inputs come from {len(sources)} such registers")
 
 
 if __name__ == "__main__":

@@ -6,17 +6,23 @@ module azc_top (clk, rst_n, enable_in, address_in);
   input enable_in;
   input address_in;
   wire high;
+  wire enable_held;
+  wire address_held;
   wire enable;
   wire address;
   wire [31:0] data_out;
 
   sg13g2_tiehi u_high (.L_HI(high));
 
+  // inputs held without reset
+  sg13g2_dfrbp_1 u_enable_held (.CLK(clk), .D(enable_in), .RESET_B(high), .Q(enable_held));
+  sg13g2_dfrbp_1 u_address_held (.CLK(clk), .D(address_in), .RESET_B(high), .Q(address_held));
+
   // cleared by rst_n between clk edges
-  sg13g2_dfrbp_1 u_enable (.CLK(clk), .D(enable_in), .RESET_B(rst_n), .Q(enable));
+  sg13g2_dfrbp_1 u_enable (.CLK(clk), .D(enable_held), .RESET_B(rst_n), .Q(enable));
 
   // no reset
-  sg13g2_dfrbp_1 u_address (.CLK(clk), .D(address_in), .RESET_B(high), .Q(address));
+  sg13g2_dfrbp_1 u_address (.CLK(clk), .D(address_held), .RESET_B(high), .Q(address));
 
   RM_IHPSG13_1P_256x32_c2_bm_bist u_macro (
     .A_CLK(clk),
