@@ -251,3 +251,47 @@ itself was not run in that review. Its findings are rows V1 and V2.
      - The interface now states ``out_data`` as zero from a clk reset until the next output.
      - bench check of ``out_data`` after every ``rst_n``
 
+
+Review of release 2.1
+---------------------
+
+Release 2.1 changes the clk side of the table SRAM's handshake, for the reason in row F3. The change was
+given to a reviewer who had no part in it, with the requirements, the specification, the interface and
+the diff. The reviewer simulated the register file, the snapshot, the table access, both reset
+synchronizers and a model of the SRAM that logs every access (Icarus, zero delay), with ``rst_n`` at its
+minimum length and at 150 ns, ``presetn`` at its minimum length and both together, their start swept in
+steps of 0.13 ns and 0.17 ns across TABLE writes and reads, back-to-back writes and START, about 19,000
+runs at two clock phases. Every run checked that no other word changed, that the word written was old or
+new, that no access hung and that the next START loaded the table exactly. None failed. A check in the
+same bench that the D inputs of the SRAM's 42 input registers change only at clk edges found 341 changes
+between edges on the RTL of release 2.0 and none on 2.1. Metastability and the reset tree's skew were
+judged by reading, not simulated. The flow was not run in that review. Its finding is row W1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 10 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - F3
+     - ``rst_n`` falls about 1.3 ns before the clk edge that loads a TABLE write into the SRAM's input
+       registers. The handshake state, its request synchronizer and the engine's read port, all cleared
+       asynchronously, change the decode that feeds those registers between edges, so each register
+       takes the old or the new value on its own and the SRAM can write a mix of two words, or another
+       word.
+     - serious
+     - The handshake's clk side is cleared at clk edges through a synchronizer of ``rst_n``, its request
+       synchronizer has no reset, and the engine's read is held a cycle in registers without reset.
+     - ``scripts/signoff/table_inputs.py``, which walks back from the D input of every register that
+       drives the SRAM and fails on a source with an asynchronous clear (9 sources on release 2.0's
+       synthesized top, none on 2.1's), in CI and on the final netlist
+   * - W1
+     - The specification said that the handshake is cleared one or two cycles after ``rst_n`` falls. It
+       is cleared at the third edge, or the fourth, and a write decoded before then reaches the SRAM up
+       to the fifth edge.
+     - minor
+     - The specification's section Clocks and resets and the RTL comment give the edges.
+     - none, a document

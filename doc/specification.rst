@@ -304,6 +304,15 @@ pass the ports straight through, so that scan shift never pulses an asynchronous
      - 4 pclk cycles
      - register file, APB handshakes, upset counter. A running engine continues from its snapshot.
 
+The table SRAM keeps its contents through both resets. The clk side of its handshake is cleared by
+``rst_n`` passed through a two-stage synchronizer of its own, at the third clk edge after ``rst_n``
+falls (the fourth if it falls just before the first). The engine's read requests pass a register
+without reset before they reach the SRAM. The registers that drive the SRAM therefore take their
+inputs only from registers that ``rst_n`` does not change between clk edges. A TABLE write decoded
+before the handshake's reset is loaded whole into those registers and written at the next edge, up to
+the fifth edge after ``rst_n`` falls, and one decoded later is not written. The clk-ready flag falls
+with ``rst_n`` at once and rises only after the handshake's reset has ended.
+
 The reset lengths are set by the slowest path that each must clear: ``rst_n`` must reach the pclk side
 through a two-stage synchronizer (3 pclk cycles, 60 ns, about 7 clk cycles), and ``presetn`` must clear
 a table handshake whose acknowledge is in a clk-domain synchronizer (4 pclk cycles covers the clk
