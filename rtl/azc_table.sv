@@ -139,8 +139,8 @@ module azc_table (
 
   // Reset the clk side at clk edges. rst_n is asserted between edges, and the registers that drive the
   // macro must never see it change their inputs near an edge, or a TABLE write cut by the reset could
-  // write a mix of the old and the new address and data. The state below is therefore cleared
-  // synchronously, one or two edges after rst_n, and a write that has begun completes whole.
+  // write a mix of the old and the new address and data. The state below is therefore cleared at the
+  // third clk edge after rst_n falls, and a write decoded before then completes whole.
   azc_sync #(
     .RESET_VALUE(1'b0)
   ) u_reset_sync (

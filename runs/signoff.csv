@@ -38,21 +38,21 @@ azc_top,bench_busy_start_ns,20998
 azc_top,bench_lanes,1
 azc_top,bench_line_cycles,2048
 azc_top,bench_solver_cycles,2008
-azc_top,cell_area_um2,966502
+azc_top,cell_area_um2,962849
 azc_top,core_area_um2,5.39004e+06
 azc_top,die_area_um2,5.53161e+06
 azc_top,excepted_endpoints,2308
 azc_top,exceptions,25
-azc_top,hold_slack_ns,0.056919
+azc_top,hold_slack_ns,0.074925
 azc_top,line_cycles_times_lanes,2048
 azc_top,max_delays_ns,8
 azc_top,period_ns,8.695
-azc_top,power_mw,176.382
-azc_top,setup_slack_ns,0.169638
+azc_top,power_mw,175.765
+azc_top,setup_slack_ns,0.269565
 azc_top,solver_cycles_times_lanes,2008
-azc_top,synth_cells,49320
-azc_top,timed_endpoints,44863
-azc_top,wire_length_um,2.67161e+06
+azc_top,synth_cells,49327
+azc_top,timed_endpoints,44866
+azc_top,wire_length_um,2.68112e+06
 azc_top-eco,bench_busy_end_ns,448392
 azc_top-eco,bench_busy_start_ns,20998
 azc_top-eco,bench_lanes,1
