@@ -7,13 +7,17 @@ four times, which form the switched domain on VDD_SW. VSS is shared. The partiti
 layout and netlist, so you place and route only the top. The partition's own views are handed over for
 flat analysis.
 
-Each figure below names the run that it comes from. Release 2.0 is built from its sources with the
-outline, pins, pin order, clocks, modes, budgets and grids of release 1.x, so it replaces release 1.2
-without a change to the chip. What changed at the ports is the output stream's timing (section Output
-stream). The figures below are from run build-2.0c (commit 8749e5d), which built and signed off both
-levels of release 2.0 from their sources. Release 2.0 is signed off in run release-2.0, the release run of commit 8749e5d, which rebuilt
-the databases of build-2.0c bit for bit. Release 1.1's rule for resets during a handshake (*Morbihan-AZC interface*,
-section Resets during a handshake) is part of 2.0.
+Each figure below names the run that it comes from. Release 2.1 keeps the outline, pins, pin order,
+clocks, modes, budgets and grids of release 2.0 and 1.x, so it replaces release 2.0 without a change to
+the chip. It differs from 2.0 only inside the top, in how a TABLE write meets ``rst_n``
+(*Morbihan-AZC specification*, section Clocks and resets). Seen from APB, CLK_READY rises two clk
+cycles later after a reset, and START loads the table one clk cycle later. Figures of the top are from run build-2.1
+(commit 1fc6e02), which built the top of release 2.1 from its sources and signed off both levels.
+The partition's sources and flow are those of release 2.0, and its databases and figures are those of
+run build-2.0c (commit 8749e5d). Release 2.1's release run had not ended when
+these figures were written. From release 2.0 the output stream's timing
+differs from 1.x (section Output stream), and release 1.1's rule for resets during a handshake
+(*Morbihan-AZC interface*, section Resets during a handshake) is part of the sources.
 
 Outline and pins
 ----------------
@@ -30,7 +34,7 @@ Outline and pins
      - 2,337.68 x 2,366.28
      - Metal1 to TopMetal2
      - west 136, south 113, east 50, north none
-     - build-2.0c
+     - build-2.1
    * - ``azc_part``
      - 1,610 x 548.10
      - Metal1 to TopMetal1
@@ -40,7 +44,7 @@ Outline and pins
 The abstract blocks every layer that the block uses, so you cannot route across the top on any layer up
 to TopMetal2. Every signal pin touches the die edge. Pins on the west and east edges are on Metal3, and
 pins on the south edge on Metal2. The ports and their clocks are listed in *Morbihan-AZC interface*,
-section Top ports. The pins of the top lie as follows (run build-2.0c, the same as in release 1.x,
+section Top ports. The pins of the top lie as follows (run build-2.1, the same as in release 1.x,
 position along the edge from the southwest corner):
 
 .. list-table::
@@ -74,7 +78,7 @@ Supply taps
 
 Each rail enters the top at six TopMetal2 taps, three on the south edge and three on the north edge. A
 tap is an 8 x 8 um square, set back 4 to 16 um from the die edge. The centres are those of run
-build-2.0c, the same as in release 1.x, and the sign-off IR analysis used exactly these points as sources (a project check,
+build-2.1, the same as in release 1.x, and the sign-off IR analysis used exactly these points as sources (a project check,
 ``scripts/signoff/power_taps.py``, holds the sign-off configuration to the taps of the layout).
 
 .. list-table::
@@ -102,7 +106,7 @@ TopMetal1 on the north and south edges), and those shapes appear as supply pins 
 table. Connect the rails at the taps only, since the IR drop was analysed for that case. Both supplies
 are 1.2 V nominal, so no level shifters are needed. VDD_SW is switched outside the block.
 
-The top and partitions draw 176.38 mW at the typical corner on the workload with the solver busy
+The top and partitions draw 175.77 mW at the typical corner on the workload with the solver busy
 (20,998 to 448,392 ns of the bench's workload run). The static drops add over the two levels:
 
 .. list-table::
@@ -115,10 +119,10 @@ The top and partitions draw 176.38 mW at the typical corner on the workload with
      - at 1.25 times the power (%)
      - limit (%)
    * - VDD
-     - 0.652
+     - 0.660
      -
-     - 0.652
-     - 0.815
+     - 0.660
+     - 0.825
      - 2.0
    * - VDD_SW
      - 0.139
@@ -127,10 +131,10 @@ The top and partitions draw 176.38 mW at the typical corner on the workload with
      - 0.549
      - 2.0
    * - VSS
-     - 0.735
+     - 0.718
      - 0.249
-     - 0.984
-     - 1.230
+     - 0.967
+     - 1.208
      - 2.0
 
 The partition's VDD is VDD_SW at the top. Its power comes from its own bench run, averaged over the
@@ -194,7 +198,7 @@ Clocks
 
 ``clk`` (115 MHz) enters at the southwest corner and ``pclk`` (50 MHz) on the south edge. They are
 asynchronous to each other. In scan shift both run at 25 MHz. The figures below were measured over
-both levels with their extracted parasitics (``scripts/signoff/clock_tree.tcl``), and are the same in
+both levels in run build-2.1 with their extracted parasitics (``scripts/signoff/clock_tree.tcl``), and are the same in
 every mode. Insertion is the latest arrival at a register, and skew is taken over
 every register of the clock.
 
@@ -207,21 +211,21 @@ every register of the clock.
      - typical insertion, skew (ns)
      - fast insertion, skew (ns)
    * - ``clk``
-     - 14,146
-     - 3.880, 0.445
-     - 2.448, 0.263
-     - 1.696, 0.201
+     - 14,153
+     - 3.817, 0.372
+     - 2.432, 0.242
+     - 1.679, 0.185
    * - ``pclk``
      - 414
-     - 0.879, 0.134
-     - 0.553, 0.087
-     - 0.368, 0.061
+     - 0.814, 0.125
+     - 0.510, 0.078
+     - 0.340, 0.053
 
 The port budgets count from the mean arrival of the clock at the top's own registers, not from the
 clock pin, and the SDC refers them to the register whose clock is nearest that mean. That arrival was
-3.367 ns (slow), 2.134 ns (typical) and 1.456 ns (fast) on ``clk``, and 0.820 ns, 0.513 ns and
-0.338 ns on ``pclk``, with the port registers within 0.086 ns of it on ``clk`` and 0.117 ns on
-``pclk`` in the functional modes (sign-off). To use the budgets as they
+3.421 ns (slow), 2.169 ns (typical) and 1.479 ns (fast) on ``clk``, and 0.761 ns, 0.477 ns and
+0.318 ns on ``pclk``, with the port registers within 0.086 ns of it on ``clk`` and 0.110 ns on
+``pclk`` in the functional modes (sign-off of run build-2.1). To use the budgets as they
 stand, balance your clock so that the neighbouring registers see the clock at that mean arrival. The
 specification's limits are 5.1 ns insertion and 0.7 ns skew.
 
@@ -280,7 +284,7 @@ In func_off the clamp enables are held at 0, which is the isolated array. The cl
 Every path from or to a port keeps at least 0.25 ns of setup slack at the slow corner in the flat
 timing over both levels, so that the budgets hold through a later routing change of the block. The
 flow holds these paths to 0.3 ns above the budgets. The worst flat setup slack of each port group in
-run build-2.0c was:
+run build-2.1 was:
 
 .. list-table::
    :header-rows: 1
@@ -290,39 +294,39 @@ run build-2.0c was:
      - func_off (ns)
      - shift (ns)
    * - channel inputs ``inC_valid``, ``inC_data``
-     - +0.860
-     - +2.427
-     - +28.065
+     - +0.862
+     - +2.593
+     - +28.067
    * - ``inC_ready``
-     - +1.387
+     - +1.189
      - held low
-     - +29.469
+     - +29.500
    * - ``out_ready``
-     - +0.458
-     - +0.458
-     - +28.113
+     - +0.929
+     - +0.929
+     - +28.584
    * - ``out_valid``, ``out_data``
-     - +3.379
-     - +3.379
-     - +31.034
+     - +3.309
+     - +3.309
+     - +30.964
    * - APB
-     - +6.385
-     - +6.385
-     - +26.385
+     - +6.576
+     - +6.576
+     - +26.576
    * - power control
-     - +7.401
-     - +7.401
-     - +7.401
+     - +6.959
+     - +6.959
+     - +6.959
    * - test ports
-     - +0.406
-     - +0.406
-     - +27.500
+     - +0.415
+     - +0.415
+     - +27.698
    * - ``rst_n``, ``presetn``
-     - +6.770
-     - +6.770
-     - +24.538
+     - +6.133
+     - +6.133
+     - +24.658
 
-In release 1.2 ``out_ready`` had +0.008 ns.
+In release 1.2 ``out_ready`` had +0.008 ns, and in release 2.0 (run build-2.0c) +0.458 ns.
 
 Output stream
 ~~~~~~~~~~~~~
@@ -397,16 +401,16 @@ During shift, hold ``test_mode``, ``scan_en`` and both resets high, and run ``cl
    * - 8, 9, 10
      - top, VDD
      - clk
-     - 2,025, 2,021, 2,020
-     - build-2.0c
+     - 2,028, 2,023, 2,022
+     - build-2.1
    * - 11
      - top, VDD
      - pclk
      - 414
-     - build-2.0c
+     - build-2.1
 
 A shift of a 1010 and a random pattern through all twelve chains on the final netlists passed in run
-build-2.0c (``scripts/signoff/scan_shift.sh``).
+build-2.1 (``scripts/signoff/scan_shift.sh``).
 
 Hand-off views
 --------------
@@ -445,8 +449,8 @@ commit ccf9105, 1.1 from a7b1d18, and 1.0 from 4a9424b.
 
 The plain netlists leave out the fill cells and antenna diodes, and the ``.pg.v`` netlists contain every
 cell with its supply pins, the spare cells included. A timer that reads the SPEF with the plain netlists
-warns about the missing diode pins and leaves out their load, about 1.1 fF a diode. The databases hold 31 diodes on 31 nets of the partition and 626 on 623 nets of the
-top, 616 of them at the partition edges (run build-2.0c).
+warns about the missing diode pins and leaves out their load, about 1.1 fF a diode. The databases hold 31 diodes on 31 nets of the partition (run build-2.0c) and 624 on
+620 nets of the top, 616 of them at the partition edges (run build-2.1).
 The SDC files in ``sdc/`` source ``/opt/signoff/sdc.tcl``, which computes
 the clock's mean arrival on the layout, while the files in ``sdc/effective/`` are self-contained with
 that arrival resolved for one corner. The three SPEF files of a level are one extraction with the
@@ -495,9 +499,9 @@ the top's column and the south margin below it. The top has four more groups in 
 beside each partition's input clamps. The partition's spares are on VDD_SW and the top's on VDD. Each
 name gives the group and the kind (``spare_12_mux2``, ``spare_12_tie_0``), and
 ``flow/scripts/spare_report.tcl`` lists every group with its place. Every standard cell outside the
-placement blockages lies within 143.2 um of a complete group in the partition and 171.9 um at the
-top (run build-2.0c), against bounds of 168 um and 182 um. The cells in the top's
-blockages (the clock trunk and port buffers below and west of the stack, 398 cells) are up to
+placement blockages lies within 143.2 um of a complete group in the partition (run build-2.0c) and
+174.5 um at the top (run build-2.1), against bounds of 168 um and 182 um. The cells in the top's
+blockages (the clock trunk and port buffers below and west of the stack, 381 cells) are up to
 992 um from a group. The spares cost the leakage in the table and their area, which the
 partition's routed utilization of 68.3% includes.
 
@@ -554,7 +558,7 @@ The following rest on estimates or were not checked:
   the fast corner is at -40 C.
 * The kit's antenna deck and its strict copy, which counts a driver only where the lower layers join
   it to the gate, are run on both GDS by ``scripts/signoff/checks.sh``. Neither finds a marker on either
-  GDS of run build-2.0c.
+  GDS of run build-2.1.
 * The partition's abstract gives its pins' gate and diffusion areas but not the partition's own metal
   on them, which the SRAMs' LEFs state as ``ANTENNAMAXAREACAR``. A router that reads the abstract
   therefore leaves that metal out. The top puts a diode beside every partition input (616 at the
