@@ -415,6 +415,11 @@ with the buffer's entries, up to 1,000 um from the pins. The port stage ends ``o
 registers that are placed beside the pins, and its ready towards the buffer is a register. The latency
 stays 13 cycles.
 
+Release 2.1 clears the clk side of the table handshake at clk edges (section Clocks and resets). In 2.0
+``rst_n`` reached the D inputs of the registers that drive the table SRAM between edges, so a reset
+just before the edge that loads a TABLE write could write a mix of two words (*Morbihan-AZC design
+review*, row F3). Engine reads of the table take one cycle more, and nothing else changes.
+
 The planned size is corrected to these counts. A partition has about 15,000 cells and the top about
 45,000 of its own, so the block has about 105,000 cells in all (four partitions and the top's 44,444 at
 synthesis), where the requirements estimate 75,000. The difference is the weight solver, which alone has
