@@ -14,8 +14,8 @@ the chip. It differs from 2.0 only inside the top, in how a TABLE write meets ``
 cycles later after a reset, and START loads the table one clk cycle later. Figures of the top are from run build-2.1
 (commit 1fc6e02), which built the top of release 2.1 from its sources and signed off both levels.
 The partition's sources and flow are those of release 2.0, and its databases and figures are those of
-run build-2.0c (commit 8749e5d). Release 2.1's release run had not ended when
-these figures were written. From release 2.0 the output stream's timing
+run build-2.0c (commit 8749e5d). Release 2.1 is signed off in run release-2.1, the release run of
+commit bc7ef7c, which rebuilt both levels' databases bit for bit. From release 2.0 the output stream's timing
 differs from 1.x (section Output stream), and release 1.1's rule for resets during a handshake
 (*Morbihan-AZC interface*, section Resets during a handshake) is part of the sources.
 

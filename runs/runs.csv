@@ -55,3 +55,5 @@ release-2.0,8749e5d,azc_top,sign-off,0.170,,0.057,0,0,966502,,SIGNOFF PASS 31 ch
 build-2.1,1fc6e02,azc_part,sign-off,0.374,,0.069,0,0,308502,68.3,partition databases of build-2.0c (stages not redone); signoff run --record SIGNOFF PASS 29 checks
 build-2.1,1fc6e02,azc_top,placement,-0.028,-0.113,0.032,,,910439,50.3,table handshake cleared at clk edges; engine read held a cycle
 build-2.1,1fc6e02,azc_top,sign-off,0.270,,0.075,0,0,962849,,signoff run --record SIGNOFF PASS 30 checks; ECO 0 router violations; flat hold fast +0.084 func and +0.075 shift; clk skew 0.372 ns; project checks 19 early and 18 late pass
+release-2.1,bc7ef7c,azc_part,sign-off,0.374,,0.069,0,0,308502,68.3,make signoff SIGNOFF_ARGS=--release from a clean clone; SIGNOFF PASS 30 checks with the record compared; final.odb equal to build-2.1's (and build-2.0c's)
+release-2.1,bc7ef7c,azc_top,sign-off,0.270,,0.075,0,0,962849,,SIGNOFF PASS 31 checks with the record compared; 11_eco.odb and final.odb equal to build-2.1's; project checks 19 and 18 pass

@@ -11,11 +11,11 @@ four-way sum and the APB register file.
 
 ![Layout of the top, run build-2.1 (commit 1fc6e02), cells by unit: the four partitions stacked on the west, the solver filling the column, the output buffer in its northeast with its port stage at the east pins, the snapshot and register file at the south, the table SRAM in the southeast corner; grey is filler, spare cells and other top-level cells. runs/azc_top_spares.png and runs/azc_part_spares.png mark the spare groups, and runs/azc_part_layout.png shows the partition.](runs/azc_top_layout.png)
 
-Release 2.1 is the block for a second tapeout. In run build-2.1, `make signoff SIGNOFF_ARGS=--record`
-built it from the sources of commit 1fc6e02 and gave SIGNOFF PASS for `azc_part` (29 checks) and
-`azc_top` (30 checks), with every project check passed ([runs/build-2.1.rst](runs/build-2.1.rst)).
-Its release run, a clean `make signoff SIGNOFF_ARGS=--release` of commit bc7ef7c, had not ended at
-this commit. It replaces release 2.0 (commit 8749e5d) in the chip without a change there.
+Release 2.1, the block for a second tapeout, is signed off. In run release-2.1, `make signoff
+SIGNOFF_ARGS=--release` rebuilt it from a clean checkout of commit bc7ef7c in 168 minutes and gave
+SIGNOFF PASS for `azc_part` (30 checks) and `azc_top` (31 checks), each comparing its figures with the
+record of run build-2.1, and every project check passed ([runs/release-2.1.rst](runs/release-2.1.rst)).
+It replaces release 2.0 (commit 8749e5d) in the chip without a change there.
 
 ## Release 2.1
 
@@ -28,8 +28,8 @@ cycle in registers without reset, so they take one cycle more. A netlist check
 (`scripts/signoff/table_inputs.py`) walks back from every input of the SRAM to its registers and from
 their D inputs to the registers that feed them, and fails on any of them with an asynchronous clear or
 set. The partition, the outline, pins, pin order, clocks, modes, port budgets and grids are those of
-release 2.0, and the partition's databases are those of run build-2.0c. No ECO stage or patch is
-part of the build.
+release 2.0, and the partition's databases are those of run build-2.0c bit for bit. No ECO stage or
+patch is part of the build.
 
 ## Changes in release 2.0
 
@@ -83,6 +83,8 @@ The figures come from run build-2.1 ([runs/build-2.1.rst](runs/build-2.1.rst)), 
 from the sources and flow of commit 1fc6e02 on the partition's databases of run build-2.0c (whose
 sources and flow are unchanged), signed both levels off as recording runs (`signoff run --record`,
 whose figures are in [runs/signoff.csv](runs/signoff.csv)) and ran the project's checks on them.
+Run release-2.1, the release run of commit bc7ef7c, rebuilt both levels from a clean checkout to the
+same databases bit for bit and gave the same sign-off figures.
 
 | target | limit | measured | commit, run |
 |---|---|---|---|
@@ -112,7 +114,8 @@ whose figures are in [runs/signoff.csv](runs/signoff.csv)) and ran the project's
 
 ## What is closed and what is open
 
-Closed at run build-2.1: sign-off of the partition (SIGNOFF PASS, 29 checks) and of
+Closed: release 2.1's release run (run release-2.1), SIGNOFF PASS for both levels as release runs with
+every project check passed. At run build-2.1, of the same sources: sign-off of the partition (SIGNOFF PASS, 29 checks) and of
 the top (SIGNOFF PASS, 30 checks), both as recording runs; every project check on that build, 19 on
 the netlists and layouts and 18 on the sign-off runs (scan shift, four-state power, latency, the table
 SRAM's inputs and the registers that feed them, the views against each level's own timing,
