@@ -115,6 +115,20 @@ check-table-inputs: synth-top
 	  grep "^  u_request" build/check_fault/table_inputs_cone.log; echo "check-table-inputs: the check failed as expected"; \
 	fi
 
+# Kit TopMetal2 rules on a small layout that breaks TM2.bR, where they must fail
+.PHONY: check-topmetal2-fault
+check-topmetal2-fault:
+	@mkdir -p build/check_fault/topmetal2
+	$(PYTHON_EXE) scripts/signoff/topmetal2_fault.py --out build/check_fault/topmetal2/topmetal2_fault.gds
+	@if $(PYTHON_EXE) scripts/signoff/topmetal2_deck.py --gds build/check_fault/topmetal2/topmetal2_fault.gds \
+	    --top topmetal2_fault --out build/check_fault/topmetal2 > build/check_fault/topmetal2/result.txt 2>&1; then \
+	  cat build/check_fault/topmetal2/result.txt; echo "check-topmetal2-fault: the deck passed a wide line 4 um from a narrow one"; exit 1; \
+	elif grep -q '^topmetal2_deck: TM2.bR 1$$' build/check_fault/topmetal2/result.txt; then \
+	  grep "TM2.bR" build/check_fault/topmetal2/result.txt; echo "check-topmetal2-fault: the deck failed as expected"; \
+	else \
+	  cat build/check_fault/topmetal2/result.txt; echo "check-topmetal2-fault: the deck did not find the one TM2.bR marker"; exit 1; \
+	fi
+
 # Timing views of the routed levels against each level's own timing
 .PHONY: view-arcs-part view-arcs-top
 view-arcs-part:
@@ -204,6 +218,6 @@ ci-signoff:
 	signoff run signoff/azc_top.toml --only lock,design,bench,coverage,mutants --out build/ci/top
 
 ci-flow: place-part synth-top
-	$(MAKE) --no-print-directory check-floorplan check-floorplan-fault check-table-inputs
+	$(MAKE) --no-print-directory check-floorplan check-floorplan-fault check-table-inputs check-topmetal2-fault
 	signoff run signoff/azc_part.toml --early build/azc_part/6_repair.odb --out build/ci/part_early
 	signoff run signoff/azc_top.toml --early build/azc_top/1_synth.v --out build/ci/top_early

@@ -62,11 +62,17 @@ proc add_strap {net_name layer_name x0 y0 x1 y1} {
 # across the column. The stack's grid spreads current well, but the column's only
 # vertical path is its TopMetal1 straps, so two of the three VSS taps of an edge
 # are in the column. Taps are kept on a 10 nm grid.
+# Set the inner strap 1 um further in than its taps, because the kit requires
+# 5 um beside a line over 5 um wide that runs more than 50 um (TM2.bR). The taps
+# keep their places, and each overhangs its strap by 1 um on the outer side.
 set tap_width [um 8.0]
 set south_outer [list [um 4.0] [expr {[um 4.0] + $tap_width}]]
 set south_inner [list [um 16.0] [expr {[um 16.0] + $tap_width}]]
 set north_outer [list [expr {[$die yMax] - [um 4.0] - $tap_width}] [expr {[$die yMax] - [um 4.0]}]]
 set north_inner [list [expr {[$die yMax] - [um 16.0] - $tap_width}] [expr {[$die yMax] - [um 16.0]}]]
+set inner_shift [um 1.0]
+set south_inner_strap [lmap y $south_inner {expr {$y + $inner_shift}}]
+set north_inner_strap [lmap y $north_inner {expr {$y - $inner_shift}}]
 set stack_left [expr {[$die xMin] + [um 20.0]}]
 set column_left [expr {$column_x + [um 20.0]}]
 set column_right [expr {[$die xMax] - [um 20.0]}]
@@ -79,11 +85,12 @@ proc add_taps {net y0 y1 xs} {
     lappend ::taps [list $net [expr {10 * round($x / 10.0)}] [expr {10 * round(($y0 + $y1) / 20.0)}]]
   }
 }
-foreach {net span x0 x1} [list VSS $south_outer $stack_left $column_right VDD_SW $south_inner $stack_left $column_x \
-  VDD $south_inner $column_left $column_right VSS $north_inner $stack_left $column_right \
-  VDD_SW $north_outer $stack_left $column_x VDD $north_outer $column_left $column_right] {
+foreach {net strap span x0 x1} [list VSS $south_outer $south_outer $stack_left $column_right \
+  VDD_SW $south_inner_strap $south_inner $stack_left $column_x VDD $south_inner_strap $south_inner $column_left $column_right \
+  VSS $north_inner_strap $north_inner $stack_left $column_right \
+  VDD_SW $north_outer $north_outer $stack_left $column_x VDD $north_outer $north_outer $column_left $column_right] {
+  add_strap $net TopMetal2 $x0 [lindex $strap 0] $x1 [lindex $strap 1]
   lassign $span y0 y1
-  add_strap $net TopMetal2 $x0 $y0 $x1 $y1
   if {$net eq "VSS"} {
     add_taps $net $y0 $y1 $vss_taps
   } else {
@@ -91,8 +98,8 @@ foreach {net span x0 x1} [list VSS $south_outer $stack_left $column_right VDD_SW
   }
 }
 set south_vss $south_outer
-set south_switched $south_inner
-set north_vss $north_inner
+set south_switched $south_inner_strap
+set north_vss $north_inner_strap
 set north_switched $north_outer
 
 # Carry each partition supply strap on TopMetal1 across the channels above it, and
