@@ -115,18 +115,19 @@ check-table-inputs: synth-top
 	  grep "^  u_request" build/check_fault/table_inputs_cone.log; echo "check-table-inputs: the check failed as expected"; \
 	fi
 
-# Kit TopMetal2 rules on a small layout that breaks TM2.bR, where they must fail
-.PHONY: check-topmetal2-fault
-check-topmetal2-fault:
-	@mkdir -p build/check_fault/topmetal2
-	$(PYTHON_EXE) scripts/signoff/topmetal2_fault.py --out build/check_fault/topmetal2/topmetal2_fault.gds
-	@if $(PYTHON_EXE) scripts/signoff/topmetal2_deck.py --gds build/check_fault/topmetal2/topmetal2_fault.gds \
-	    --top topmetal2_fault --out build/check_fault/topmetal2 > build/check_fault/topmetal2/result.txt 2>&1; then \
-	  cat build/check_fault/topmetal2/result.txt; echo "check-topmetal2-fault: the deck passed a wide line 4 um from a narrow one"; exit 1; \
-	elif grep -q '^topmetal2_deck: TM2.bR 1$$' build/check_fault/topmetal2/result.txt; then \
-	  grep "TM2.bR" build/check_fault/topmetal2/result.txt; echo "check-topmetal2-fault: the deck failed as expected"; \
+# Space beside wide TopMetal2 lines on a small layout that breaks rule TM2.bR
+# twice, where the check must fail
+.PHONY: check-wide-space-fault
+check-wide-space-fault:
+	@mkdir -p build/check_fault/wide_space
+	$(PYTHON_EXE) scripts/signoff/wide_space_fault.py --out build/check_fault/wide_space/wide_space_fault.gds
+	@if $(PYTHON_EXE) scripts/signoff/wide_space.py --gds build/check_fault/wide_space/wide_space_fault.gds \
+	    --top wide_space_fault --out build/check_fault/wide_space > build/check_fault/wide_space/result.txt 2>&1; then \
+	  cat build/check_fault/wide_space/result.txt; echo "check-wide-space-fault: the check passed lines 4 um apart"; exit 1; \
+	elif grep -q '^wide_space: TM2.bR 2 ' build/check_fault/wide_space/result.txt; then \
+	  grep "TM2.bR" build/check_fault/wide_space/result.txt; echo "check-wide-space-fault: the check failed as expected"; \
 	else \
-	  cat build/check_fault/topmetal2/result.txt; echo "check-topmetal2-fault: the deck did not find the one TM2.bR marker"; exit 1; \
+	  cat build/check_fault/wide_space/result.txt; echo "check-wide-space-fault: the check did not find the two TM2.bR markers"; exit 1; \
 	fi
 
 # Timing views of the routed levels against each level's own timing
@@ -218,6 +219,6 @@ ci-signoff:
 	signoff run signoff/azc_top.toml --only lock,design,bench,coverage,mutants --out build/ci/top
 
 ci-flow: place-part synth-top
-	$(MAKE) --no-print-directory check-floorplan check-floorplan-fault check-table-inputs check-topmetal2-fault
+	$(MAKE) --no-print-directory check-floorplan check-floorplan-fault check-table-inputs check-wide-space-fault
 	signoff run signoff/azc_part.toml --early build/azc_part/6_repair.odb --out build/ci/part_early
 	signoff run signoff/azc_top.toml --early build/azc_top/1_synth.v --out build/ci/top_early

@@ -130,21 +130,21 @@ check antenna_deck_part_strict "$antenna_python" "$root/scripts/signoff/antenna_
 check antenna_deck_top_strict "$antenna_python" "$root/scripts/signoff/antenna_deck.py" --strict --gds "$top_gds" \
   --top azc_top --out "$out/antenna_deck/azc_top_strict" &
 
-# Kit TopMetal2 rules, the recommended TM2.bR among them, on the top's layout
-# and on a small layout with a wide line 4 um from a narrow one, on which they
-# must fail. The partition has no TopMetal2.
-topmetal2_fault() {
-  fault_dir=$out/topmetal2_deck/fault
+# Space beside wide TopMetal2 lines on the top's layout, where the kit's deck
+# passes two wide lines that face each other (rule TM2.bR), and on a small
+# layout that breaks the rule twice. The partition has no TopMetal2.
+wide_space_fault() {
+  fault_dir=$out/wide_space/fault
   mkdir -p "$fault_dir"
-  "$antenna_python" "$root/scripts/signoff/topmetal2_fault.py" --out "$fault_dir/topmetal2_fault.gds" || return 1
-  "$antenna_python" "$root/scripts/signoff/topmetal2_deck.py" --gds "$fault_dir/topmetal2_fault.gds" \
-    --top topmetal2_fault --out "$fault_dir" > "$fault_dir/result.txt" 2>&1
+  "$antenna_python" "$root/scripts/signoff/wide_space_fault.py" --out "$fault_dir/wide_space_fault.gds" || return 1
+  "$antenna_python" "$root/scripts/signoff/wide_space.py" --gds "$fault_dir/wide_space_fault.gds" \
+    --top wide_space_fault --out "$fault_dir" > "$fault_dir/result.txt" 2>&1
   cat "$fault_dir/result.txt"
-  grep -q '^topmetal2_deck: TM2.bR 1$' "$fault_dir/result.txt" && grep -q '^FAIL topmetal2_deck: ' "$fault_dir/result.txt"
+  grep -q '^wide_space: TM2.bR 2 ' "$fault_dir/result.txt" && grep -q '^FAIL wide_space: ' "$fault_dir/result.txt"
 }
-check topmetal2_deck_fault topmetal2_fault &
-check topmetal2_deck_top "$antenna_python" "$root/scripts/signoff/topmetal2_deck.py" --gds "$top_gds" --top azc_top \
-  --out "$out/topmetal2_deck/azc_top" &
+check wide_space_fault wide_space_fault &
+check wide_space_top "$antenna_python" "$root/scripts/signoff/wide_space.py" --gds "$top_gds" --top azc_top \
+  --out "$out/wide_space/azc_top" &
 
 # Wait for the simulations and decks
 wait
