@@ -115,8 +115,8 @@ check-table-inputs: synth-top
 	  grep "^  u_request" build/check_fault/table_inputs_cone.log; echo "check-table-inputs: the check failed as expected"; \
 	fi
 
-# Space beside wide TopMetal2 lines on a small layout that breaks rule TM2.bR
-# twice, where the check must fail
+# Space beside wide metal lines on a small layout that breaks rule TM2.bR twice
+# and M2.e once, where the check must fail
 .PHONY: check-wide-space-fault
 check-wide-space-fault:
 	@mkdir -p build/check_fault/wide_space
@@ -124,10 +124,11 @@ check-wide-space-fault:
 	@if $(PYTHON_EXE) scripts/signoff/wide_space.py --gds build/check_fault/wide_space/wide_space_fault.gds \
 	    --top wide_space_fault --out build/check_fault/wide_space > build/check_fault/wide_space/result.txt 2>&1; then \
 	  cat build/check_fault/wide_space/result.txt; echo "check-wide-space-fault: the check passed lines 4 um apart"; exit 1; \
-	elif grep -q '^wide_space: TM2.bR 2 ' build/check_fault/wide_space/result.txt; then \
-	  grep "TM2.bR" build/check_fault/wide_space/result.txt; echo "check-wide-space-fault: the check failed as expected"; \
+	elif grep -q '^wide_space: TM2.bR 2 ' build/check_fault/wide_space/result.txt \
+	    && grep -q '^wide_space: M2.e 1 ' build/check_fault/wide_space/result.txt; then \
+	  grep "TM2.bR\|M2.e" build/check_fault/wide_space/result.txt; echo "check-wide-space-fault: the check failed as expected"; \
 	else \
-	  cat build/check_fault/wide_space/result.txt; echo "check-wide-space-fault: the check did not find the two TM2.bR markers"; exit 1; \
+	  cat build/check_fault/wide_space/result.txt; echo "check-wide-space-fault: the check did not find the two TM2.bR markers and the M2.e marker"; exit 1; \
 	fi
 
 # Timing views of the routed levels against each level's own timing

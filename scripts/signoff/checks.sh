@@ -130,9 +130,9 @@ check antenna_deck_part_strict "$antenna_python" "$root/scripts/signoff/antenna_
 check antenna_deck_top_strict "$antenna_python" "$root/scripts/signoff/antenna_deck.py" --strict --gds "$top_gds" \
   --top azc_top --out "$out/antenna_deck/azc_top_strict" &
 
-# Space beside wide TopMetal2 lines on the top's layout, where the kit's deck
-# passes two wide lines that face each other (rule TM2.bR), and on a small
-# layout that breaks the rule twice. The partition has no TopMetal2.
+# Space beside wide metal lines on both layouts, where the kit's deck passes
+# two wide lines that face each other (rules M1.e to M5.f and TM2.bR), and on a
+# small layout that breaks them three times
 wide_space_fault() {
   fault_dir=$out/wide_space/fault
   mkdir -p "$fault_dir"
@@ -140,9 +140,12 @@ wide_space_fault() {
   "$antenna_python" "$root/scripts/signoff/wide_space.py" --gds "$fault_dir/wide_space_fault.gds" \
     --top wide_space_fault --out "$fault_dir" > "$fault_dir/result.txt" 2>&1
   cat "$fault_dir/result.txt"
-  grep -q '^wide_space: TM2.bR 2 ' "$fault_dir/result.txt" && grep -q '^FAIL wide_space: ' "$fault_dir/result.txt"
+  grep -q '^wide_space: TM2.bR 2 ' "$fault_dir/result.txt" && grep -q '^wide_space: M2.e 1 ' "$fault_dir/result.txt" \
+    && grep -q '^FAIL wide_space: ' "$fault_dir/result.txt"
 }
 check wide_space_fault wide_space_fault &
+check wide_space_part "$antenna_python" "$root/scripts/signoff/wide_space.py" --gds "$part_gds" --top azc_part \
+  --out "$out/wide_space/azc_part" &
 check wide_space_top "$antenna_python" "$root/scripts/signoff/wide_space.py" --gds "$top_gds" --top azc_top \
   --out "$out/wide_space/azc_top" &
 

@@ -43,7 +43,7 @@ def main():
                                      "than its width, two wide lines facing each other included")
     parser.add_argument("--gds", required=True)
     parser.add_argument("--top", required=True)
-    parser.add_argument("--rules", default="TM2.bR", help="comma-separated, or 'all'")
+    parser.add_argument("--rules", default="all", help="comma-separated, or 'all'")
     parser.add_argument("--out", required=True)
     parser.add_argument("--threads", type=int, default=2)
     args = parser.parse_args()
@@ -82,21 +82,17 @@ def main():
         # Keep the parts of the layer wider than the width, as the kit's deck does
         half = round(width / 2 / dbu)
         wide = metal.sized(-half).sized(half)
-        near_wide = wide.sized(1)
 
-        # Measure every space and notch below the rule's space over more than the
-        # run, then keep the pairs in which an edge lies along a wide part for
-        # more than the run
-        pairs = metal.space_check(round(space / dbu), False, db.Metrics.Euclidian, None,
-                                  round(run / dbu) + 1, None)
-        count = 0
-        for pair in pairs.each():
-            along = max(db.Edges([edge]).inside_part(near_wide).length() for edge in (pair.first, pair.second))
-            if along * dbu <= run:
-                continue
-            box = pair.bbox()
-            found.append((name, box.left * dbu, box.bottom * dbu, box.right * dbu, box.top * dbu))
-            count += 1
+        # Measure from every edge of the layer to the wide parts without
+        # shielding, since a wide line's own edge otherwise shields the line
+        # that it faces. Each pair of wide lines is found from both sides.
+        pairs = metal.separation_check(wide, round(space / dbu), False, db.Metrics.Euclidian, None,
+                                       round(run / dbu) + 1, None, False)
+        boxes = sorted({(pair.bbox().left, pair.bbox().bottom, pair.bbox().right, pair.bbox().top)
+                        for pair in pairs.each()})
+        for left, bottom, right, top_edge in boxes:
+            found.append((name, left * dbu, bottom * dbu, right * dbu, top_edge * dbu))
+        count = len(boxes)
         print(f"wide_space: {name} {count} (space {space} um beside lines over {width} um, run over {run} um, "
               f"{metal.count()} polygons, {time.time() - start:.0f} s)", flush=True)
 
