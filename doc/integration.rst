@@ -7,15 +7,19 @@ four times, which form the switched domain on VDD_SW. VSS is shared. The partiti
 layout and netlist, so you place and route only the top. The partition's own views are handed over for
 flat analysis.
 
-Each figure below names the run that it comes from. Release 2.1 keeps the outline, pins, pin order,
-clocks, modes, budgets and grids of release 2.0 and 1.x, so it replaces release 2.0 without a change to
-the chip. It differs from 2.0 only inside the top, in how a TABLE write meets ``rst_n``
+Each figure below names the run that it comes from. Release 2.2 keeps the outline, pins, pin order,
+supply taps, clocks, modes, budgets and grids of release 2.1, 2.0 and 1.x, so it replaces release 2.1
+without a change to the chip. It differs from 2.1 only in the top's TopMetal2 tap straps along the
+north and south edges (section Supply taps). Its cells, signal wiring, parasitics and timing are those
+of release 2.1, which differs from 2.0 only inside the top, in how a TABLE write meets ``rst_n``
 (*Morbihan-AZC specification*, section Clocks and resets). Seen from APB, CLK_READY rises two clk
-cycles later after a reset, and START loads the table one clk cycle later. Figures of the top are from run build-2.1
-(commit 1fc6e02), which built the top of release 2.1 from its sources and signed off both levels.
-The partition's sources and flow are those of release 2.0, and its databases and figures are those of
-run build-2.0c (commit 8749e5d). Release 2.1 is signed off in run release-2.1, the release run of
-commit bc7ef7c, which rebuilt both levels' databases bit for bit. From release 2.0 the output stream's timing
+cycles later after a reset in 2.1 than in 2.0, and START loads the table one clk cycle later. Figures
+of the top are from run build-2.1 (commit 1fc6e02), which built the top of release 2.1 from its
+sources and signed off both levels, and hold for release 2.2, whose release run release-2.2 (commit
+e80c62b) gave the same sign-off, flat timing and clock tree figures. The IR drop and the supply taps
+are from run release-2.2. The partition's sources and flow are those of release 2.0, and its figures
+are those of run build-2.0c (commit 8749e5d), which runs build-2.1 and release-2.2 repeated.
+From release 2.0 the output stream's timing
 differs from 1.x (section Output stream), and release 1.1's rule for resets during a handshake
 (*Morbihan-AZC interface*, section Resets during a handshake) is part of the sources.
 
@@ -78,7 +82,7 @@ Supply taps
 
 Each rail enters the top at six TopMetal2 taps, three on the south edge and three on the north edge. A
 tap is an 8 x 8 um square, set back 4 to 16 um from the die edge. The centres are those of run
-build-2.1, the same as in release 1.x, and the sign-off IR analysis used exactly these points as sources (a project check,
+release-2.2, the same as in release 1.x, and the sign-off IR analysis used exactly these points as sources (a project check,
 ``scripts/signoff/power_taps.py``, holds the sign-off configuration to the taps of the layout).
 
 .. list-table::
@@ -101,13 +105,20 @@ build-2.1, the same as in release 1.x, and the sign-off IR analysis used exactly
      - 834.92, 1,831.80, 2,155.72
      - 8.00, 2,346.28
 
+The taps sit on two tap straps along each edge, 8 um wide and 5 um apart, the outer one 4 to 12 um
+and the inner one 17 to 25 um from the die edge, so an inner tap overhangs its strap by 1 um towards
+the edge. The outer strap lies 4 um inside the die edge, so a TopMetal2 line of the chip wider than
+5 um that runs beside the north or south edge for more than 50 um must keep 1 um from the edge (rule
+TM2.bR).
+
 The VDD and VSS grid also reaches the die edge elsewhere (Metal1, Metal5 and TopMetal2 on the west edge,
 TopMetal1 on the north and south edges), and those shapes appear as supply pins in the LEF and the pin
 table. Connect the rails at the taps only, since the IR drop was analysed for that case. Both supplies
 are 1.2 V nominal, so no level shifters are needed. VDD_SW is switched outside the block.
 
 The top and partitions draw 175.77 mW at the typical corner on the workload with the solver busy
-(20,998 to 448,392 ns of the bench's workload run). The static drops add over the two levels:
+(20,998 to 448,392 ns of the bench's workload run). The static drops add over the two levels (run
+release-2.2):
 
 .. list-table::
    :header-rows: 1
@@ -119,22 +130,22 @@ The top and partitions draw 175.77 mW at the typical corner on the workload with
      - at 1.25 times the power (%)
      - limit (%)
    * - VDD
-     - 0.660
+     - 0.659
      -
-     - 0.660
-     - 0.825
+     - 0.659
+     - 0.824
      - 2.0
    * - VDD_SW
-     - 0.139
+     - 0.137
      - 0.300
-     - 0.440
-     - 0.549
+     - 0.437
+     - 0.546
      - 2.0
    * - VSS
-     - 0.718
+     - 0.714
      - 0.249
-     - 0.967
-     - 1.208
+     - 0.963
+     - 1.203
      - 2.0
 
 The partition's VDD is VDD_SW at the top. Its power comes from its own bench run, averaged over the
@@ -558,7 +569,10 @@ The following rest on estimates or were not checked:
   the fast corner is at -40 C.
 * The kit's antenna deck and its strict copy, which counts a driver only where the lower layers join
   it to the gate, are run on both GDS by ``scripts/signoff/checks.sh``. Neither finds a marker on either
-  GDS of run build-2.1.
+  GDS of run release-2.2.
+* The kit's deck checks the space beside wide metal lines (rules M1.e to M5.f and TM2.bR) only between a
+  wide line and a narrower one. Two wide lines that face each other are measured by
+  ``scripts/signoff/wide_space.py``, which finds no pair on either GDS of run release-2.2.
 * The partition's abstract gives its pins' gate and diffusion areas but not the partition's own metal
   on them, which the SRAMs' LEFs state as ``ANTENNAMAXAREACAR``. A router that reads the abstract
   therefore leaves that metal out. The top puts a diode beside every partition input (616 at the

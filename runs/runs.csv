@@ -57,3 +57,5 @@ build-2.1,1fc6e02,azc_top,placement,-0.028,-0.113,0.032,,,910439,50.3,table hand
 build-2.1,1fc6e02,azc_top,sign-off,0.270,,0.075,0,0,962849,,signoff run --record SIGNOFF PASS 30 checks; ECO 0 router violations; flat hold fast +0.084 func and +0.075 shift; clk skew 0.372 ns; project checks 19 early and 18 late pass
 release-2.1,bc7ef7c,azc_part,sign-off,0.374,,0.069,0,0,308502,68.3,make signoff SIGNOFF_ARGS=--release from a clean clone; SIGNOFF PASS 30 checks with the record compared; final.odb equal to build-2.1's (and build-2.0c's)
 release-2.1,bc7ef7c,azc_top,sign-off,0.270,,0.075,0,0,962849,,SIGNOFF PASS 31 checks with the record compared; 11_eco.odb and final.odb equal to build-2.1's; project checks 19 and 18 pass
+release-2.2,e80c62b,azc_part,sign-off,0.374,,0.069,0,0,308502,68.3,make signoff SIGNOFF_ARGS=--release from a clean clone; SIGNOFF PASS 30 checks with the record compared; final.odb equal to a rebuild of 02b3764
+release-2.2,e80c62b,azc_top,sign-off,0.270,,0.075,0,0,962849,,tap straps 5 um apart; SIGNOFF PASS 31 checks with the record compared; DEF differs from 2.1's only in the tap straps; project checks 21 and 18 pass; wide-space check (e61d5b1) 0 at both levels (4 TM2.bR on 2.1)
