@@ -142,5 +142,5 @@ the whole die on every layer.
 
 Not run or not checked: the kit's extra rules at the top, which a release run over 10,000 cells leaves
 out (run build-2.1 ran them on the same cells and wiring, 0 markers); a ``--record`` run, since every
-recorded figure is unchanged; ``make handoff`` was run from this build with the hand-off script of the
-commit that records this run, which names release 2.2.
+recorded figure is unchanged. ``make handoff`` then built release 2.2's hand-off folder from this build
+with the hand-off script of the commit that records this run (which names release 2.2), 76 files.
