@@ -105,7 +105,9 @@ another checkout shared the machine for its first 60 minutes.
 
 The make ended with exit status 0, and the project's checks passed, 21 on the netlists and layouts
 and 18 on the sign-off runs. The wide-space check of commit e61d5b1 then ran on this build and passed
-on both levels, 11 rules each, in 3 minutes (top) and 40 seconds (partition).
+on both levels, 11 rules each, in 3 minutes (top) and 40 seconds (partition). ``make handoff`` then
+built release 2.2's hand-off folder from this build with the hand-off script of the commit that
+records this run (which names release 2.2), 76 files.
 
 Compared with release 2.1
 -------------------------
@@ -142,5 +144,4 @@ the whole die on every layer.
 
 Not run or not checked: the kit's extra rules at the top, which a release run over 10,000 cells leaves
 out (run build-2.1 ran them on the same cells and wiring, 0 markers); a ``--record`` run, since every
-recorded figure is unchanged. ``make handoff`` then built release 2.2's hand-off folder from this build
-with the hand-off script of the commit that records this run (which names release 2.2), 76 files.
+recorded figure is unchanged.
