@@ -107,9 +107,9 @@ release-2.2, the same as in release 1.x, and the sign-off IR analysis used exact
 
 The taps sit on two tap straps along each edge, 8 um wide and 5 um apart, the outer one 4 to 12 um
 and the inner one 17 to 25 um from the die edge, so an inner tap overhangs its strap by 1 um towards
-the edge. The outer strap lies 4 um inside the die edge, so a TopMetal2 line of the chip wider than
-5 um that runs beside the north or south edge for more than 50 um must keep 1 um from the edge (rule
-TM2.bR).
+the edge. The outer strap lies 4 um inside the die edge, so a TopMetal2 line of the chip that runs
+beside the north or south edge for more than 50 um must keep 1 um from the edge, whatever its width
+(rule TM2.bR).
 
 The VDD and VSS grid also reaches the die edge elsewhere (Metal1, Metal5 and TopMetal2 on the west edge,
 TopMetal1 on the north and south edges), and those shapes appear as supply pins in the LEF and the pin
@@ -426,14 +426,14 @@ build-2.1 (``scripts/signoff/scan_shift.sh``).
 Hand-off views
 --------------
 
-``make handoff`` collects the views of release 2.0 into ``build/handoff`` from the final databases and
+``make handoff`` collects the views of release 2.2 into ``build/handoff`` from the final databases and
 the sign-off runs. It never runs the flow, and it stops if a view is missing or if a database, layout,
 mode SDC or partition view is not the file that sign-off checked. Its ``MANIFEST`` names the release,
 lists every file with its source and marks the estimates. The partition's ``lef/azc_part.lef`` is the
 abstract with the antenna areas of its pins (``build/azc_part/azc_part_antenna.lef``), which the top's
 flow and sign-off read. ``HANDOFF_SIGNOFF`` selects another folder of sign-off runs under ``build/``.
-Earlier releases are handed over from their own commits with ``make signoff handoff``: release 1.2 from
-commit ccf9105, 1.1 from a7b1d18, and 1.0 from 4a9424b.
+Earlier releases are built and handed over from their own commits, which the README lists with the
+commands for each (section What is closed and what is open).
 
 .. list-table::
    :header-rows: 1
@@ -548,10 +548,10 @@ nets into the block.
 Open items and estimates
 ------------------------
 
-Release 2.0 is signed off (run release-2.0). The integration notes of release 1.2 are those of
-commit 7f85c38.The tightest flat margins of release 2.0 are hold at the fast corner
-(+0.057 ns in shift, +0.082 ns in func) and setup from the test ports and from ``out_ready`` at the
-slow corner (+0.406 ns and +0.458 ns).
+Release 2.2 is signed off at both levels (run release-2.2). The integration notes of release 1.2 are
+those of commit 7f85c38. The tightest flat margins of release 2.2 are hold at the fast corner, +0.075 ns
+in shift and +0.084 ns in func (run release-2.2), and setup from the test ports at the slow corner
+(section Port budgets).
 
 The following rest on estimates or were not checked:
 
